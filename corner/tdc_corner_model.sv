@@ -64,6 +64,7 @@ module tdc_corner #(
     pol_next = '0;
     valid_next = '0;
     for (int d = 0; d < DISCS; d++) begin
+      // Read and delete rather than pop_front: Verilator 5.046 returned 0 from pop_front here.
       while (pending_at[d].size() > 0 && pending_at[d][0] < cycle_end) begin
         at = pending_at[d][0];
         pending_at[d].delete(0);
