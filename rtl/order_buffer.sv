@@ -1,0 +1,137 @@
+// Time-ordering buffer between the pair engine and the merge tree.
+// Records are kept sorted by lead: a new record is compared with every entry
+// at once and goes in behind all entries that are not younger than it. The
+// head is offered as eligible once its lead is older than the watermark,
+// which bounds every lead still upstream, so an offered head can only leave
+// by head_pop and no later record is put in front of it. When the buffer is
+// full and the pair engine holds a record, the head is offered as forced.
+module order_buffer #(
+  parameter int ORDER_DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        record_valid,
+  input  logic [49:0] record,
+  input  logic [23:0] watermark,
+  input  logic        head_pop,
+  output logic        full,
+  output logic        empty,
+  output logic        head_valid,
+  output logic        head_forced,
+  output logic [49:0] head_record,
+  output logic [15:0] count_order_forced,
+  output logic [15:0] count_records
+);
+
+  logic [ORDER_DEPTH-1:0][49:0] entry;
+  logic [ORDER_DEPTH-1:0]       entry_valid;
+  logic                         head_eligible;
+
+  logic                         accept;
+  logic [ORDER_DEPTH-1:0]       ahead;
+  logic [ORDER_DEPTH-1:0]       ahead_before;
+  logic [ORDER_DEPTH-1:0]       ahead_after;
+  logic [ORDER_DEPTH-1:0][49:0] entry_before;
+  logic [ORDER_DEPTH-1:0][49:0] entry_after;
+  logic                         eligible_head;
+  logic                         eligible_second;
+  logic                         eligible_record;
+  logic                         next_eligible;
+  logic                         forced_pop;
+
+  function automatic logic older(input logic [23:0] left, input logic [23:0] right);
+    logic [23:0] difference;
+    difference = left - right;
+    return difference[23];
+  endfunction
+
+  assign full = entry_valid[ORDER_DEPTH-1];
+  assign empty = ~entry_valid[0];
+  assign accept = record_valid & ~full;
+
+  // Insert position
+  // ahead[i] is set for entries that stay in front of the new record.
+  for (genvar index = 0; index < ORDER_DEPTH; index++) begin : g_order
+    assign ahead[index] = entry_valid[index] & ~(accept & older(record[43:20], entry[index][43:20]));
+  end
+
+  // Neighbours, for the shift towards the tail and towards the head
+  assign ahead_before = {ahead[ORDER_DEPTH-2:0], 1'b1};
+  assign ahead_after = {1'b0, ahead[ORDER_DEPTH-1:1]};
+  assign entry_before = {entry[ORDER_DEPTH-2:0], record};
+  assign entry_after = {50'd0, entry[ORDER_DEPTH-1:1]};
+
+  // Entries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= '0;
+      entry_valid <= '0;
+    end else if (head_pop) begin
+      for (int index = 0; index < ORDER_DEPTH; index++) begin
+        if (ahead_after[index]) begin
+          entry[index] <= entry_after[index];
+        end else if (ahead[index]) begin
+          entry[index] <= record;
+        end
+      end
+      entry_valid <= accept ? entry_valid : {1'b0, entry_valid[ORDER_DEPTH-1:1]};
+    end else if (accept) begin
+      for (int index = 0; index < ORDER_DEPTH; index++) begin
+        if (!ahead[index]) begin
+          entry[index] <= ahead_before[index] ? record : entry_before[index];
+        end
+      end
+      entry_valid <= {entry_valid[ORDER_DEPTH-2:0], 1'b1};
+    end
+  end
+
+  // Head eligibility for the next cycle
+  assign eligible_head = older(entry[0][43:20], watermark);
+  assign eligible_second = older(entry[1][43:20], watermark);
+  assign eligible_record = older(record[43:20], watermark);
+
+  always_comb begin
+    if (head_pop) begin
+      next_eligible = ahead_after[0] ? eligible_second : (accept & eligible_record);
+    end else if (accept && !ahead[0]) begin
+      next_eligible = eligible_record;
+    end else begin
+      next_eligible = entry_valid[0] & eligible_head;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_eligible <= 1'b0;
+    end else begin
+      head_eligible <= next_eligible;
+    end
+  end
+
+  // Head offer
+  assign head_forced = full & record_valid & ~head_eligible;
+  assign head_valid = head_eligible | head_forced;
+  assign head_record = entry[0];
+
+  // Counters
+  assign forced_pop = head_pop & head_forced;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_order_forced <= '0;
+      count_records <= '0;
+    end else begin
+      if (forced_pop & ~&count_order_forced) begin
+        count_order_forced <= count_order_forced + 16'd1;
+      end
+      if (head_pop & ~&count_records) begin
+        count_records <= count_records + 16'd1;
+      end
+    end
+  end
+
+  // A popped head was older than the watermark, and every record still
+  // upstream is not, so none can be inserted in front of it.
+  assert property (@(posedge clk) disable iff (!rst_n) !(head_pop && accept && !ahead[0]));
+
+endmodule

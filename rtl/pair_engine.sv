@@ -1,0 +1,260 @@
+// Pairing of leading and trailing edges into cluster records, one wire per slot.
+// Each slot updates the state of one wire (open and fallen thresholds, lead
+// and level) from the edge that the queue presents, or from the capture floor
+// when that wire's queue is empty, and may place one record in the output
+// register. An edge that cannot be finished in its slot, because the output
+// is blocked or a cut came first, is handed back to the queue for a retry.
+// The slice floor, a lower bound on every lead still to come, is formed here
+// from one snapshot of the slice's state through three compare stages.
+module pair_engine #(
+  parameter int SLICE = 0
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [15:0]     now,
+  input  logic            stopped_empty,
+  input  logic            edge_valid,
+  input  logic            edge_wire,
+  input  logic            edge_pol,
+  input  logic [1:0]      edge_threshold,
+  input  logic [23:0]     edge_time,
+  input  logic            edge_old,
+  output logic            edge_done,
+  output logic            edge_retry,
+  input  logic [1:0]      queue_busy,
+  input  logic [1:0][23:0] queue_floor,
+  input  logic            order_full,
+  output logic            record_valid,
+  output logic [49:0]     record,
+  output logic [1:0]      cluster_active,
+  output logic [23:0]     floor_time,
+  output logic [15:0]     count_pair_error
+);
+
+  // The widest width that a record can carry. It also marks a cut record.
+  localparam logic [19:0] WIDTH_CUT = 20'hFFFFF;
+
+  // Capture floor lag: pending edges, pipeline and the -128 cycles that a
+  // calibration word can subtract all fit in 192 cycles.
+  localparam logic [15:0] CAPTURE_LAG = 16'd192;
+
+  logic [1:0][2:0]  open;
+  logic [1:0][2:1]  fallen;
+  logic [1:0][23:0] lead;
+  logic [1:0][1:0]  level;
+  logic [23:0]      capture_floor;
+
+  logic [2:0]  state_open;
+  logic [2:1]  state_fallen;
+  logic [23:0] state_lead;
+  logic [1:0]  state_level;
+  logic        active;
+
+  logic [23:0] edge_span;
+  logic [23:0] idle_span;
+  logic        edge_late;
+  logic        idle_late;
+  logic [19:0] width;
+  logic [23:0] cut_lead;
+  logic [2:0]  threshold_mask;
+  logic        open_hit;
+  logic        fallen_hit;
+  logic [1:0]  edge_level;
+  logic        output_ready;
+
+  logic [2:0]  next_open;
+  logic [2:1]  next_fallen;
+  logic [23:0] next_lead;
+  logic [1:0]  next_level;
+  logic        emit;
+  logic [19:0] emit_width;
+  logic        pair_error;
+
+  // Slot wire state
+  assign state_open = open[edge_wire];
+  assign state_fallen = fallen[edge_wire];
+  assign state_lead = lead[edge_wire];
+  assign state_level = level[edge_wire];
+  assign active = state_open[0];
+
+  // Spans against the lead, cut when 20'hFFFFF or more
+  assign edge_span = edge_time - state_lead;
+  assign idle_span = capture_floor - state_lead;
+  assign edge_late = ~edge_span[23] & ((|edge_span[22:20]) | (&edge_span[19:0]));
+  assign idle_late = ~idle_span[23] & ((|idle_span[22:20]) | (&idle_span[19:0]));
+  assign cut_lead = state_lead + 24'(WIDTH_CUT);
+
+  // An edge calibrated ahead of its cluster's lead gives width 0.
+  assign width = edge_span[23] ? 20'd0 : edge_span[19:0];
+
+  assign threshold_mask = 3'b001 << edge_threshold;
+  assign open_hit = |(state_open & threshold_mask);
+  assign fallen_hit = |({state_fallen, 1'b0} & threshold_mask);
+  assign edge_level = edge_threshold + 2'd1;
+  assign output_ready = ~record_valid | ~order_full;
+
+  // Pairing rules
+  always_comb begin
+    next_open = state_open;
+    next_fallen = state_fallen;
+    next_lead = state_lead;
+    next_level = state_level;
+    emit = 1'b0;
+    emit_width = width;
+    edge_done = 1'b0;
+    edge_retry = 1'b0;
+    pair_error = 1'b0;
+
+    if (!output_ready) begin
+      edge_retry = edge_valid;
+    end else if (edge_valid && edge_old) begin
+      edge_done = 1'b1;
+    end else if (edge_valid && active && edge_late) begin
+      // R0, cut with the edge left in the queue
+      emit = 1'b1;
+      emit_width = WIDTH_CUT;
+      next_lead = cut_lead;
+      edge_retry = 1'b1;
+    end else if (edge_valid && edge_pol) begin
+      edge_done = 1'b1;
+      if (open_hit) begin
+        // R4, trailing edge lost
+        pair_error = 1'b1;
+        if (threshold_mask[0]) begin
+          emit = 1'b1;
+          next_lead = edge_time;
+          next_level = 2'd1;
+          next_open = 3'b001;
+          next_fallen = '0;
+        end
+      end else if (!active) begin
+        // R1, new cluster
+        next_lead = edge_time;
+        next_level = edge_level;
+        next_open = {threshold_mask[2], |threshold_mask[2:1], 1'b1};
+      end else if (fallen_hit) begin
+        // R3, pile-up
+        emit = 1'b1;
+        next_lead = edge_time;
+        next_level = edge_level;
+        next_open = state_open | threshold_mask;
+        next_fallen = '0;
+      end else begin
+        // R2, higher threshold
+        next_open = state_open | threshold_mask;
+        next_level = (edge_level > state_level) ? edge_level : state_level;
+      end
+    end else if (edge_valid) begin
+      edge_done = 1'b1;
+      if (!open_hit) begin
+        // R7, trailing edge alone
+        pair_error = 1'b1;
+      end else if (!threshold_mask[0]) begin
+        // R5, higher threshold closes
+        next_open = state_open & ~threshold_mask;
+        next_fallen = state_fallen | threshold_mask[2:1];
+      end else begin
+        // R6, cluster ends
+        emit = 1'b1;
+        next_open = '0;
+        next_fallen = '0;
+      end
+    end else if (!queue_busy[edge_wire] && stopped_empty) begin
+      // Stopped slice, open cluster discarded
+      next_open = '0;
+      next_fallen = '0;
+    end else if (!queue_busy[edge_wire] && active && idle_late) begin
+      // R0 on an empty queue
+      emit = 1'b1;
+      emit_width = WIDTH_CUT;
+      next_lead = cut_lead;
+    end
+  end
+
+  // Wire state
+  for (genvar w = 0; w < 2; w++) begin : g_wire
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        open[w] <= '0;
+        fallen[w] <= '0;
+        lead[w] <= '0;
+        level[w] <= '0;
+      end else if (edge_wire == w) begin
+        open[w] <= next_open;
+        fallen[w] <= next_fallen;
+        lead[w] <= next_lead;
+        level[w] <= next_level;
+      end
+    end
+    assign cluster_active[w] = open[w][0];
+  end
+
+  // Output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+      record <= '0;
+    end else if (output_ready) begin
+      record_valid <= emit;
+      record <= {4'(2 * SLICE) + {3'b000, edge_wire}, state_level, state_lead, emit_width};
+    end
+  end
+
+  // Error counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_pair_error <= '0;
+    end else if (pair_error & ~&count_pair_error) begin
+      count_pair_error <= count_pair_error + 16'd1;
+    end
+  end
+
+  // Slice floor
+  // Every term comes from the same clock edge, so an edge or cluster that
+  // moves between terms is never missed. A stale floor is lower, so the three
+  // compare stages only delay it. An empty term is replaced by the capture
+  // floor.
+  function automatic logic [23:0] older_time(input logic [23:0] left, input logic [23:0] right);
+    logic [23:0] difference;
+    difference = left - right;
+    return difference[23] ? left : right;
+  endfunction
+
+  logic [23:0] floor_queue_0;
+  logic [23:0] floor_queue_1;
+  logic [23:0] floor_lead_0;
+  logic [23:0] floor_lead_1;
+  logic [23:0] floor_record;
+  logic [23:0] floor_first_a;
+  logic [23:0] floor_first_b;
+  logic [23:0] floor_first_c;
+  logic [23:0] floor_second_a;
+  logic [23:0] floor_second_b;
+
+  assign floor_queue_0 = queue_busy[0] ? queue_floor[0] : capture_floor;
+  assign floor_queue_1 = queue_busy[1] ? queue_floor[1] : capture_floor;
+  assign floor_lead_0 = open[0][0] ? lead[0] : capture_floor;
+  assign floor_lead_1 = open[1][0] ? lead[1] : capture_floor;
+  assign floor_record = record_valid ? record[43:20] : capture_floor;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_floor <= '0;
+      floor_first_a <= '0;
+      floor_first_b <= '0;
+      floor_first_c <= '0;
+      floor_second_a <= '0;
+      floor_second_b <= '0;
+      floor_time <= '0;
+    end else begin
+      capture_floor <= {now - CAPTURE_LAG, 8'h00};
+      floor_first_a <= older_time(floor_queue_0, floor_queue_1);
+      floor_first_b <= older_time(floor_lead_0, floor_lead_1);
+      floor_first_c <= older_time(floor_record, capture_floor);
+      floor_second_a <= older_time(floor_first_a, floor_first_b);
+      floor_second_b <= floor_first_c;
+      floor_time <= older_time(floor_second_a, floor_second_b);
+    end
+  end
+
+endmodule

@@ -1,0 +1,74 @@
+// Edge queue macro (256 x 32, two ports) with the read registers of both ports
+module sram_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read,
+  input  logic [7:0]  read_address,
+  input  logic        bist_enable,
+  input  logic        bist_a_read,
+  input  logic        bist_a_write,
+  input  logic        bist_b_read,
+  input  logic        bist_b_write,
+  input  logic [7:0]  bist_address,
+  input  logic        bist_data,
+  output logic [31:0] read_data,
+  output logic [31:0] bist_a_data
+);
+
+  logic [31:0] macro_a_data;
+  logic [31:0] macro_b_data;
+
+  // Port A writes, port B reads
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (write),
+    .A_WEN       (write),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_a_data),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_a_read | bist_a_write),
+    .A_BIST_WEN  (bist_a_write),
+    .A_BIST_REN  (bist_a_read),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  ({32{bist_data}}),
+    .A_BIST_BM   ({32{1'b1}}),
+    .B_CLK       (clk),
+    .B_MEN       (read),
+    .B_WEN       (1'b0),
+    .B_REN       (read),
+    .B_ADDR      (read_address),
+    .B_DIN       ({32{1'b0}}),
+    .B_DLY       (1'b1),
+    .B_DOUT      (macro_b_data),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_enable),
+    .B_BIST_MEN  (bist_b_read | bist_b_write),
+    .B_BIST_WEN  (bist_b_write),
+    .B_BIST_REN  (bist_b_read),
+    .B_BIST_ADDR (bist_address),
+    .B_BIST_DIN  ({32{bist_data}}),
+    .B_BIST_BM   ({32{1'b1}})
+  );
+
+  // Both outputs are registered beside the macro with no logic in front.
+  // Port A only returns data during the memory test.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+      bist_a_data <= '0;
+    end else begin
+      read_data <= macro_b_data;
+      bist_a_data <= macro_a_data;
+    end
+  end
+
+endmodule
