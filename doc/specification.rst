@@ -237,8 +237,8 @@ that matches is applied.
      - Ignore the edge, count PAIR_ERROR.
 
 Every emitted record carries the wire and the cluster's level at the time of
-emission. Widths are t − lead modulo 2^24, and because R0 cuts first, a width
-outside a cut record is always below 20'hFFFFF. One record is emitted per slot at
+emission. A width is t − lead, and because R0 cuts first, a width outside a cut
+record is always below 20'hFFFFF. One record is emitted per slot at
 most. When a slice is stopped and its queue is empty, its open clusters are
 discarded without a record.
 
@@ -292,7 +292,8 @@ thresholds open (R1), so the lower threshold's own leading edge then matches R4.
 For threshold 1 it is ignored, and for threshold 0 it closes a short cluster and
 opens a new one, and PAIR_ERROR counts the event in both cases. The cut condition
 of R0 uses the signed modular difference of the time base, so an edge that is
-older than lead never cuts.
+older than lead never cuts, and a record that such an edge closes is sent with
+width 0.
 
 
 Ordering and throughput
