@@ -1,0 +1,117 @@
+// Converts records from the free-running time base to bunch time at the root of the merge tree.
+// Boundaries (rollovers and bunch resets) wait in a four-entry table and are retired one per
+// cycle once the record at the root, or the watermark when no record waits, has reached them.
+// The current boundary turns a lead into bunch count and epoch, and a marker record is written
+// ahead of every record whose epoch differs from the last one written.
+module epoch_table (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        boundary_valid,
+  input  logic [15:0] boundary_time,
+  input  logic [13:0] boundary_value,
+  input  logic [15:0] boundary_epoch,
+  output logic        nearly_full,
+  input  logic [23:0] watermark,
+  input  logic        record_valid,
+  input  logic [49:0] record,
+  output logic        record_taken,
+  output logic        fifo_write,
+  output logic [47:0] fifo_data
+);
+
+  logic [15:0] pending_time [4];
+  logic [13:0] pending_value [4];
+  logic [15:0] pending_epoch [4];
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  count;
+  logic [15:0] current_time;
+  logic [13:0] current_value;
+  logic [15:0] current_epoch;
+  logic        last_valid;
+  logic [15:0] last_epoch;
+  logic [15:0] lead_coarse;
+  logic [15:0] record_gap;
+  logic [15:0] watermark_gap;
+  logic        head_due;
+  logic        retire;
+  logic        marker_needed;
+  logic        write_marker;
+  logic [15:0] coarse_gap;
+  logic [13:0] bunch_coarse;
+  logic [47:0] marker;
+  logic [47:0] converted;
+
+  // Boundary table
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      for (int e = 0; e < 4; e++) begin
+        pending_time[e] <= '0;
+        pending_value[e] <= '0;
+        pending_epoch[e] <= '0;
+      end
+    end else if (boundary_valid) begin
+      write_pointer <= write_pointer + 2'd1;
+      pending_time[write_pointer] <= boundary_time;
+      pending_value[write_pointer] <= boundary_value;
+      pending_epoch[write_pointer] <= boundary_epoch;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + {2'd0, boundary_valid} - {2'd0, retire};
+    end
+  end
+
+  assign nearly_full = ({1'b0, count} + {3'd0, boundary_valid}) >= 4'd3;
+
+  // Retire decision
+  assign lead_coarse = record[43:28];
+  assign record_gap = lead_coarse - pending_time[read_pointer];
+  assign watermark_gap = watermark[23:8] - pending_time[read_pointer];
+  assign head_due = record_valid ? ~record_gap[15] : ~watermark_gap[15];
+  assign retire = (count != 3'd0) & head_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      current_time <= '0;
+      current_value <= '0;
+      current_epoch <= '0;
+    end else if (retire) begin
+      read_pointer <= read_pointer + 2'd1;
+      current_time <= pending_time[read_pointer];
+      current_value <= pending_value[read_pointer];
+      current_epoch <= pending_epoch[read_pointer];
+    end
+  end
+
+  // Marker ahead of a new epoch
+  assign marker_needed = ~last_valid | (last_epoch != current_epoch);
+  assign write_marker = record_valid & ~retire & marker_needed;
+  assign record_taken = record_valid & ~retire & ~marker_needed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_epoch <= '0;
+    end else if (write_marker) begin
+      last_valid <= 1'b1;
+      last_epoch <= current_epoch;
+    end
+  end
+
+  // Conversion to bunch time
+  assign coarse_gap = lead_coarse - current_time;
+  assign bunch_coarse = current_value + coarse_gap[13:0];
+  assign converted = {record[49:44], bunch_coarse, record[27:0]};
+  assign marker = {4'd12, 2'd0, current_value, 8'h00, 4'h0, current_epoch};
+
+  assign fifo_write = write_marker | record_taken;
+  assign fifo_data = write_marker ? marker : converted;
+
+endmodule

@@ -1,0 +1,197 @@
+// March C- sequencer for the twelve macros, started from the TAP.
+// A start is accepted only while every slice is idle and no run is busy, otherwise it sets
+// refused. Phase A runs the calibration macros and port A of the queues, phase B port B of the
+// queues, each framed by idle cycles around the change of the BIST enable. The operations are
+// broadcast to a register stage in every slice, which compares the read data itself.
+module mbist_ctrl (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       start_toggle,
+  input  logic [5:0] slice_idle,
+  output logic       busy,
+  output logic       done,
+  output logic       refused,
+  output logic       clear_tables,
+  output logic       bist_en,
+  output logic       bist_port,
+  output logic       bist_we,
+  output logic       bist_re,
+  output logic [7:0] bist_addr,
+  output logic       bist_data,
+  output logic       bist_check,
+  output logic       bist_expect,
+  output logic       bist_clear,
+  output logic       queue_reset
+);
+
+  typedef enum logic [2:0] {
+    IDLE   = 3'd0,
+    ENTER  = 3'd1,
+    MARCH  = 3'd2,
+    DRAIN  = 3'd3,
+    SETTLE = 3'd4,
+    FINISH = 3'd5
+  } bist_state_t;
+
+  bist_state_t state;
+  logic        toggle_sync;
+  logic        toggle_previous;
+  logic [1:0]  settle_count;
+  logic        start_request;
+  logic        accept;
+  logic [1:0]  wait_count;
+  logic        wait_over;
+  logic [2:0]  element;
+  logic        second_op;
+  logic [7:0]  address;
+  logic        down;
+  logic        two_ops;
+  logic        read_op;
+  logic        last_address;
+  logic        next_down;
+
+  // Start request from tck
+  sync_2ff u_start_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (start_toggle),
+    .q     (toggle_sync)
+  );
+
+  // The toggle keeps its level through a core reset, so its first value after reset is not a request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_previous <= 1'b0;
+      settle_count <= '0;
+    end else begin
+      toggle_previous <= toggle_sync;
+      if (settle_count != 2'd3) begin
+        settle_count <= settle_count + 2'd1;
+      end
+    end
+  end
+
+  assign start_request = (settle_count == 2'd3) & (toggle_sync ^ toggle_previous);
+  assign accept = start_request & (state == IDLE) & (&slice_idle);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+    end else if (start_request) begin
+      refused <= ~accept;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      busy <= 1'b0;
+    end else if (accept) begin
+      done <= 1'b0;
+      busy <= 1'b1;
+    end else if (state == FINISH) begin
+      done <= 1'b1;
+      busy <= 1'b0;
+    end
+  end
+
+  // March element decode
+  assign down = (element == 3'd3) | (element == 3'd4);
+  assign two_ops = (element != 3'd0) & (element != 3'd5);
+  assign read_op = two_ops ? ~second_op : (element == 3'd5);
+  assign last_address = down ? (address == 8'd0) : (address == 8'd255);
+  assign next_down = (element == 3'd2) | (element == 3'd3);
+
+  // Sequencer
+  assign wait_over = (wait_count == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      wait_count <= '0;
+      element <= '0;
+      second_op <= 1'b0;
+      address <= '0;
+      bist_port <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (accept) begin
+            state <= ENTER;
+            bist_port <= 1'b0;
+          end
+        end
+        ENTER: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_over) begin
+            state <= MARCH;
+            element <= '0;
+            second_op <= 1'b0;
+            address <= '0;
+          end
+        end
+        MARCH: begin
+          if (two_ops && !second_op) begin
+            second_op <= 1'b1;
+          end else if (!last_address) begin
+            second_op <= 1'b0;
+            address <= down ? address - 8'd1 : address + 8'd1;
+          end else if (element == 3'd5) begin
+            second_op <= 1'b0;
+            state <= DRAIN;
+          end else begin
+            second_op <= 1'b0;
+            element <= element + 3'd1;
+            address <= next_down ? 8'd255 : 8'd0;
+          end
+        end
+        DRAIN: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_over) begin
+            state <= SETTLE;
+          end
+        end
+        SETTLE: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_over && !bist_port) begin
+            state <= ENTER;
+            bist_port <= 1'b1;
+          end else if (wait_over) begin
+            state <= FINISH;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Broadcast registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
+      bist_we <= 1'b0;
+      bist_re <= 1'b0;
+      bist_addr <= '0;
+      bist_data <= 1'b0;
+      bist_check <= 1'b0;
+      bist_expect <= 1'b0;
+      bist_clear <= 1'b0;
+      queue_reset <= 1'b0;
+      clear_tables <= 1'b0;
+    end else begin
+      bist_en <= (state == ENTER) | (state == MARCH) | (state == DRAIN);
+      bist_we <= (state == MARCH) & ~read_op;
+      bist_re <= (state == MARCH) & read_op;
+      bist_addr <= address;
+      bist_data <= (element == 3'd1) | (element == 3'd3);
+      bist_check <= (state == MARCH) & read_op;
+      bist_expect <= (element == 3'd2) | (element == 3'd4);
+      bist_clear <= accept;
+      queue_reset <= (state == FINISH);
+      clear_tables <= accept;
+    end
+  end
+
+endmodule
