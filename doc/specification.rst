@@ -38,7 +38,7 @@ synchronizers sit behind the wrappers ``sram_cal``, ``sram_queue``,
      - Pads, the corner block ``u_corner`` and the core ``u_core``
    * - ``clock_reset``
      - Reset synchronizers of the ``clk`` and ring domains, the test-mode reset
-       muxes, the ring clock mux and the readout phase register ``ro_phase``
+       muxes and the ring clock mux
    * - ``coarse_counter``
      - Free-running cycle counter ``tfree``, the bunch counter ``bunch_count``,
        the epoch number and the boundary events
@@ -54,7 +54,8 @@ synchronizers sit behind the wrappers ``sram_cal``, ``sram_queue``,
    * - ``out_fifo``
      - 16 records of 48 bits in flops
    * - ``formatter``
-     - Sends a record as three words of two cycles each
+     - Readout phase register ``ro_phase`` and the 17 readout registers. Sends a
+       record as three words of two cycles each.
    * - ``ring_port``, ``ring_regs``, ``ring_bridge``
      - Ring shift register, ring-domain registers, handshake into ``clk``
    * - ``tap_ctrl``, ``tap_regs``
