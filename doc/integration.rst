@@ -1,0 +1,240 @@
+=============================
+Katydid-TDC integration notes
+=============================
+
+Katydid-TDC is delivered as a finished die with its pad ring, seal ring and fill.
+The one part that the chip team does not design is the corner block, the analog
+team's delay-locked interpolator and hit latches in the southwest corner of the
+core. These notes describe the view of it that the layout is built against, the
+pads and supplies, the discriminator wiring, and the views handed over with the
+layout.
+
+
+Corner block view
+=================
+
+``tdc_corner`` is a hard block of 616.32 × 616.14 µm placed at the southwest
+corner of the core, inside the 12% keep-out. The project describes it with these
+views, all written by one generator script in ``corner/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - ``corner/tdc_corner.lef``
+     - Outline, pins and obstructions (CLASS BLOCK)
+   * - ``corner/tdc_corner_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing per corner: outputs 3.33 ns (40% of the period) after ``clk``,
+       inputs with 2.91 ns (35%) of setup, and the assumed power
+   * - ``corner/tdc_corner_model.sv``
+     - Behavioural model for simulation, which stamps the first transition of
+       each discriminator in a cycle as Katydid-TDC interface, Cycle-exact
+       timing describes
+   * - ``rtl/tdc_corner.sv``
+     - Port-only stub, so that synthesis treats the block as a black box
+
+The outputs of slices 1 to 5 leave on the north edge (Metal2), grouped by slice,
+with the clock and control pins at the east end of that edge. Slice 0's outputs
+leave on the east edge (Metal3), above the height of slice 0's macros. The analog
+inputs face their pads, ``disc[17:0]`` on the west edge (Metal3) from the south
+up and ``disc[35:18]`` on the south edge (Metal2) from the west, at a pitch of
+33.6 µm. Metal1 to Metal4 are obstructed over the whole block. Metal5 is
+obstructed except for VDD and VSS stripes (6 µm wide, 37.8 µm pitch) that the
+core grid's TopMetal1 straps land on, so the grid's Metal5 straps stop at the
+block's edge.
+
+We assume that the block draws 20 mW (about 17 mA from the 1.2 V core supply),
+which the Liberty files carry as leakage so that the power and IR-drop analysis
+sees it. The figure is an assumption and will be replaced by the analog team's
+figure, together with their own LEF, Liberty and internal IR-drop result. The
+block's internal drop is not part of the chip's 1.6% budget.
+
+
+Pads
+====
+
+The die has 84 pads, 22 on the west, south and east edges and 18 on the north
+edge. The discriminator pads sit on the west and south edges beside the corner
+block, the readout on the east edge facing the merge and output column, and the
+slow control on the north edge. The tables give the order along each edge.
+
+.. list-table:: West edge, from the southwest corner north
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Position
+     - Pads
+     - Reason
+   * - 1 to 8
+     - ``disc[0]`` to ``disc[7]``
+     - Beside the corner block, short nets
+   * - 9, 10
+     - ``u_pad_vdd_0``, ``u_pad_vss_0``
+     - Core supply next to the corner block and the lowest band
+   * - 11 to 20
+     - ``disc[8]`` to ``disc[17]``
+     - Reach the block through the corridor
+   * - 21, 22
+     - ``u_pad_iovdd_0``, ``u_pad_iovss_0``
+     - I/O supply
+
+.. list-table:: South edge, from the southwest corner east
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Position
+     - Pads
+     - Reason
+   * - 1 to 8
+     - ``disc[18]`` to ``disc[25]``
+     - Beside the corner block, short nets
+   * - 9, 10
+     - ``u_pad_vdd_1``, ``u_pad_vss_1``
+     - Core supply next to the corner block and slice 0's strip
+   * - 11 to 20
+     - ``disc[26]`` to ``disc[35]``
+     - Reach the block through the corridor
+   * - 21, 22
+     - ``u_pad_iovdd_1``, ``u_pad_iovss_1``
+     - I/O supply
+
+.. list-table:: East edge, from the southeast corner north
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Position
+     - Pads
+     - Reason
+   * - 1, 2
+     - ``u_pad_vdd_2``, ``u_pad_vss_2``
+     - Core supply for slice 0's strip
+   * - 3 to 10
+     - ``ro_data[0]`` to ``ro_data[7]``
+     - Readout, scan-out 0 to 7 in test mode
+   * - 11
+     - ``ro_valid``
+     -
+   * - 12
+     - ``ro_clk``
+     - Middle of the readout group, facing the east column
+   * - 13, 14
+     - ``u_pad_iovdd_2``, ``u_pad_iovss_2``
+     - I/O supply in the middle of the 18 switching outputs
+   * - 15 to 22
+     - ``ro_data[8]`` to ``ro_data[15]``
+     - Readout
+
+.. list-table:: North edge, from the northwest corner east
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Position
+     - Pads
+     - Reason
+   * - 1, 2
+     - ``u_pad_vdd_3``, ``u_pad_vss_3``
+     - Core supply
+   * - 3 to 5
+     - ``test_mode``, ``rst_n``, ``bunch_rst``
+     -
+   * - 6 to 8
+     - ``ring_clk``, ``ring_in``, ``ring_out``
+     -
+   * - 9
+     - ``clk``
+     - Near the middle of the die for the clock tree
+   * - 10, 11
+     - ``u_pad_iovdd_3``, ``u_pad_iovss_3``
+     - I/O supply
+   * - 12 to 16
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - ``tdo`` with its flop beside the pad
+   * - 17, 18
+     - ``u_pad_vdd_4``, ``u_pad_vss_4``
+     - Core supply
+
+The west, south and east edges have 22 pads of 80 µm (1,760 µm) on a die side of
+at least 2,140 µm, so every edge gets fillers between its pads. The pad cells,
+directions and functions are given in Katydid-TDC interface, Pads.
+
+
+Supplies
+========
+
+The core runs from VDD at 1.2 V through five VDD and VSS pad pairs, one on each
+of the west, south and east edges and two on the north edge. The pads feed the
+core ring on TopMetal2, and the grid of Metal5 and TopMetal1 straps carries the
+supply over the whole core, the SRAMs included. The I/O ring runs from IOVDD at
+3.3 V through four IOVDD and IOVSS pairs, one on each edge. The heaviest I/O load is the
+18 readout outputs into 10 pF each, which is why the east edge has its I/O pair in
+the middle of the group.
+
+Static IR drop is held to 1.6% per rail at the heavier of a saturating burst and a
+parallel BIST. Both workloads come from the testbench as activity files. The
+corner block's 20 mW is added to both.
+
+
+Discriminator corridor
+======================
+
+Only about eight pads on each of the west and south edges lie beside the 616 µm
+corner block. The other ten discriminator nets of each edge (``disc[8]`` to
+``disc[17]`` and ``disc[26]`` to ``disc[35]``) run to the block along the core's
+west and south edges, over up to about 780 µm. Crosstalk from the switching logic
+there would add jitter that calibration cannot remove, so these 20 nets run in a
+reserved corridor. The corridor is kept free of cells and of other signal routing
+along the core boundary, the nets use double spacing, and their lengths are
+matched to each other. Fixed delay differences between discriminators are removed
+by calibration, so what matters is that no aggressor runs beside them. After
+routing, our own script reports the length, spacing and delay of all 36 nets, and
+the spread of the delays goes to the calibration procedure.
+
+In test mode ``disc[0]`` to ``disc[8]`` also feed scan-in and scan enable. Their
+branch into the core leaves the net next to the pad, so that the corridor carries
+only the path to the corner block.
+
+
+Hand-off views
+==============
+
+The Makefile builds these views from the final layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - Full die with pad ring, seal ring and metal fill, with the SRAM, pad and
+       corner block cells merged in
+   * - LEF
+     - Abstract of the die with its pad openings
+   * - Liberty
+     - Timing of the chip's pins, one file for each of the slow, typical and
+       fast corners
+   * - Netlist
+     - Final Verilog netlist with scan chains, pads and the corner block
+       instance
+   * - SPEF
+     - Extracted parasitics for the minimum, nominal and maximum RC corners
+   * - SDC
+     - Constraints of the func, bist and shift modes
+
+The pad list, the corner block views above and the scan and BIST simulation
+vectors are handed over with them.
+
+
+TDO timing
+==========
+
+1149.1 requires TDO to change on the falling edge of TCK, and the host samples it
+on the next rising edge. With 45% of the 100 ns period outside the chip, the pad
+must drive 10 pF within 5 ns of the falling edge. The fastest tri-state pad of
+the kit takes about 4.1 ns into that load at the slow corner before the input pad,
+clock tree and flop are counted, so the two requirements conflict. TDO is built as
+fast as the kit allows and timed against the budget as written. If it misses, the
+miss is listed with its figure. A board that loads TDO with less than 10 pF, or a
+host that samples TDO later in the period, removes the conflict.
