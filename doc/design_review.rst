@@ -1,0 +1,160 @@
+=========================
+Katydid-TDC design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. The time base and
+ordering were reviewed again after they changed, which gave the cases R2-1 to
+R2-6. Every case below was fixed in the plan, except where the table gives the
+reason, and the last column names the testbench run or layout check that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - TDO leaves on the falling edge of TCK and has 5 ns, less 0.25 ns, to reach
+       the host through 10 pF. The pad alone takes 4.1 ns (30 mA) to 8.6 ns
+       (4 mA), so with the TCK pad, clock-to-Q and OCV the path misses by 1 to
+       6 ns.
+     - Tri-state 30 mA pad with its flop beside it, timed against the budget as
+       written. Not fully fixable, because two requirements conflict at 10 pF, so
+       a remaining miss is listed with its figure.
+     - Sign-off timing of ``tdo`` at the slow corner in every mode
+   * - DR-2
+     - high
+     - Slices 4 and 5 were one stage nearer the root than slices 0 to 3. A record
+       of slice 4 due in the same cycle as an older one of slice 0 reached the
+       FIFO first.
+     - Equal stage count from every slice to the root, with a plain register on
+       the (4, 5) branch, and rounds of four cycles.
+     - ``order`` (equal leads on every pair of slices)
+   * - DR-3
+     - high
+     - The 13-bit counter wrapped inside an orbit. After a bunch reset, held
+       records looked younger than new ones, later records passed them and
+       widths across the reset came out negative.
+     - 14-bit bunch counter with a ring-set modulus that is a multiple of three.
+       The epoch handling was replaced by R2-1 to R2-3.
+     - ``epoch``
+   * - DR-4
+     - high
+     - Eleven saturated wires queue about 4,566 cycles of readout, more than a
+       21-bit signed compare covers, so a fresh record on a quiet wire looked
+       older than heads 4,300 cycles old.
+     - Ring-set age limit at dequeue, older edges dropped and counted. R2-1 keeps
+       every time in flight within 2^15 cycles.
+     - ``backlog``
+   * - DR-5
+     - high
+     - Two slices did not fit east of the corner block (1,060 µm of macros and
+       halos plus capture and the east column, against 1,163 µm), and two bands
+       of 308 µm left a logic strip of 91 µm at 75 to 85% density.
+     - Slice 0 alone in the strip east of the block, slices 1 to 5 in bands
+       above it, the east column above the strip, density checked per band.
+     - Floorplan check in CI, placed density map
+   * - DR-6
+     - high
+     - Shifting a zero through a reset synchronizer reset its whole domain and
+       cleared every chain.
+     - In test mode every asynchronous reset comes from the ``rst_n`` pad through
+       a mux after each synchronizer and after CORE_RESET, and ``rst_n`` is timed
+       in shift.
+     - Scan shift simulation of every chain on the final netlist, with zeros
+       through every synchronizer
+   * - DR-7
+     - medium
+     - With one pending entry per discriminator, the trailing edge of a fast
+       short pulse was dropped while its three leading edges waited for the
+       arbiter.
+     - Two pending entries per discriminator, oldest edge granted first.
+     - ``pulses``, ``workload``
+   * - DR-8
+     - medium
+     - Readout pads differ in rise and fall by up to 0.62 ns with OCV, which
+       leaves about 0.5 ns of the 1.2 ns window, and a phase register near the
+       north pads added up to 1.8 mm of wire on ``ro_clk``.
+     - Phase register and the 17 output registers beside their pads on one
+       clock-tree leaf, skew among them held to 0.15 ns.
+     - Skew script on the final layout, sign-off port timing of ``ro_*`` at the
+       slow and fast corners
+   * - DR-9
+     - medium
+     - Twenty discriminator nets cross up to 780 µm of switching logic to reach
+       the corner block, and the crosstalk jitter cannot be calibrated out.
+     - Reserved corridor along the core's west and south edges, double spacing,
+       matched lengths, delay spread reported.
+     - Routed-layout script on the 36 nets (length, spacing, delay spread)
+   * - DR-10
+     - medium
+     - In shift the ring tree is shallower than the ``clk`` tree, so a ring
+       bridge request flop fails hold into its ``clk`` synchronizer at the fast
+       corner, on a functional net that scan-only repair does not reach.
+     - Ring tree balanced against the ``clk`` tree in shift, hold repair allowed
+       on scan-only and crossing nets only.
+     - Sign-off hold in shift at the fast corner
+   * - DR-11
+     - medium
+     - March C- leaves every word at 0, so a run after BIST without a reload gave
+       bare coarse times. A BIST start while queues drained changed BIST_EN
+       during port B reads.
+     - BIST starts only with every slice stopped and empty (else refused), idle
+       cycles around BIST_EN changes, queue pointers reset, per-slice
+       TABLE_LOADED bit.
+     - ``bist_reload``, ``tap_bist`` (start refused in mid-run)
+   * - DR-12
+     - medium
+     - TDO must be high-impedance outside Shift-IR and Shift-DR, which a plain
+       output pad cannot do.
+     - Tri-state pad, part of DR-1.
+     - ``tap_bist`` (TDO enable in every TAP state)
+   * - R2-1
+     - high
+     - One epoch bit cannot tell an edge two epochs old from a current one, so a
+       bunch reset soon after a rollover made old edges look new.
+     - Free-running 24-bit internal times compared modulo 2^24, a 16-bit epoch
+       number and a boundary table at the root.
+     - ``epoch``, ``random``
+   * - R2-2
+     - high
+     - Markers sent by the formatter at an epoch change could leave ahead of
+       records of the old epoch still held in order buffers.
+     - Markers written at the root by ``epoch_table``, in record order.
+     - ``epoch``
+   * - R2-3
+     - high
+     - An edge near the end of an orbit whose calibration word moved it across
+       the rollover got a bunch time outside 0 to MODULUS − 1 and the wrong
+       epoch.
+     - Calibration sum formed in the free-running base, bunch time and epoch
+       derived at the root.
+     - ``epoch``, ``ring_cal``
+   * - R2-4
+     - high
+     - With eligibility by age, a record delayed in a backed-up queue was made
+       after younger records of other slices had already left.
+     - Eligibility by the watermark W, the minimum of the slice floors.
+     - ``order``, ``backlog``, ``random``
+   * - R2-5
+     - medium
+     - TABLE_LOADED was cleared only at the end of a BIST run, so a core reset
+       during the run left slices marked loaded over half-marched tables.
+     - TABLE_LOADED cleared when a BIST start is accepted and by every core
+       reset.
+     - ``bist_reload``, ``resets``
+   * - R2-6
+     - medium
+     - A pulse longer than 4,096 cycles (a stuck discriminator) wrapped the
+       20-bit width and gave a short, wrong width.
+     - Cut at 20'hFFFFF with a reserved width code and a continuation record.
+     - ``pairing``
+
+Nothing in the requirements was eased. DR-1 stays open as a conflict between two
+requirements.
