@@ -105,7 +105,8 @@ module katydid_core #(
   logic         shift_dr;
   logic         update_dr;
   logic         dr_tdo;
-  logic         bist_start_toggle;
+  logic         bist_start;
+  logic         bist_start_ack;
   logic         bist_busy;
   logic         bist_done;
   logic         bist_refused;
@@ -587,7 +588,8 @@ module katydid_core #(
     .shift_dr          (shift_dr),
     .update_dr         (update_dr),
     .dr_tdo            (dr_tdo),
-    .bist_start_toggle (bist_start_toggle),
+    .bist_start        (bist_start),
+    .bist_start_ack    (bist_start_ack),
     .bist_done         (bist_done),
     .bist_busy         (bist_busy),
     .bist_refused      (bist_refused),
@@ -599,7 +601,8 @@ module katydid_core #(
   mbist_ctrl u_mbist_ctrl (
     .clk          (clk),
     .rst_n        (clk_rst_n),
-    .start_toggle (bist_start_toggle),
+    .start        (bist_start),
+    .start_ack    (bist_start_ack),
     .slice_idle   (slice_idle),
     .busy         (bist_busy),
     .done         (bist_done),

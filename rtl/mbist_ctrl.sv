@@ -6,7 +6,8 @@
 module mbist_ctrl (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       start_toggle,
+  input  logic       start,
+  output logic       start_ack,
   input  logic [5:0] slice_idle,
   output logic       busy,
   output logic       done,
@@ -34,8 +35,7 @@ module mbist_ctrl (
   } bist_state_t;
 
   bist_state_t state;
-  logic        toggle_sync;
-  logic        toggle_previous;
+  logic        start_sync;
   logic [1:0]  settle_count;
   logic        start_request;
   logic        accept;
@@ -54,24 +54,24 @@ module mbist_ctrl (
   sync_2ff u_start_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (start_toggle),
-    .q     (toggle_sync)
+    .d     (start),
+    .q     (start_sync)
   );
 
-  // The toggle keeps its level through a core reset, so its first value after reset is not a request.
+  // A request that is already high when reset ends is acknowledged but not run.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_previous <= 1'b0;
+      start_ack <= 1'b0;
       settle_count <= '0;
     end else begin
-      toggle_previous <= toggle_sync;
+      start_ack <= start_sync;
       if (settle_count != 2'd3) begin
         settle_count <= settle_count + 2'd1;
       end
     end
   end
 
-  assign start_request = (settle_count == 2'd3) & (toggle_sync ^ toggle_previous);
+  assign start_request = (settle_count == 2'd3) & start_sync & ~start_ack;
   assign accept = start_request & (state == IDLE) & (&slice_idle);
 
   always_ff @(posedge clk or negedge rst_n) begin

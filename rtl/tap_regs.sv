@@ -1,7 +1,8 @@
 // TAP data registers: BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS.
-// IDCODE and MBIST_STATUS share one shift register, entered at bit 31 or bit 122. BIST status
-// crosses from clk by its synchronized done, busy and refused bits, and the per-macro results,
-// which hold still once busy has fallen, are captured only while the synchronized done is set.
+// IDCODE and MBIST_STATUS share one shift register, entered at bit 31 or bit 122. A BIST start is
+// a request level that stays up until the clk side acknowledges it, so a TAP reset only drops it.
+// The per-macro results hold still once busy has fallen and are captured only while the
+// synchronized done is set.
 module tap_regs (
   input  logic       tck,
   input  logic       trst_n,
@@ -11,7 +12,8 @@ module tap_regs (
   input  logic       shift_dr,
   input  logic       update_dr,
   output logic       dr_tdo,
-  output logic       bist_start_toggle,
+  output logic       bist_start,
+  input  logic       bist_start_ack,
   input  logic       bist_done,
   input  logic       bist_busy,
   input  logic       bist_refused,
@@ -29,6 +31,7 @@ module tap_regs (
   logic         done_sync;
   logic         busy_sync;
   logic         refused_sync;
+  logic         start_ack_sync;
   logic [11:0]  fail;
   logic [107:0] first_fail;
   logic [122:0] status;
@@ -100,11 +103,21 @@ module tap_regs (
     end
   end
 
+  // Start request, held until the clk side has seen it
+  sync_2ff u_start_ack_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (bist_start_ack),
+    .q     (start_ack_sync)
+  );
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      bist_start_toggle <= 1'b0;
+      bist_start <= 1'b0;
+    end else if (start_ack_sync) begin
+      bist_start <= 1'b0;
     end else if (update_dr && select_control && control_shift) begin
-      bist_start_toggle <= ~bist_start_toggle;
+      bist_start <= 1'b1;
     end
   end
 
