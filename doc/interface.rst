@@ -259,7 +259,7 @@ after a rollover, OFFSET after a ``bunch_rst``). For example, the marker of epoc
 
 Records come out in order of their leads, with the lower slice as the first of
 two equal leads, except after a forced exit of an order buffer (counted in
-ORDER_FORCED). A forced record older than its epoch's first boundary gets the
+ORDER_FORCED). A forced record older than the current boundary gets the bunch
 lead v − (tb − its coarse time) modulo 2^14 and the current epoch.
 
 
