@@ -1,5 +1,5 @@
-// Chip smoke test: reset, one ring read of ID and one of STATUS, IDCODE over the TAP,
-// and a March C- run on every macro started and read through the TAP.
+// Chip smoke test: reset, ring reads of ID and STATUS, a calibration word written and read back,
+// IDCODE over the TAP, and a March C- run on every macro started and read through the TAP.
 `timescale 1ns / 1ps
 
 module core_smoke_tb;
@@ -183,6 +183,7 @@ module core_smoke_tb;
     #1000.0;
     check(ro_valid === 1'b0 && ro_data === 16'd0 && ring_out === 1'b0, "idle outputs known and low after reset");
     check(tdo === 1'bz, "tdo high-impedance after reset");
+    check(!$isunknown({ro_clk, dut.cb_cfg, dut.cb_rst_n, dut.cb_cal_pulse}), "corner block controls and ro_clk known after reset");
 
     // Ring: ID in the ring domain, STATUS through the bridge
     ring_access(1'b0, 8'h00, 16'h0000, answer);
@@ -190,6 +191,19 @@ module core_smoke_tb;
     #400.0;
     ring_access(1'b0, 8'h13, 16'h0000, answer);
     check(answer[30] === 1'b1 && answer[0] === 1'b1 && answer[16:1] === 16'h007F, $sformatf("ring STATUS read (all idle, corner locked), frame %08h", answer));
+
+    // Ring: one calibration word written and read back through the bridge
+    #400.0;
+    ring_access(1'b1, 8'h11, 16'h0105, answer);
+    check(answer[0] === 1'b1, "CAL_ADDR write acknowledged");
+    #400.0;
+    ring_access(1'b1, 8'h12, 16'hBEEF, answer);
+    check(answer[0] === 1'b1 && answer[16:1] === 16'hBEEF, "CAL_DATA write acknowledged");
+    #400.0;
+    ring_access(1'b1, 8'h11, 16'h0105, answer);
+    #400.0;
+    ring_access(1'b0, 8'h12, 16'h0000, answer);
+    check(answer[0] === 1'b1 && answer[16:1] === 16'hBEEF, $sformatf("CAL_DATA read back, frame %08h", answer));
 
     // TAP: IDCODE after Test-Logic-Reset
     tap_reset();
