@@ -51,6 +51,7 @@ module edge_queue (
   logic            issued_valid;
   logic            issued_wire;
 
+  logic [15:0]     age_offset;
   logic [15:0]     age_floor;
   logic [15:0]     age_difference;
   logic            age_drop;
@@ -131,12 +132,16 @@ module edge_queue (
   assign edge_pol = queue_data[26];
 
   // Age limit
-  // The floor is registered one cycle ahead, so it is formed from now + 1.
+  // The floor is registered one cycle ahead, so it is formed from now + 1,
+  // and the limit's share of it is registered first to keep one adder per
+  // stage. The limit is static while edges flow.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      age_offset <= '0;
       age_floor <= '0;
     end else begin
-      age_floor <= now - {2'b00, age_limit} + 16'd1;
+      age_offset <= 16'd1 - {2'b00, age_limit};
+      age_floor <= now + age_offset;
     end
   end
 

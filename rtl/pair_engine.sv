@@ -42,6 +42,7 @@ module pair_engine #(
   logic [1:0][2:1]  fallen;
   logic [1:0][23:0] lead;
   logic [1:0][1:0]  level;
+  logic [15:0]      capture_coarse;
   logic [23:0]      capture_floor;
 
   logic [2:0]  state_open;
@@ -211,13 +212,17 @@ module pair_engine #(
 
   // Slice floor
   // Every term comes from the same clock edge, so an edge or cluster that
-  // moves between terms is never missed. A stale floor is lower, so the three
+  // moves between terms is never missed. A stale floor is lower, so the two
   // compare stages only delay it. An empty term is replaced by the capture
   // floor.
-  function automatic logic [23:0] older_time(input logic [23:0] left, input logic [23:0] right);
+  function automatic logic is_older(input logic [23:0] left, input logic [23:0] right);
     logic [23:0] difference;
     difference = left - right;
-    return difference[23] ? left : right;
+    return difference[23];
+  endfunction
+
+  function automatic logic [23:0] older_time(input logic [23:0] left, input logic [23:0] right);
+    return is_older(left, right) ? left : right;
   endfunction
 
   logic [23:0] floor_queue_0;
@@ -225,35 +230,44 @@ module pair_engine #(
   logic [23:0] floor_lead_0;
   logic [23:0] floor_lead_1;
   logic [23:0] floor_record;
-  logic [23:0] floor_first_a;
-  logic [23:0] floor_first_b;
-  logic [23:0] floor_first_c;
-  logic [23:0] floor_second_a;
-  logic [23:0] floor_second_b;
+  logic [23:0] floor_queues;
+  logic [23:0] floor_leads;
+  logic [23:0] floor_other;
+  logic        queues_before_leads;
+  logic        queues_before_other;
+  logic        leads_before_other;
 
+  assign capture_floor = {capture_coarse, 8'h00};
   assign floor_queue_0 = queue_busy[0] ? queue_floor[0] : capture_floor;
   assign floor_queue_1 = queue_busy[1] ? queue_floor[1] : capture_floor;
   assign floor_lead_0 = open[0][0] ? lead[0] : capture_floor;
   assign floor_lead_1 = open[1][0] ? lead[1] : capture_floor;
   assign floor_record = record_valid ? record[43:20] : capture_floor;
 
+  // Three-way minimum, all compares side by side
+  assign queues_before_leads = is_older(floor_queues, floor_leads);
+  assign queues_before_other = is_older(floor_queues, floor_other);
+  assign leads_before_other = is_older(floor_leads, floor_other);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_floor <= '0;
-      floor_first_a <= '0;
-      floor_first_b <= '0;
-      floor_first_c <= '0;
-      floor_second_a <= '0;
-      floor_second_b <= '0;
+      capture_coarse <= '0;
+      floor_queues <= '0;
+      floor_leads <= '0;
+      floor_other <= '0;
       floor_time <= '0;
     end else begin
-      capture_floor <= {now - CAPTURE_LAG, 8'h00};
-      floor_first_a <= older_time(floor_queue_0, floor_queue_1);
-      floor_first_b <= older_time(floor_lead_0, floor_lead_1);
-      floor_first_c <= older_time(floor_record, capture_floor);
-      floor_second_a <= older_time(floor_first_a, floor_first_b);
-      floor_second_b <= floor_first_c;
-      floor_time <= older_time(floor_second_a, floor_second_b);
+      capture_coarse <= now - CAPTURE_LAG;
+      floor_queues <= older_time(floor_queue_0, floor_queue_1);
+      floor_leads <= older_time(floor_lead_0, floor_lead_1);
+      floor_other <= older_time(floor_record, capture_floor);
+      if (queues_before_leads && queues_before_other) begin
+        floor_time <= floor_queues;
+      end else if (!queues_before_leads && leads_before_other) begin
+        floor_time <= floor_leads;
+      end else begin
+        floor_time <= floor_other;
+      end
     end
   end
 
