@@ -1,0 +1,429 @@
+# Scan chains stitched by placement, after the first global placement
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 8
+
+# The flop's clock tree: the first cell up its clock net that is not a buffer,
+# inverter or clock gate, so that gated branches count with their root. The ring
+# clock mux is such a cell, so the ring domain is a tree of its own in shift.
+proc scan_clock_tree {net} {
+  set start [$net getName]
+  if {[info exists ::scan_tree_cache($start)]} {
+    return $::scan_tree_cache($start)
+  }
+  set inverted 0
+  set tree ""
+  while {$tree eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] > 0} {
+        set tree [[lindex $bterms 0] getName]
+      } else {
+        set tree "undriven:[$net getName]"
+      }
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_inv} $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set tree [$inst getName]
+    }
+    if {$net eq "NULL"} {
+      set tree "open:[$inst getName]"
+    }
+  }
+  if {$inverted} {
+    append tree " (inverted)"
+  }
+  set ::scan_tree_cache($start) $tree
+  return $tree
+}
+
+# Split {item x y} entries into parts of near equal count by halving the wider side
+proc scan_split {items parts} {
+  if {$parts <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {[llength $items] * $low_parts / $parts}]
+  return [concat [scan_split [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] \
+                 [scan_split [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
+}
+
+# New cell at a point, kept inside the core; detailed placement legalizes it later
+proc scan_place {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Buffer tree over {iterm x y} loads, at most eight loads a buffer, the kit's
+# fanout limit, with each subtree filled before another is started. Returns the
+# top buffer's input as {iterm x y}.
+proc scan_enable_tree {loads} {
+  set block [ord::get_db_block]
+  set count [llength $loads]
+  if {$count > 8} {
+    set reach 8
+    while {$reach * 8 < $count} {
+      set reach [expr {$reach * 8}]
+    }
+    set children {}
+    foreach group [scan_split $loads [expr {($count + $reach - 1) / $reach}]] {
+      lappend children [scan_enable_tree $group]
+    }
+    set loads $children
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+  } else {
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+  }
+  set index [incr ::scan_enable_buffers]
+  set buffer [odb::dbInst_create $block $master u_scan_enable_buf_$index]
+  set net [odb::dbNet_create $block scan_enable_$index]
+  [$buffer findITerm X] connect $net
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign $load iterm load_x load_y
+    $iterm disconnect
+    $iterm connect $net
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  scan_place $buffer $x $y
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# Output net of a cell, made where the output is open
+proc scan_output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] scan_q_[incr ::scan_open_outputs]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Scan flops, their places and clock trees
+set scan_master_names {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+array unset ::scan_tree_cache
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_master_names} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    utl::error FLW 711 "scan_stitch: [$inst getName] is not placed"
+  }
+  set box [$inst getBBox]
+  set x($inst) [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y($inst) [expr {([$box yMin] + [$box yMax]) / 2}]
+  set tree($inst) [scan_clock_tree [[$inst findITerm CLK] getNet]]
+  lappend flops $inst
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  utl::error FLW 712 "scan_stitch: $flop_count scan flops, fewer than $chain_count chains"
+}
+
+# Synchronizers: a first stage is always followed by its own second stage, so that
+# no chain ends or changes clock tree right after a first stage
+set first_stages {}
+foreach inst $flops {
+  if {![regexp {sync.*stage1} [$inst getName]]} {
+    continue
+  }
+  lappend first_stages $inst
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [info exists tree($load)]
+        && [regexp {stage2} [$load getName]]} {
+      set second_stage($inst) $load
+      set paired($load) 1
+    }
+  }
+}
+
+# Units of one flop, or a synchronizer's two stages, in rising y
+set units {}
+foreach inst $flops {
+  if {[info exists paired($inst)]} {
+    continue
+  }
+  set members [list $inst]
+  if {[info exists second_stage($inst)]} {
+    lappend members $second_stage($inst)
+  }
+  lappend units [list $x($inst) $y($inst) $members]
+}
+set units [lsort -integer -index 1 $units]
+
+# Bands of equal flop count from south to north, each one chain. The band's
+# chain is the one whose scan-out pad comes at the same rank up the east edge.
+set out_order {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set pad [$block findInst u_pad_ro_data_$k]
+  lappend out_order [list $k [lindex [[$pad findITerm c2p] getAvgXY] 2]]
+}
+set out_order [lmap item [lsort -integer -index 1 $out_order] {lindex $item 0}]
+
+set band_units [lrepeat $chain_count {}]
+set band 0
+set taken 0
+foreach unit $units {
+  set limit [expr {$flop_count * ($band + 1) / $chain_count}]
+  if {$taken >= $limit && $band < $chain_count - 1} {
+    incr band
+  }
+  lset band_units $band [concat [lindex $band_units $band] [list $unit]]
+  incr taken [llength [lindex $unit 2]]
+}
+
+# Order inside a band: columns from west to east, up and down in turn. Flops of a
+# minor clock tree form one block, put in after the major tree's flop nearest it,
+# so that a chain changes tree at most twice for each minor tree.
+set column_width [expr {50 * $dbu}]
+proc scan_snake {units x0 width} {
+  set keyed {}
+  foreach unit $units {
+    lassign $unit x y
+    set column [expr {($x - $x0) / $width}]
+    set key [expr {$column * 100000000 + ($column % 2 ? 99999999 - $y : $y)}]
+    lappend keyed [list $key $unit]
+  }
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+
+set chains [lrepeat $chain_count {}]
+for {set band 0} {$band < $chain_count} {incr band} {
+  set by_tree [dict create]
+  foreach unit [lindex $band_units $band] {
+    dict lappend by_tree $tree([lindex $unit 2 0]) $unit
+  }
+  set major ""
+  dict for {name members} $by_tree {
+    if {$major eq "" || [llength $members] > [llength [dict get $by_tree $major]]} {
+      set major $name
+    }
+  }
+  set sequence [scan_snake [dict get $by_tree $major] [$core xMin] $column_width]
+  dict for {name members} $by_tree {
+    if {$name eq $major} {
+      continue
+    }
+    set block_units [scan_snake $members [$core xMin] $column_width]
+    lassign [lindex $block_units 0] block_x block_y
+    set nearest 0
+    set best -1
+    set index 0
+    foreach unit $sequence {
+      lassign $unit unit_x unit_y
+      set distance [expr {abs($unit_x - $block_x) + abs($unit_y - $block_y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    set sequence [linsert $sequence [expr {$nearest + 1}] {*}$block_units]
+  }
+  set elements {}
+  foreach unit $sequence {
+    lappend elements {*}[lindex $unit 2]
+  }
+  lset chains [lindex $out_order $band] $elements
+}
+
+# A first stage without its second stage in the chains must not end one or
+# stand last before a change of tree
+for {set k 0} {$k < $chain_count} {incr k} {
+  set elements [lindex $chains $k]
+  set last [expr {[llength $elements] - 1}]
+  for {set i 1} {$i <= $last} {incr i} {
+    set inst [lindex $elements $i]
+    if {[lsearch -exact $first_stages $inst] < 0 || [info exists second_stage($inst)]} {
+      continue
+    }
+    if {$i == $last || $tree([lindex $elements [expr {$i + 1}]]) ne $tree($inst)} {
+      set elements [lreplace $elements [expr {$i - 1}] $i $inst [lindex $elements [expr {$i - 1}]]]
+      puts "scan_stitch: moved [$inst getName] back one place in chain $k"
+    }
+  }
+  lset chains $k $elements
+}
+
+# Pads and test signals
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+set tie_high_master [$db findMaster sg13g2_tiehi]
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+set mux_master [$db findMaster sg13g2_mux2_2]
+set buffer_master [$db findMaster sg13g2_buf_2]
+
+# Chains
+set chain_file [expr {[info exists ::env(RESULTS_DIR)] ? "$::env(RESULTS_DIR)/scan_chains.tsv" : "scan_chains.tsv"}]
+set report [open $chain_file w]
+puts $report "chain\tposition\tkind\tinstance\tclock_tree"
+set lockup_count 0
+set wire_total 0
+set lengths {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set elements [lindex $chains $k]
+
+  # Scan-in from the discriminator pad, through a buffer beside it
+  set in_pad [$block findInst u_pad_disc_$k]
+  set in_pin [$in_pad findITerm p2c]
+  lassign [$in_pin getAvgXY] ok pin_x pin_y
+  set in_buffer [odb::dbInst_create $block $buffer_master u_scan_in_buf_$k]
+  [$in_buffer findITerm A] connect [$in_pin getNet]
+  set previous_net [odb::dbNet_create $block scan_in_$k]
+  [$in_buffer findITerm X] connect $previous_net
+  scan_place $in_buffer $pin_x $pin_y
+  puts $report "$k\t0\tscan_in\t[$in_pad getName]\t-"
+
+  set previous ""
+  set position 1
+  set wire 0
+  set from_x $pin_x
+  set from_y $pin_y
+  foreach inst $elements {
+    # Lockup latch where the chain changes clock tree, open while the launching clock is low
+    if {$previous ne "" && $tree($previous) ne $tree($inst)} {
+      incr lockup_count
+      set lockup [odb::dbInst_create $block $lockup_master u_scan_lockup_$lockup_count]
+      set tie [odb::dbInst_create $block $tie_high_master u_scan_lockup_tie_$lockup_count]
+      set tie_net [odb::dbNet_create $block scan_lockup_tie_$lockup_count]
+      [$tie findITerm L_HI] connect $tie_net
+      [$lockup findITerm RESET_B] connect $tie_net
+      [$lockup findITerm D] connect $previous_net
+      [$lockup findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      set previous_net [odb::dbNet_create $block scan_lockup_$lockup_count]
+      [$lockup findITerm Q] connect $previous_net
+      scan_place $lockup $x($previous) $y($previous)
+      scan_place $tie $x($previous) $y($previous)
+      puts $report "$k\t$position\tlockup\t[$lockup getName]\t$tree($previous)"
+      incr position
+    }
+    set scan_in [$inst findITerm SCD]
+    $scan_in disconnect
+    $scan_in connect $previous_net
+    set previous_net [scan_output_net $inst Q]
+    set previous $inst
+    set wire [expr {$wire + abs($x($inst) - $from_x) + abs($y($inst) - $from_y)}]
+    set from_x $x($inst)
+    set from_y $y($inst)
+    puts $report "$k\t$position\tflop\t[$inst getName]\t$tree($inst)"
+    incr position
+  }
+
+  # Scan-out on the readout pad, through a test mode mux beside it
+  set out_pad [$block findInst u_pad_ro_data_$k]
+  set out_pin [$out_pad findITerm c2p]
+  lassign [$out_pin getAvgXY] ok pin_x pin_y
+  set function_net [$out_pin getNet]
+  set mux [odb::dbInst_create $block $mux_master u_scan_out_mux_$k]
+  [$mux findITerm A0] connect $function_net
+  [$mux findITerm A1] connect $previous_net
+  [$mux findITerm S] connect $test_mode_net
+  $out_pin disconnect
+  set pad_net [odb::dbNet_create $block scan_out_$k]
+  [$mux findITerm X] connect $pad_net
+  $out_pin connect $pad_net
+  scan_place $mux $pin_x $pin_y
+  puts $report "$k\t$position\tscan_out\t[$out_pad getName]\t-"
+
+  set wire [expr {($wire + abs($pin_x - $from_x) + abs($pin_y - $from_y)) / $dbu}]
+  set wire_total [expr {$wire_total + $wire}]
+  lappend lengths [llength $elements]
+  puts [format "scan_stitch: chain %d  %5d flops  in %-14s out %-17s  %6d um" \
+    $k [llength $elements] [$in_pad getName] [$out_pad getName] $wire]
+}
+close $report
+
+# Scan enable: test_mode and the ninth discriminator pad, through a buffer tree
+set enable_pad [$block findInst u_pad_disc_8]
+set enable_pin [$enable_pad findITerm p2c]
+lassign [$enable_pin getAvgXY] ok pin_x pin_y
+set enable_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] u_scan_enable_and]
+[$enable_gate findITerm A] connect $test_mode_net
+[$enable_gate findITerm B] connect [$enable_pin getNet]
+set enable_net [odb::dbNet_create $block scan_enable]
+[$enable_gate findITerm X] connect $enable_net
+scan_place $enable_gate $pin_x $pin_y
+
+set enable_loads {}
+foreach inst $flops {
+  lappend enable_loads [list [$inst findITerm SCE] $x($inst) $y($inst)]
+}
+set ::scan_enable_buffers 0
+set top [scan_enable_tree $enable_loads]
+[lindex $top 0] connect $enable_net
+
+# Clock gates pass the clock in test mode
+set gates_tied 0
+set gates_total 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_slgcp} [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates_total
+  set enable_pin [$inst findITerm SCE]
+  set net [$enable_pin getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$net eq "NULL" || ($driver ne "NULL" && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]])} {
+    $enable_pin disconnect
+    $enable_pin connect $test_mode_net
+    incr gates_tied
+  }
+}
+
+# Ties left from the scan swap drive nothing now
+set ties_removed 0
+foreach inst [$block getInsts] {
+  if {![string match u_scan_tie_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm L_LO] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+    utl::error FLW 713 "scan_stitch: [$net getName] still has loads"
+  }
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr ties_removed
+}
+
+# Report
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
+set trees [lsort -unique [lmap inst $flops {set tree($inst)}]]
+puts "scan_stitch: $flop_count flops in $chain_count chains of $shortest to $longest ([format %.2f $spread]% apart)"
+puts "scan_stitch: [llength $trees] clock trees: [join $trees {, }]"
+puts "scan_stitch: $lockup_count lockup latches, $::scan_enable_buffers scan enable buffers, [format %.0f $wire_total] um of chain wire"
+puts "scan_stitch: $gates_tied of $gates_total clock gates put on test_mode, $ties_removed ties removed"
+puts "scan_stitch: chains written to $chain_file"
+if {$spread > 2.0} {
+  utl::error FLW 714 "scan_stitch: chain lengths are more than 2% apart"
+}
