@@ -1,9 +1,9 @@
 // Oldest-first arbiter over the six pending heads of a slice.
-// Every pair of heads is compared once by its 21-bit {coarse, fine} time,
-// modulo 2^21, so all fifteen comparisons run side by side. A head wins when
-// it goes precedes every other valid head, ties going to the lower
-// discriminator. The winner is granted back to the capture stage and
-// registered here with its calibration address.
+// Every pair of heads is compared once by its {coarse, fine} time, so all
+// fifteen comparisons run side by side. A head wins when it goes ahead of
+// every other valid head, ties going to the lower discriminator. The winner
+// is granted back to the capture stage and registered here with its
+// calibration address.
 module edge_arbiter (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,7 +19,10 @@ module edge_arbiter (
   output logic             edge_pol
 );
 
-  logic [5:0][20:0] head_time;
+  // Fewer than twelve edges can be ahead of a pending edge and one is granted
+  // every cycle, so all heads lie within 13 cycles of each other. We compare
+  // {coarse[4:0], fine} modulo 2^10, which orders them as the full time would.
+  logic [5:0][9:0]  head_time;
   logic [5:0][5:0]  precedes;
   logic [2:0]       chosen_disc;
   logic [15:0]      chosen_coarse;
@@ -27,19 +30,19 @@ module edge_arbiter (
   logic             chosen_pol;
 
   for (genvar disc = 0; disc < 6; disc++) begin : g_time
-    assign head_time[disc] = {head_coarse[disc], head_fine[disc]};
+    assign head_time[disc] = {head_coarse[disc][4:0], head_fine[disc]};
   end
 
   // Pairwise order
   // precedes[i][j] is set when head i goes ahead of head j.
   always_comb begin
-    logic [20:0] difference;
+    logic [9:0] difference;
     precedes = '1;
     for (int low = 0; low < 6; low++) begin
       for (int high = low + 1; high < 6; high++) begin
         difference = head_time[high] - head_time[low];
-        precedes[low][high] = ~difference[20];
-        precedes[high][low] = difference[20];
+        precedes[low][high] = ~difference[9];
+        precedes[high][low] = difference[9];
       end
     end
   end
