@@ -32,6 +32,7 @@ module hit_capture (
 
   logic [5:0]       drop;
   logic [5:0]       drop_delayed;
+  logic [2:0]       drop_count;
   logic [2:0]       drop_total;
   logic [16:0]      drop_sum;
 
@@ -99,10 +100,11 @@ module hit_capture (
   assign empty = ~|capture_valid & ~|head_valid;
 
   // Drop counter
+  // Drops are registered, then summed, then added, one step per cycle.
   always_comb begin
-    drop_total = '0;
+    drop_count = '0;
     for (int disc = 0; disc < 6; disc++) begin
-      drop_total = drop_total + 3'(drop_delayed[disc]);
+      drop_count = drop_count + 3'(drop_delayed[disc]);
     end
   end
 
@@ -111,9 +113,11 @@ module hit_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_delayed <= '0;
+      drop_total <= '0;
       count_capture_drop <= '0;
     end else begin
       drop_delayed <= drop;
+      drop_total <= drop_count;
       count_capture_drop <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
     end
   end

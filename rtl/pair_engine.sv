@@ -51,6 +51,7 @@ module pair_engine #(
   logic [1:0]  state_level;
   logic        active;
 
+  logic [1:0][23:0] wire_span;
   logic [23:0] edge_span;
   logic [23:0] idle_span;
   logic        edge_late;
@@ -79,7 +80,11 @@ module pair_engine #(
   assign active = state_open[0];
 
   // Spans against the lead, cut when 20'hFFFFF or more
-  assign edge_span = edge_time - state_lead;
+  // The edge span is formed for both wires and selected afterwards, which
+  // keeps the slot select out of the subtractor's path.
+  assign wire_span[0] = edge_time - lead[0];
+  assign wire_span[1] = edge_time - lead[1];
+  assign edge_span = wire_span[edge_wire];
   assign idle_span = capture_floor - state_lead;
   assign edge_late = ~edge_span[23] & ((|edge_span[22:20]) | (&edge_span[19:0]));
   assign idle_late = ~idle_span[23] & ((|idle_span[22:20]) | (&idle_span[19:0]));
