@@ -1,6 +1,7 @@
 // Converts records from the free-running time base to bunch time at the root of the merge tree.
 // Boundaries (rollovers and bunch resets) wait in a four-entry table and are retired one per
-// cycle once the record at the root, or the watermark when no record waits, has reached them.
+// cycle once the record at the root has reached them. With no record at the root and no slice
+// offering a head, a boundary is also retired once the watermark of two cycles ago has passed it.
 // The current boundary turns a lead into bunch count and epoch, and a marker record is written
 // ahead of every record whose epoch differs from the last one written.
 module epoch_table (
@@ -12,6 +13,7 @@ module epoch_table (
   input  logic [15:0] boundary_epoch,
   output logic        nearly_full,
   input  logic [23:0] watermark,
+  input  logic        heads_idle,
   input  logic        record_valid,
   input  logic [49:0] record,
   output logic        record_taken,
@@ -33,6 +35,7 @@ module epoch_table (
   logic [15:0] lead_coarse;
   logic [15:0] record_gap;
   logic [15:0] watermark_gap;
+  logic [15:0] watermark_delayed [2];
   logic        head_due;
   logic        retire;
   logic        marker_needed;
@@ -70,10 +73,23 @@ module epoch_table (
   assign nearly_full = ({1'b0, count} + {3'd0, boundary_valid}) >= 4'd3;
 
   // Retire decision
+  // A record older than the watermark can still sit in an order buffer, but then its slice
+  // offers a valid head. The slices judge eligibility by the watermark of the cycle before, and
+  // heads_idle is one cycle late, so we compare with the watermark of two cycles ago.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watermark_delayed[0] <= '0;
+      watermark_delayed[1] <= '0;
+    end else begin
+      watermark_delayed[0] <= watermark[23:8];
+      watermark_delayed[1] <= watermark_delayed[0];
+    end
+  end
+
   assign lead_coarse = record[43:28];
   assign record_gap = lead_coarse - pending_time[read_pointer];
-  assign watermark_gap = watermark[23:8] - pending_time[read_pointer];
-  assign head_due = record_valid ? ~record_gap[15] : ~watermark_gap[15];
+  assign watermark_gap = watermark_delayed[1] - pending_time[read_pointer];
+  assign head_due = record_valid ? ~record_gap[15] : (heads_idle & ~watermark_gap[15]);
   assign retire = (count != 3'd0) & head_due;
 
   always_ff @(posedge clk or negedge rst_n) begin

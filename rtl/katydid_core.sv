@@ -79,6 +79,7 @@ module katydid_core #(
   logic [5:0]   head_valid;
   logic [49:0]  head_record [6];
   logic [5:0]   head_pop;
+  logic         heads_idle;
   logic [5:0]   slice_idle;
   logic [15:0]  cal_rdata [6];
   logic [15:0]  count_capture_drop [6];
@@ -516,6 +517,7 @@ module katydid_core #(
     .head_valid   (head_valid),
     .head_record  (head_record),
     .head_pop     (head_pop),
+    .heads_idle   (heads_idle),
     .floor_time   (floor_time),
     .watermark    (watermark),
     .fifo_count   (fifo_count),
@@ -534,6 +536,7 @@ module katydid_core #(
     .boundary_epoch (boundary_epoch),
     .nearly_full    (table_nearly_full),
     .watermark      (watermark),
+    .heads_idle     (heads_idle),
     .record_valid   (record_valid),
     .record         (record),
     .record_taken   (record_taken),

@@ -9,6 +9,7 @@ module merge_tree (
   input  logic [5:0]  head_valid,
   input  logic [49:0] head_record [6],
   output logic [5:0]  head_pop,
+  output logic        heads_idle,
   input  logic [23:0] floor_time [6],
   output logic [23:0] watermark,
   input  logic [4:0]  fifo_count,
@@ -167,6 +168,15 @@ module merge_tree (
       record <= '0;
     end else if (stage3 && root_valid) begin
       record <= root_record;
+    end
+  end
+
+  // No slice offering a head, for the epoch table
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      heads_idle <= 1'b1;
+    end else begin
+      heads_idle <= ~|head_valid;
     end
   end
 
