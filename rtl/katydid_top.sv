@@ -1,20 +1,20 @@
 // Chip top: pad ring, corner block and core
 module katydid_top (
-  inout  wire [35:0] disc,
+  input  wire [35:0] disc,
   output wire [15:0] ro_data,
   output wire        ro_valid,
   output wire        ro_clk,
-  inout  wire        clk,
-  inout  wire        rst_n,
-  inout  wire        bunch_rst,
-  inout  wire        test_mode,
-  inout  wire        ring_clk,
-  inout  wire        ring_in,
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        bunch_rst,
+  input  wire        test_mode,
+  input  wire        ring_clk,
+  input  wire        ring_in,
   output wire        ring_out,
-  inout  wire        tck,
-  inout  wire        tms,
-  inout  wire        tdi,
-  inout  wire        trst_n,
+  input  wire        tck,
+  input  wire        tms,
+  input  wire        tdi,
+  input  wire        trst_n,
   output wire        tdo
 );
 

@@ -4,6 +4,7 @@ set -euo pipefail
 ROOT="$(cd "$(dirname "$0")/../.." && pwd)"
 BUILD="${BUILD:-$ROOT/build/core/smoke}"
 KIT="$PDK_ROOT/ihp-sg13g2/libs.ref"
+PAD_MODELS="${PAD_MODELS:-$ROOT/build/models/io_models.v}"
 mkdir -p "$BUILD"
 
 RTL=$(ls "$ROOT"/rtl/*.sv | grep -v '/tdc_corner.sv$')
@@ -11,7 +12,7 @@ RTL=$(ls "$ROOT"/rtl/*.sv | grep -v '/tdc_corner.sv$')
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   -DFUNCTIONAL --top-module core_smoke_tb --Mdir "$BUILD/obj" -o core_smoke \
   "$ROOT/tests/unit/core_smoke_tb.sv" "$ROOT/corner/tdc_corner_model.sv" $RTL \
-  "$KIT/sg13g2_io/verilog/sg13g2_io.v" \
+  "$PAD_MODELS" \
   "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v" "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
   "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
