@@ -185,12 +185,14 @@ module ring_bridge (
   end
 
   // Clock domain registers
+  // A table-loaded bit set while the memory test runs would survive over zeroed tables,
+  // so such a write is ignored.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_loaded <= '0;
     end else if (clear_tables) begin
       table_loaded <= '0;
-    end else if (access && frame_write && (frame_address == 8'h10)) begin
+    end else if (access && frame_write && (frame_address == 8'h10) && !bist_busy) begin
       table_loaded <= table_loaded | frame_data[5:0];
     end
   end
