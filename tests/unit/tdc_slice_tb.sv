@@ -468,7 +468,7 @@ module tdc_slice_tb;
     watermark_hold = 1'b1;
     age_limit = 14'd200;
     step(8);
-    for (int pulse = 0; pulse < 6; pulse++) begin
+    for (int pulse = 0; pulse < ORDER_DEPTH + 2; pulse++) begin
       time_a = put(0, 1'b1, 1);
       step(1);
       time_a = put(0, 1'b0, 9);
@@ -483,8 +483,8 @@ module tdc_slice_tb;
       step(1);
     end
     step(10);
-    // The buffer and the output register hold five records, the rest of the
-    // pulses wait in the queue, and 124 of the 200 edges still fit.
+    // The buffer and the output register fill up, the last two pulses wait in
+    // the queue, and 124 of the 200 edges still fit.
     check(count_queue_drop == 16'd76, $sformatf("queue drops counted (%0d)", count_queue_drop));
 
     // Forced exits, then ageing edges
