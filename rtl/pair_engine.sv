@@ -39,6 +39,7 @@ module pair_engine #(
   localparam logic [15:0] CAPTURE_LAG = 16'd192;
 
   logic [1:0][2:0]  open;
+  logic [1:0][2:0]  seen;
   logic [1:0][2:1]  fallen;
   logic [1:0][23:0] lead;
   logic [1:0][1:0]  level;
@@ -46,6 +47,7 @@ module pair_engine #(
   logic [23:0]      capture_floor;
 
   logic [2:0]  state_open;
+  logic [2:0]  state_seen;
   logic [2:1]  state_fallen;
   logic [23:0] state_lead;
   logic [1:0]  state_level;
@@ -60,11 +62,13 @@ module pair_engine #(
   logic [23:0] cut_lead;
   logic [2:0]  threshold_mask;
   logic        open_hit;
+  logic        seen_hit;
   logic        fallen_hit;
   logic [1:0]  edge_level;
   logic        output_ready;
 
   logic [2:0]  next_open;
+  logic [2:0]  next_seen;
   logic [2:1]  next_fallen;
   logic [23:0] next_lead;
   logic [1:0]  next_level;
@@ -74,6 +78,7 @@ module pair_engine #(
 
   // Slot wire state
   assign state_open = open[edge_wire];
+  assign state_seen = seen[edge_wire];
   assign state_fallen = fallen[edge_wire];
   assign state_lead = lead[edge_wire];
   assign state_level = level[edge_wire];
@@ -95,6 +100,7 @@ module pair_engine #(
 
   assign threshold_mask = 3'b001 << edge_threshold;
   assign open_hit = |(state_open & threshold_mask);
+  assign seen_hit = |(state_seen & threshold_mask);
   assign fallen_hit = |({state_fallen, 1'b0} & threshold_mask);
   assign edge_level = edge_threshold + 2'd1;
   assign output_ready = ~record_valid | ~order_full;
@@ -102,6 +108,7 @@ module pair_engine #(
   // Pairing rules
   always_comb begin
     next_open = state_open;
+    next_seen = state_seen;
     next_fallen = state_fallen;
     next_lead = state_lead;
     next_level = state_level;
@@ -123,7 +130,7 @@ module pair_engine #(
       edge_retry = 1'b1;
     end else if (edge_valid && edge_pol) begin
       edge_done = 1'b1;
-      if (open_hit) begin
+      if (open_hit && seen_hit) begin
         // R4, trailing edge lost
         pair_error = 1'b1;
         if (threshold_mask[0]) begin
@@ -131,23 +138,31 @@ module pair_engine #(
           next_lead = edge_time;
           next_level = 2'd1;
           next_open = 3'b001;
+          next_seen = 3'b001;
           next_fallen = '0;
         end
+      end else if (open_hit) begin
+        // Implied threshold now seen, earlier edge leads
+        next_seen = state_seen | threshold_mask;
+        next_lead = edge_span[23] ? edge_time : state_lead;
       end else if (!active) begin
         // R1, new cluster
         next_lead = edge_time;
         next_level = edge_level;
         next_open = {threshold_mask[2], |threshold_mask[2:1], 1'b1};
+        next_seen = threshold_mask;
       end else if (fallen_hit) begin
         // R3, pile-up
         emit = 1'b1;
         next_lead = edge_time;
         next_level = edge_level;
         next_open = state_open | threshold_mask;
+        next_seen = state_seen | threshold_mask;
         next_fallen = '0;
       end else begin
         // R2, higher threshold
         next_open = state_open | threshold_mask;
+        next_seen = state_seen | threshold_mask;
         next_level = (edge_level > state_level) ? edge_level : state_level;
       end
     end else if (edge_valid) begin
@@ -158,16 +173,19 @@ module pair_engine #(
       end else if (!threshold_mask[0]) begin
         // R5, higher threshold closes
         next_open = state_open & ~threshold_mask;
+        next_seen = state_seen & ~threshold_mask;
         next_fallen = state_fallen | threshold_mask[2:1];
       end else begin
         // R6, cluster ends
         emit = 1'b1;
         next_open = '0;
+        next_seen = '0;
         next_fallen = '0;
       end
     end else if (!queue_busy[edge_wire] && stopped_empty) begin
       // Stopped slice, open cluster discarded
       next_open = '0;
+      next_seen = '0;
       next_fallen = '0;
     end else if (!queue_busy[edge_wire] && active && idle_late) begin
       // R0 on an empty queue
@@ -182,11 +200,13 @@ module pair_engine #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         open[w] <= '0;
+        seen[w] <= '0;
         fallen[w] <= '0;
         lead[w] <= '0;
         level[w] <= '0;
       end else if (edge_wire == w) begin
         open[w] <= next_open;
+        seen[w] <= next_seen;
         fallen[w] <= next_fallen;
         lead[w] <= next_lead;
         level[w] <= next_level;
