@@ -1,0 +1,89 @@
+# Loads, drivers, port budgets and crossings; sourced after the mode's case analysis
+
+source /opt/signoff/sdc.tcl
+
+# Variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Board
+set_load 10.0 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+set core_inputs [get_ports {rst_n bunch_rst test_mode ring_in}]
+set core_outputs [get_ports {ro_data[*] ro_valid ring_out}]
+set tap_inputs [get_ports {tms tdi}]
+
+# TAP, 45% of tck outside in every mode
+set outside [at_mean_arrival tck]
+set_input_delay {*}$outside -max [expr {0.45 * $tck_period}] $tap_inputs
+set_input_delay {*}$outside -min 0.0 $tap_inputs
+set_output_delay {*}$outside -max [expr {0.45 * $tck_period}] [get_ports tdo]
+set_output_delay {*}$outside -min 0.0 [get_ports tdo]
+
+# trst_n resets the TAP at any time; its release is bounded to one tck period at the flops.
+set_max_delay -ignore_clock_latency -from [get_ports trst_n] 10.0
+# trst_n is asynchronous, so it has no hold relation to tck.
+set_false_path -hold -from [get_ports trst_n]
+
+# BIST start and results cross between tck and clk through synchronizers held stable by handshake.
+set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] 8.3
+# The tck to clk crossing ends on a synchronizer, which has no hold relation.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+# BIST results are held stable before their synchronized done reaches tck.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 8.3
+# The clk to tck crossing ends on a synchronizer or on held data, so it has no hold relation.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+if {$mode eq "shift"} {
+    # Scan shift, every other port at 45% of the shift period outside
+    set outside [at_mean_arrival clk]
+    set scan_inputs [get_ports {disc[*] rst_n bunch_rst test_mode ring_in}]
+    set scan_outputs [get_ports {ro_data[*] ro_valid ro_clk ring_out}]
+    set_input_delay {*}$outside -max [expr {0.45 * $core_period}] $scan_inputs
+    set_input_delay {*}$outside -min 0.0 $scan_inputs
+    set_output_delay {*}$outside -max [expr {0.45 * $core_period}] $scan_outputs
+    set_output_delay {*}$outside -min 0.0 $scan_outputs
+    return
+}
+
+# Readout, data and valid within 1.2 ns of the forwarded clock's rising edge at the pads
+set readout [get_ports {ro_data[*] ro_valid}]
+set_output_delay -clock ro_clk -max -1.2 $readout
+set_output_delay -clock ro_clk -min 1.2 $readout
+# Data launches on the clk edge at which ro_clk rises, so setup is checked on that same edge.
+set_multicycle_path 0 -setup -start -from [get_clocks clk] -to $readout
+# Hold is checked on the same edge as setup, which keeps data from moving before the window opens.
+set_multicycle_path -1 -hold -start -from [get_clocks clk] -to $readout
+
+# Ring, 45% of the ring period outside
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max [expr {0.45 * $ring_period}] [get_ports ring_in]
+set_input_delay {*}$outside -min 0.0 [get_ports ring_in]
+set_output_delay {*}$outside -max [expr {0.45 * $ring_period}] [get_ports ring_out]
+set_output_delay {*}$outside -min 0.0 [get_ports ring_out]
+
+# Static test input, held by case analysis
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max [expr {0.45 * $core_period}] [get_ports test_mode]
+set_input_delay {*}$outside -min 0.0 [get_ports test_mode]
+
+# rst_n asserts at any time and is released through a synchronizer in each domain; one core period bounds its wire.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 8.3
+# rst_n is asynchronous, so it has no hold relation to any clock.
+set_false_path -hold -from [get_ports rst_n]
+# bunch_rst is an asynchronous event that enters a synchronizer; one core period bounds its wire.
+set_max_delay -ignore_clock_latency -from [get_ports bunch_rst] 8.3
+# bunch_rst is asynchronous, so it has no hold relation to clk.
+set_false_path -hold -from [get_ports bunch_rst]
+
+# Ring registers and the clk domain exchange data through a level handshake with synchronizers.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 8.3
+# The ring to clk crossing ends on a synchronizer or on data held by the handshake, so it has no hold relation.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The clk domain answers the ring through the same handshake.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 8.3
+# The clk to ring crossing ends on a synchronizer or on held data, so it has no hold relation.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
