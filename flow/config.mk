@@ -1,0 +1,52 @@
+# Katydid layout settings for the ORFS flow on ihp-sg13g2
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = katydid_top
+export DESIGN_NICKNAME = katydid
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOOR_DIR ?= $(PROJECT_DIR)/build/flow/floorplan
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# Views of the macros and the corner block at each corner
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+                         $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                         $(PROJECT_DIR)/corner/tdc_corner.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
+                              $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                              $(PROJECT_DIR)/corner/tdc_corner_slow.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(PROJECT_DIR)/corner/tdc_corner_typ.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib \
+                              $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                              $(PROJECT_DIR)/corner/tdc_corner_fast.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds \
+                        $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+# Floorplan, derived from the netlist by flow/floorplan.py
+-include $(FLOOR_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOOR_DIR)/pad_ring.tcl
+export MACRO_PLACEMENT_TCL = $(FLOOR_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export DONT_BUFFER_PORTS = 1
+
+# Power grid
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# Routing, signals on Metal1 to Metal5
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
