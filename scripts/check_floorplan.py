@@ -28,6 +28,7 @@ def default_lefs():
     platform = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
     sram = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
     return [platform / "lef" / "sg13g2_stdcell.lef", platform / "lef" / "sg13g2_io.lef",
+            platform / "lef" / "bondpad_70x70.lef",
             sram / "RM_IHPSG13_1P_256x16_c2_bm_bist.lef", sram / "RM_IHPSG13_2P_256x32_c2_bm_bist.lef",
             ROOT / "corner" / "tdc_corner.lef"]
 
@@ -60,13 +61,14 @@ def read_def(path):
     if not units or not die:
         raise ValueError("no UNITS or DIEAREA")
     scale = float(units.group(1))
-    design = {"die": [int(value) / scale for value in die.groups()], "rows": [], "components": {}, "nets": {}}
+    design = {"die": [int(value) / scale for value in die.groups()], "rows": [], "components": {}, "nets": {},
+              "blockages": []}
 
     for row in re.finditer(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                            text, re.M):
         x, y, orient, count_x, count_y, step_x, step_y = row.groups()
         design["rows"].append((int(x) / scale, int(y) / scale,
-                               int(count_x) * int(step_x) / scale, int(count_y) * max(int(step_y), 1) / scale))
+                               int(count_x) * int(step_x) / scale, int(count_y) * ROW_HEIGHT))
 
     section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
@@ -85,6 +87,14 @@ def read_def(path):
                 component["y"] = int(words[index + 3]) / scale
                 component["orient"] = words[index + 5]
         design["components"][words[1]] = component
+
+    section = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        for statement in section.group(1).split(";"):
+            if "PLACEMENT" not in statement:
+                continue
+            for box in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+                design["blockages"].append(tuple(int(value) / scale for value in box))
 
     section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
     if section:
@@ -135,6 +145,10 @@ def footprint(component, masters):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
 def check_geometry(design, masters, final, report):
     components = design["components"]
     unknown = sorted({c["master"] for c in components.values()} - set(masters))
@@ -152,32 +166,39 @@ def check_geometry(design, masters, final, report):
     report.item("square core", abs(width - height) <= ROW_HEIGHT,
                 f"{width:.2f} x {height:.2f} um, sides within one row height ({ROW_HEIGHT} um)")
 
-    # Corner block keep-out
+    # Corner block keep-out: the largest placement blockage that holds the block, or the block alone
     corner = components.get("u_corner")
     keep_out = 0.0
     if corner is None or corner["status"] == "UNPLACED":
         report.item("corner block", False, "u_corner is missing or unplaced")
     else:
-        box = footprint(corner, masters)
-        keep_out = max(0.0, min(box[2], core[2]) - max(box[0], core[0])) * \
-            max(0.0, min(box[3], core[3]) - max(box[1], core[1]))
+        block = footprint(corner, masters)
+        box = block
+        for blockage in design["blockages"]:
+            holds = blockage[0] <= block[0] and blockage[1] <= block[1] and \
+                blockage[2] >= block[2] and blockage[3] >= block[3]
+            if holds and area(blockage) > area(box):
+                box = blockage
+        keep_out = area((max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3])))
         share = 100.0 * keep_out / (width * height)
-        southwest = abs(box[0] - core[0]) <= 1.0 and abs(box[1] - core[1]) <= 1.0
+        southwest = abs(box[0] - core[0]) <= 1.0 and abs(box[1] - core[1]) <= 1.0 and \
+            abs(block[0] - core[0]) <= 1.0 and abs(block[1] - core[1]) <= 1.0
         report.item("corner block at southwest", southwest,
-                    f"lower left ({box[0]:.2f}, {box[1]:.2f}), core ({core[0]:.2f}, {core[1]:.2f})")
-        report.item("corner block share", abs(share - CORNER_SHARE) <= CORNER_TOLERANCE,
-                    f"{share:.2f}% of the core, target {CORNER_SHARE}% +- {CORNER_TOLERANCE}")
+                    f"block and keep-out from ({block[0]:.2f}, {block[1]:.2f}), core from ({core[0]:.2f}, {core[1]:.2f})")
+        report.item("corner keep-out share", abs(share - CORNER_SHARE) <= CORNER_TOLERANCE,
+                    f"{box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um, {share:.2f}% of the core, "
+                    f"target {CORNER_SHARE}% +- {CORNER_TOLERANCE}")
 
     # Utilization: standard cells without fill and decap, and SRAMs, over the core outside the keep-out
     cells = 0.0
     srams = 0.0
     for component in components.values():
         master = masters[component["master"]]
-        area = master["width"] * master["height"]
+        size = master["width"] * master["height"]
         if component["master"].startswith("RM_IHPSG13"):
-            srams += area
+            srams += size
         elif master["class"] == "CORE" and not NOT_COUNTED.match(component["master"]):
-            cells += area
+            cells += size
     utilization = 100.0 * (cells + srams) / (width * height - keep_out)
     detail = f"{utilization:.2f}% (cells {cells:.0f} um2, SRAMs {srams:.0f} um2), target {UTILIZATION}% +- {UTILIZATION_TOLERANCE}"
     if final:
