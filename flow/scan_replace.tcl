@@ -48,7 +48,7 @@ set tie_count 0
 set tie_net NULL
 set swap_count 0
 
-# Swap, keeping name, connections and place
+# Swap, keeping name, connections, place and placement group
 set swapped [dict create]
 foreach inst $candidates {
   set name [$inst getName]
@@ -65,6 +65,8 @@ foreach inst $candidates {
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
   set module [$inst getModule]
+  set group [$inst getGroup]
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
 
   if {$module ne "NULL"} {
@@ -74,6 +76,12 @@ foreach inst $candidates {
   }
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
+  }
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
+  if {$region ne "NULL"} {
+    $region addInst $scan_inst
   }
   if {$placed} {
     $scan_inst setOrient $orient
@@ -85,6 +93,9 @@ foreach inst $candidates {
     set tie [odb::dbInst_create $block $tie_master u_scan_tie_$tie_count]
     set tie_net [odb::dbNet_create $block scan_tie_$tie_count]
     [$tie findITerm L_LO] connect $tie_net
+    if {$group ne "NULL"} {
+      $group addInst $tie
+    }
     incr tie_count
   }
   [$scan_inst findITerm SCE] connect $tie_net

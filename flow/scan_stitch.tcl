@@ -75,6 +75,14 @@ proc scan_place {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A new cell joins the placement group that all the cells it serves share, if any
+proc scan_join_group {inst served} {
+  set groups [lsort -unique [lmap other $served {$other getGroup}]]
+  if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+    [lindex $groups 0] addInst $inst
+  }
+}
+
 # Buffer tree over {iterm x y} loads, at most eight loads a buffer, the kit's
 # fanout limit, with each subtree filled before another is started. Returns the
 # top buffer's input as {iterm x y}.
@@ -99,6 +107,7 @@ proc scan_enable_tree {loads} {
   set buffer [odb::dbInst_create $block $master u_scan_enable_buf_$index]
   set net [odb::dbNet_create $block scan_enable_$index]
   [$buffer findITerm X] connect $net
+  scan_join_group $buffer [lmap load $loads {[lindex $load 0] getInst}]
   set x 0
   set y 0
   foreach load $loads {
@@ -319,6 +328,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
       [$lockup findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
       set previous_net [odb::dbNet_create $block scan_lockup_$lockup_count]
       [$lockup findITerm Q] connect $previous_net
+      scan_join_group $lockup [list $previous]
+      scan_join_group $tie [list $previous]
       scan_place $lockup $x($previous) $y($previous)
       scan_place $tie $x($previous) $y($previous)
       puts $report "$k\t$position\tlockup\t[$lockup getName]\t$tree($previous)"
@@ -342,6 +353,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lassign [$out_pin getAvgXY] ok pin_x pin_y
   set function_net [$out_pin getNet]
   set mux [odb::dbInst_create $block $mux_master u_scan_out_mux_$k]
+  set function_driver [$function_net getFirstOutput]
+  if {$function_driver ne "NULL"} {
+    scan_join_group $mux [list [$function_driver getInst]]
+  }
   [$mux findITerm A0] connect $function_net
   [$mux findITerm A1] connect $previous_net
   [$mux findITerm S] connect $test_mode_net
