@@ -146,9 +146,9 @@ foreach inst [$block getInsts] {
     utl::error FLW 711 "scan_stitch: [$inst getName] is not placed"
   }
   set box [$inst getBBox]
-  set x($inst) [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y($inst) [expr {([$box yMin] + [$box yMax]) / 2}]
-  set tree($inst) [scan_clock_tree [[$inst findITerm CLK] getNet]]
+  set flop_x($inst) [expr {([$box xMin] + [$box xMax]) / 2}]
+  set flop_y($inst) [expr {([$box yMin] + [$box yMax]) / 2}]
+  set flop_tree($inst) [scan_clock_tree [[$inst findITerm CLK] getNet]]
   lappend flops $inst
 }
 set flop_count [llength $flops]
@@ -166,7 +166,7 @@ foreach inst $flops {
   lappend first_stages $inst
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
     set load [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "D" && [info exists tree($load)]
+    if {[[$iterm getMTerm] getName] eq "D" && [info exists flop_tree($load)]
         && [regexp {stage2} [$load getName]]} {
       set second_stage($inst) $load
       set paired($load) 1
@@ -184,7 +184,7 @@ foreach inst $flops {
   if {[info exists second_stage($inst)]} {
     lappend members $second_stage($inst)
   }
-  lappend units [list $x($inst) $y($inst) $members]
+  lappend units [list $flop_x($inst) $flop_y($inst) $members]
 }
 set units [lsort -integer -index 1 $units]
 
@@ -228,7 +228,7 @@ set chains [lrepeat $chain_count {}]
 for {set band 0} {$band < $chain_count} {incr band} {
   set by_tree [dict create]
   foreach unit [lindex $band_units $band] {
-    dict lappend by_tree $tree([lindex $unit 2 0]) $unit
+    dict lappend by_tree $flop_tree([lindex $unit 2 0]) $unit
   }
   set major ""
   dict for {name members} $by_tree {
@@ -274,7 +274,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     if {[lsearch -exact $first_stages $inst] < 0 || [info exists second_stage($inst)]} {
       continue
     }
-    if {$i == $last || $tree([lindex $elements [expr {$i + 1}]]) ne $tree($inst)} {
+    if {$i == $last || $flop_tree([lindex $elements [expr {$i + 1}]]) ne $flop_tree($inst)} {
       set elements [lreplace $elements [expr {$i - 1}] $i $inst [lindex $elements [expr {$i - 1}]]]
       puts "scan_stitch: moved [$inst getName] back one place in chain $k"
     }
@@ -317,7 +317,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set from_y $pin_y
   foreach inst $elements {
     # Lockup latch where the chain changes clock tree, open while the launching clock is low
-    if {$previous ne "" && $tree($previous) ne $tree($inst)} {
+    if {$previous ne "" && $flop_tree($previous) ne $flop_tree($inst)} {
       incr lockup_count
       set lockup [odb::dbInst_create $block $lockup_master u_scan_lockup_$lockup_count]
       set tie [odb::dbInst_create $block $tie_high_master u_scan_lockup_tie_$lockup_count]
@@ -330,9 +330,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
       [$lockup findITerm Q] connect $previous_net
       scan_join_group $lockup [list $previous]
       scan_join_group $tie [list $previous]
-      scan_place $lockup $x($previous) $y($previous)
-      scan_place $tie $x($previous) $y($previous)
-      puts $report "$k\t$position\tlockup\t[$lockup getName]\t$tree($previous)"
+      scan_place $lockup $flop_x($previous) $flop_y($previous)
+      scan_place $tie $flop_x($previous) $flop_y($previous)
+      puts $report "$k\t$position\tlockup\t[$lockup getName]\t$flop_tree($previous)"
       incr position
     }
     set scan_in [$inst findITerm SCD]
@@ -340,10 +340,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
     $scan_in connect $previous_net
     set previous_net [scan_output_net $inst Q]
     set previous $inst
-    set wire [expr {$wire + abs($x($inst) - $from_x) + abs($y($inst) - $from_y)}]
-    set from_x $x($inst)
-    set from_y $y($inst)
-    puts $report "$k\t$position\tflop\t[$inst getName]\t$tree($inst)"
+    set wire [expr {$wire + abs($flop_x($inst) - $from_x) + abs($flop_y($inst) - $from_y)}]
+    set from_x $flop_x($inst)
+    set from_y $flop_y($inst)
+    puts $report "$k\t$position\tflop\t[$inst getName]\t$flop_tree($inst)"
     incr position
   }
 
@@ -388,7 +388,7 @@ scan_place $enable_gate $pin_x $pin_y
 
 set enable_loads {}
 foreach inst $flops {
-  lappend enable_loads [list [$inst findITerm SCE] $x($inst) $y($inst)]
+  lappend enable_loads [list [$inst findITerm SCE] $flop_x($inst) $flop_y($inst)]
 }
 set ::scan_enable_buffers 0
 set top [scan_enable_tree $enable_loads]
@@ -433,7 +433,7 @@ foreach inst [$block getInsts] {
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
-set trees [lsort -unique [lmap inst $flops {set tree($inst)}]]
+set trees [lsort -unique [lmap inst $flops {set flop_tree($inst)}]]
 puts "scan_stitch: $flop_count flops in $chain_count chains of $shortest to $longest ([format %.2f $spread]% apart)"
 puts "scan_stitch: [llength $trees] clock trees: [join $trees {, }]"
 puts "scan_stitch: $lockup_count lockup latches, $::scan_enable_buffers scan enable buffers, [format %.0f $wire_total] um of chain wire"
