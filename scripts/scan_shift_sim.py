@@ -29,8 +29,16 @@ def chain_lengths(table):
     return [lengths[k] for k in range(CHAINS)]
 
 
-def macro_stubs(lef_files):
-    """Port-only modules for the macros, outputs held low, since shifting never reads them."""
+def defined_modules(files):
+    names = set()
+    for path in files:
+        names.update(re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M))
+    return names
+
+
+def macro_stubs(lef_files, defined):
+    """Port-only modules for the macros and pad ring cells without a model, outputs held low,
+    since shifting never reads them."""
     text = []
     for lef in lef_files:
         macro = None
@@ -52,7 +60,8 @@ def macro_stubs(lef_files):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                text.append(stub_module(macro, pins))
+                if macro not in defined:
+                    text.append(stub_module(macro, pins))
                 macro = None
     return "\n".join(text)
 
@@ -87,7 +96,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain table written by the stitch step")
     parser.add_argument("--cells", required=True, nargs="+", help="delay-free cell models")
-    parser.add_argument("--lef", nargs="*", default=[], help="macros to simulate as port-only stubs")
+    parser.add_argument("--lef", nargs="*", default=[], help="cells without a model become port-only stubs")
     parser.add_argument("--build", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
@@ -97,9 +106,10 @@ def main():
     build = pathlib.Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
     stubs = build / "macro_stubs.sv"
-    stubs.write_text(macro_stubs(args.lef))
+    models = [BENCH / "clock_gate_cells.sv", *args.cells]
+    stubs.write_text(macro_stubs(args.lef, defined_modules(models)))
 
-    sources = [BENCH / "scan_shift_tb.sv", BENCH / "clock_gate_cells.sv", stubs, *args.cells, args.netlist]
+    sources = [BENCH / "scan_shift_tb.sv", *models, stubs, args.netlist]
     compile_command = [
         "verilator", "--binary", "--timing", "--top-module", "scan_shift_tb",
         "-j", str(args.threads), "--Mdir", str(build / "obj"), "-O1", "--output-split", "20000",
