@@ -20,6 +20,7 @@ $(SCAN_SIM_DIR)/cells.v:
 scan-sim: $(SCAN_SIM_DIR)/cells.v
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --cells $(SCAN_SIM_DIR)/cells.v --seed $(SCAN_SEED) --threads 4 --build $(SCAN_SIM_DIR) \
-	  --lef $(SCAN_SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+	  --lef $(SCAN_PLATFORM)/lef/sg13g2_io.lef $(SCAN_PLATFORM)/lef/bondpad_70x70.lef \
+	        $(SCAN_SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
 	        $(SCAN_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 	        corner/tdc_corner.lef
