@@ -164,7 +164,11 @@ foreach inst $flops {
     continue
   }
   lappend first_stages $inst
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+  set stage_net [[$inst findITerm Q] getNet]
+  if {$stage_net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$stage_net getITerms] {
     set load [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "D" && [info exists flop_tree($load)]
         && [regexp {stage2} [$load getName]]} {
