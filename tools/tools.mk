@@ -1,0 +1,59 @@
+# Katydid flow on the team's tools: gatesyn for synthesis, laypnr for the layout steps,
+# openroad for pictures. Include from the project root.
+
+PROJECT_DIR ?= $(CURDIR)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOW_THREADS ?= 4
+
+SYNTH_DIR = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/katydid.v
+FLOOR_DIR = $(FLOW_BUILD)/floorplan
+RTL_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+SDC_FILES = $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
+CORNER_VIEWS = $(PROJECT_DIR)/corner/tdc_corner.lef $(wildcard $(PROJECT_DIR)/corner/tdc_corner_*.lib)
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/orfs \
+	FLOOR_DIR=$(FLOOR_DIR) \
+	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+	OPENROAD_EXE=$(shell command -v laypnr) \
+	NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-clean
+
+flow-synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(CORNER_VIEWS) $(PROJECT_DIR)/tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	cd $(PROJECT_DIR) && gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $@ $(SYNTH_DIR) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+$(FLOOR_DIR)/floorplan.mk: $(SYNTH_NETLIST) $(PROJECT_DIR)/flow/floorplan.py $(CORNER_VIEWS)
+	python3 $(PROJECT_DIR)/flow/floorplan.py --netlist $(SYNTH_NETLIST) --out $(FLOOR_DIR) \
+		--corner-lef $(PROJECT_DIR)/corner/tdc_corner.lef
+
+flow-floorplan: $(FLOOR_DIR)/floorplan.mk
+	cd $(PROJECT_DIR) && $(ORFS) floorplan
+
+flow-place: $(FLOOR_DIR)/floorplan.mk
+	cd $(PROJECT_DIR) && $(ORFS) place
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/orfs
+
+# Reports and a picture of the placed layout; openroad reads only the DEF
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/katydid/base
+PICTURE = $(FLOW_BUILD)/place/katydid_place.png
+
+.PHONY: flow-report flow-picture
+
+flow-report:
+	mkdir -p $(FLOW_BUILD)/place
+	cd $(PROJECT_DIR) && $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl > $(FLOW_BUILD)/place/report_place.txt 2>&1
+
+flow-picture:
+	mkdir -p $(dir $(PICTURE))
+	cd $(PROJECT_DIR) && RESULTS_DIR=$(ORFS_RESULTS) STAGE=3_place laypnr -exit flow/write_def.tcl
+	cd $(PROJECT_DIR) && PICTURE_DEF=$(ORFS_RESULTS)/3_place.def PICTURE_PNG=$(PICTURE) \
+		QT_QPA_PLATFORM=offscreen openroad -gui flow/picture.tcl
