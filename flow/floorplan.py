@@ -12,6 +12,13 @@ UTILIZATION = 0.52
 KEEPOUT_SHARE = 0.12
 HALO = 40.0
 EAST_COLUMN = 220.0
+
+# Regions are fenced: no other cell, clock buffer or repair buffer may enter them. Each region is
+# cut into pieces with free slots between them, so that tree and repair buffers can sit beside
+# every group of flops, and slice 0's strip keeps its east end for the control logic.
+REGION_PIECE = 120.0
+REGION_SLOT = 12.0
+SLICE0_REACH = 200.0
 SLICES = 6
 
 # Growth from the synthesized netlist to the routed one: every flop but the TAP's becomes a
@@ -143,7 +150,7 @@ def main():
     upper_bits = [f"cb_valid[{6 * s + k}]" for s in range(2, SLICES) for k in range(6)]
     channel = snap_up(max(pins[b][0] for b in upper_bits) + HALO, SITE_X)
 
-    regions = {0: (keepout_w, 0.0, core_w, keepout_h)}
+    regions = {}
     for s in range(1, SLICES):
         bottom = keepout_h + (s - 1) * band_h
         top = core_h if s == SLICES - 1 else bottom + band_h
@@ -151,10 +158,11 @@ def main():
     east_column = (column_x, keepout_h, core_w, core_h)
 
     macros = {}
-    x0, y0, x1, y1 = regions[0]
-    cal_x = snap_up(x0 + HALO, SITE_X)
+    cal_x = snap_up(keepout_w + HALO, SITE_X)
     macros[0] = {"cal": (cal_x, 0.0, "MX"),
                  "queue": (snap_up(cal_x + cal_w + HALO, SITE_X), 0.0, "MX")}
+    queue_end = macros[0]["queue"][0] + queue_w
+    regions[0] = (keepout_w, 0.0, min(core_w, snap_up(queue_end + SLICE0_REACH, SITE_X)), keepout_h)
     for s in range(1, SLICES):
         x0, y0, x1, y1 = regions[s]
         cal_x = channel
@@ -208,10 +216,10 @@ def main():
     ]
     for s in range(SLICES):
         x0, y0, x1, y1 = regions[s]
-        free = (x1 - x0) * (y1 - y0) - blocked(regions[s])
+        free = ((x1 - x0) * (y1 - y0) - blocked(regions[s])) * REGION_PIECE / (REGION_PIECE + REGION_SLOT)
         report.append(f"slice {s}     {final(('slice', s)):12.0f} {free:14.0f} {100 * final(('slice', s)) / free:8.1f}%")
     x0, y0, x1, y1 = east_column
-    free = (x1 - x0) * (y1 - y0)
+    free = (x1 - x0) * (y1 - y0) * REGION_PIECE / (REGION_PIECE + REGION_SLOT)
     report.append(f"east column {final(('east', 0)):12.0f} {free:14.0f} {100 * final(('east', 0)) / free:8.1f}%")
     report.append(f"other       {final(('other', 0)):12.0f}   (no region)")
 
@@ -299,9 +307,17 @@ def write_pad_ring(path, die_w, die_h, core_y, keepout_h):
 def write_macro_place(path, core_x, core_y, keepout_w, keepout_h, regions, east_column, macros):
     um = lambda value: f"{value:.2f}"
 
-    def box(region):
+    def boxes(region, vertical=False):
+        """The region cut into pieces along x (along y for the east column), as Tcl boxes."""
         x0, y0, x1, y1 = region
-        return f"{um(core_x + x0)} {um(core_y + y0)} {um(core_x + x1)} {um(core_y + y1)}"
+        low, high = (y0, y1) if vertical else (x0, x1)
+        pieces = []
+        while low < high - 1.0:
+            end = min(high, low + REGION_PIECE)
+            piece = (x0, low, x1, end) if vertical else (low, y0, end, y1)
+            pieces.append("{" + " ".join(um(v + (core_x if i % 2 == 0 else core_y)) for i, v in enumerate(piece)) + "}")
+            low = end + REGION_SLOT
+        return " ".join(pieces)
 
     lines = [
         "# Corner block, SRAMs, keep-out and placement regions, written by flow/floorplan.py",
@@ -327,14 +343,16 @@ def write_macro_place(path, core_x, core_y, keepout_w, keepout_h, regions, east_
         lines.append("")
     lines += [
         "# Placement regions: each slice in its band, the merge tree and readout in the east column",
-        "proc region_for {name box pattern} {",
+        "proc region_for {name boxes pattern} {",
         "    set block [ord::get_db_block]",
         "    set dbu [$block getDbUnitsPerMicron]",
         "    set region [odb::dbRegion_create $block $name]",
         "    $region setRegionType INCLUSIVE",
-        "    lassign $box x0 y0 x1 y1",
-        "    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] "
+        "    foreach box $boxes {",
+        "        lassign $box x0 y0 x1 y1",
+        "        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] "
         "[expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]",
+        "    }",
         "    set group [odb::dbGroup_create $region $name]",
         "    set count 0",
         "    foreach inst [$block getInsts] {",
@@ -349,9 +367,9 @@ def write_macro_place(path, core_x, core_y, keepout_w, keepout_h, regions, east_
         "",
     ]
     for s in range(SLICES):
-        lines.append(f"region_for slice_{s} {{{box(regions[s])}}} {{^u_core\\.u_slice_{s}\\.}}")
+        lines.append(f"region_for slice_{s} {{{boxes(regions[s])}}} {{^u_core\\.u_slice_{s}\\.}}")
     units = "|".join(EAST_UNITS)
-    lines.append(f"region_for east_column {{{box(east_column)}}} {{^u_core\\.({units})\\.}}")
+    lines.append(f"region_for east_column {{{boxes(east_column, vertical=True)}}} {{^u_core\\.({units})\\.}}")
     lines.append("")
     path.write_text("\n".join(lines))
 

@@ -1,0 +1,20 @@
+# Layout picture of a stage's DEF: cells and macros, with the grid and wires hidden
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+read_lef $sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_lef corner/tdc_corner.lef
+read_def $::env(PICTURE_DEF)
+
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/Names" visible false
+save_image -area $area -width 1400 $::env(PICTURE_PNG)
+exit
