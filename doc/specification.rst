@@ -106,7 +106,8 @@ row of the following table is one register stage.
        level against every entry) and offers its head to the merge tree.
 
 A slice runs while its RUN bit (synchronized into ``clk``) and its TABLE_LOADED
-bit are set and no BIST is busy. ORDER_DEPTH is 4 and may be set from 2 to 8. It
+bit are set and no BIST is busy. ORDER_DEPTH is 2 and may be set from 2 to 8. We use the smallest depth because
+the chip is above its estimated 32,000 cells even there. It
 sets how much overlap between slices stays in order and has no effect on
 throughput.
 
@@ -213,7 +214,12 @@ that matches is applied.
    * - R1
      - Leading, open[k] = 0, not active
      - Open a cluster with lead t and level k + 1. Set open[j] for every j ≤ k,
-       because the pulse must have crossed the lower thresholds.
+       because the pulse must have crossed the lower thresholds, and mark only
+       threshold k as seen.
+   * - R1a
+     - Leading, open[k] = 1, threshold k not seen
+     - The leading edge of a threshold that a higher one implied. Mark it seen
+       and keep the older of lead and t as lead. No error is counted.
    * - R2
      - Leading, open[k] = 0, active, fallen[k] = 0
      - Set open[k] and raise level to at least k + 1.
@@ -223,7 +229,7 @@ that matches is applied.
        new cluster with lead t and level k + 1, set open[k], clear fallen and
        keep the lower thresholds open.
    * - R4
-     - Leading, open[k] = 1
+     - Leading, open[k] = 1, threshold k seen
      - The trailing edge of k was lost. Count PAIR_ERROR. For k = 0 emit
        {lead, t − lead} and open a new cluster at t with level 1 and only
        open[0] set. For k > 0 ignore the edge.
@@ -289,9 +295,11 @@ The arbiter orders a wire's edges by their raw times, while the rules compare
 calibrated times. Two discriminators of one wire can therefore swap order when
 their edges lie closer than the difference of their calibration offsets. A higher
 threshold's leading edge that comes first opens the cluster and marks the lower
-thresholds open (R1), so the lower threshold's own leading edge then matches R4.
-For threshold 1 it is ignored, and for threshold 0 it closes a short cluster and
-opens a new one, and PAIR_ERROR counts the event in both cases. The cut condition
+thresholds open but not seen (R1). The lower threshold's own leading edge then
+matches R1a, and the cluster keeps the earlier of the two times as its lead. For
+example, threshold 1 rises at 6,000.50 and threshold 0 at 6,000.25 but arrives
+second. The cluster opens at 6,000.50 and takes lead 6,000.25 when the threshold 0
+edge arrives. The cut condition
 of R0 uses the signed modular difference of the time base, so an edge that is
 older than lead never cuts, and a record that such an edge closes is sent with
 width 0.

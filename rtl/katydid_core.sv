@@ -2,7 +2,7 @@
 // Everything in the data path runs on clk. The ring runs on ring_clk (clk in test mode) and the
 // TAP on tck, and each crossing between them passes a synchronizer or a qualified handshake.
 module katydid_core #(
-  parameter int ORDER_DEPTH = 4
+  parameter int ORDER_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
