@@ -12,8 +12,6 @@ set_timing_derate -late -net_delay 1.05
 set_load 10.0 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
-set core_inputs [get_ports {rst_n bunch_rst test_mode ring_in}]
-set core_outputs [get_ports {ro_data[*] ro_valid ring_out}]
 set tap_inputs [get_ports {tms tdi}]
 
 # TAP, 45% of tck outside in every mode
@@ -23,7 +21,9 @@ set_input_delay {*}$outside -min 0.0 $tap_inputs
 set_output_delay {*}$outside -max [expr {0.45 * $tck_period}] [get_ports tdo]
 set_output_delay {*}$outside -min 0.0 [get_ports tdo]
 
-# trst_n resets the TAP at any time; its release is bounded to one tck period at the flops.
+# TAP reset, timed from tck so that its endpoints are constrained; the bound below governs it
+set_input_delay {*}$outside 0.0 [get_ports trst_n]
+# trst_n resets the TAP at any time; its release is bounded at the flops.
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] 10.0
 # trst_n is asynchronous, so it has no hold relation to tck.
 set_false_path -hold -from [get_ports trst_n]
@@ -70,6 +70,8 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max [expr {0.45 * $core_period}] [get_ports test_mode]
 set_input_delay {*}$outside -min 0.0 [get_ports test_mode]
 
+# Asynchronous inputs, timed from clk so that their endpoints are constrained; the bounds below govern them
+set_input_delay {*}$outside 0.0 [get_ports {rst_n bunch_rst}]
 # rst_n asserts at any time and is released through a synchronizer in each domain; one core period bounds its wire.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 8.3
 # rst_n is asynchronous, so it has no hold relation to any clock.
