@@ -15,10 +15,10 @@ EAST_COLUMN = 220.0
 
 # Regions are fenced: no other cell, clock buffer or repair buffer may enter them. Each region is
 # cut into pieces with free slots between them, so that tree and repair buffers can sit beside
-# every group of flops, and slice 0's strip keeps its east end for the control logic.
+# every group of flops. Slice 0's region ends one halo past its queue macro, and the rest of its
+# strip takes the control logic (ring, TAP, counters, BIST sequencer), whose signals are slow.
 REGION_PIECE = 120.0
 REGION_SLOT = 12.0
-SLICE0_REACH = 200.0
 SLICES = 6
 
 # Growth from the synthesized netlist to the routed one: every flop but the TAP's becomes a
@@ -162,7 +162,7 @@ def main():
     macros[0] = {"cal": (cal_x, 0.0, "MX"),
                  "queue": (snap_up(cal_x + cal_w + HALO, SITE_X), 0.0, "MX")}
     queue_end = macros[0]["queue"][0] + queue_w
-    regions[0] = (keepout_w, 0.0, min(core_w, snap_up(queue_end + SLICE0_REACH, SITE_X)), keepout_h)
+    regions[0] = (keepout_w, 0.0, min(core_w, snap_up(queue_end + HALO, SITE_X)), keepout_h)
     for s in range(1, SLICES):
         x0, y0, x1, y1 = regions[s]
         cal_x = channel
