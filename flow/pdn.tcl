@@ -25,15 +25,11 @@ add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# SRAMs: Metal5 straps cross their upright Metal4 supply pins
+# SRAMs: the core's Metal5 straps run over them and drop vias onto their upright Metal4 supply pins
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} \
-    -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 18.9 -offset 9.45
-add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+    -voltage_domains CORE
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# Corner block: TopMetal1 straps land on its Metal5 supply stripes
-define_pdn_grid -name corner -macro -cells tdc_corner -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid corner -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+# Corner block: the core's TopMetal1 straps run over it and land on its Metal5 supply stripes
+define_pdn_grid -name corner -macro -cells tdc_corner -voltage_domains CORE
 add_pdn_connect -grid corner -layers {Metal5 TopMetal1}
