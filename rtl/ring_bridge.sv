@@ -1,7 +1,7 @@
 // Handshake from the ring into the clk domain and the registers that live there.
 // The ring side raises req for an access and holds address and data until it drops req again,
 // on ack or when the frame gives up. The clk side synchronizes req, performs the access, answers
-// three cycles later with ack and the read data, and drops ack once req has fallen, so either
+// four cycles later with ack and the read data, and drops ack once req has fallen, so either
 // side can be reset in the middle of a transfer and the next request still starts clean.
 module ring_bridge (
   input  logic        ring_clk,
@@ -51,7 +51,7 @@ module ring_bridge (
   logic        ack_sync;
   logic        req_sync;
   logic        ack;
-  logic [1:0]  phase;
+  logic [2:0]  phase;
   logic        access;
   logic [2:0]  cal_slice;
   logic [7:0]  cal_word;
@@ -63,6 +63,7 @@ module ring_bridge (
   logic [2:0]  counter_slice;
   logic [15:0] counter_value;
   logic [15:0] cal_value;
+  logic [15:0] cal_value_q;
   logic [15:0] read_value;
   logic [15:0] cal_rdata_all [8];
   logic [15:0] counter_all [8][8];
@@ -105,19 +106,19 @@ module ring_bridge (
     .q     (req_sync)
   );
 
-  assign access = req_sync & ~ack & (phase == 2'd0);
+  assign access = req_sync & ~ack & (phase == 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       ack <= 1'b0;
     end else if (access) begin
-      phase <= 2'd1;
-    end else if (phase == 2'd3) begin
-      phase <= 2'd0;
+      phase <= 3'd1;
+    end else if (phase == 3'd4) begin
+      phase <= 3'd0;
       ack <= 1'b1;
-    end else if (phase != 2'd0) begin
-      phase <= phase + 2'd1;
+    end else if (phase != 3'd0) begin
+      phase <= phase + 3'd1;
     end else if (!req_sync) begin
       ack <= 1'b0;
     end
@@ -126,7 +127,7 @@ module ring_bridge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (phase == 2'd3) begin
+    end else if (phase == 3'd4) begin
       read_data <= read_value;
     end
   end
@@ -250,11 +251,21 @@ module ring_bridge (
   assign counter_value = counter_all[counter_slice][frame_address[2:0]];
   assign cal_value = read_refused ? 16'd0 : cal_rdata_all[cal_slice];
 
+  // The six slices' read registers lie across the die, so the selected word is registered here
+  // in the cycle it becomes valid and answered one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_value_q <= '0;
+    end else if (phase == 3'd3) begin
+      cal_value_q <= cal_value;
+    end
+  end
+
   always_comb begin
     case (frame_address)
       8'h10: read_value = {10'd0, table_loaded};
       8'h11: read_value = {5'd0, cal_slice, cal_word};
-      8'h12: read_value = cal_value;
+      8'h12: read_value = cal_value_q;
       8'h13: read_value = {7'd0, bist_busy, cal_refused, cb_lock, slice_idle};
       8'h14: read_value = epoch;
       8'h15: read_value = bunch_ignored;
