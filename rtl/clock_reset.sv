@@ -1,16 +1,18 @@
 // Reset synchronizers for the clk and ring domains, their test-mode bypass and the ring clock mux.
 // In test mode every reset of both domains is taken straight from the rst_n pad, because a scan
 // shift through a synchronizer or the CORE_RESET flop would otherwise clear the chains.
+// Each slice gets its own clk synchronizer, so its reset tree stays inside its band.
 module clock_reset (
-  input  logic clk,
-  input  logic ring_clk,
-  input  logic rst_n,
-  input  logic test_mode,
-  input  logic core_reset,
-  output logic ring_clock,
-  output logic clk_rst_n,
-  output logic ring_rst_n,
-  output logic cb_rst_n
+  input  logic       clk,
+  input  logic       ring_clk,
+  input  logic       rst_n,
+  input  logic       test_mode,
+  input  logic       core_reset,
+  output logic       ring_clock,
+  output logic       clk_rst_n,
+  output logic [5:0] slice_rst_n,
+  output logic       ring_rst_n,
+  output logic       cb_rst_n
 );
 
   logic ring_sync_n;
@@ -44,6 +46,21 @@ module clock_reset (
   );
 
   assign clk_rst_n = test_mode ? rst_n : clk_sync_n;
+
+  // Slice resets
+  // A release that meets a clock edge may free one slice a cycle apart from the rest. Every slice
+  // is still stopped then, because TABLE_LOADED is clear after any reset, so nothing is lost.
+  for (genvar s = 0; s < 6; s++) begin : g_slice_reset
+    logic slice_sync_n;
+
+    reset_sync u_slice_reset_sync (
+      .clk      (clk),
+      .source_n (clk_source_n),
+      .reset_n  (slice_sync_n)
+    );
+
+    assign slice_rst_n[s] = test_mode ? rst_n : slice_sync_n;
+  end
 
   // Corner block reset
   always_ff @(posedge clk or negedge clk_rst_n) begin

@@ -32,6 +32,7 @@ module katydid_core #(
   // Clocks and resets
   logic         ring_clock;
   logic         clk_rst_n;
+  logic [5:0]   slice_rst_n;
   logic         ring_rst_n;
 
   // Ring
@@ -127,15 +128,16 @@ module katydid_core #(
   logic [8:0]   bist_fail_queue [6];
 
   clock_reset u_clock_reset (
-    .clk        (clk),
-    .ring_clk   (ring_clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .core_reset (core_reset),
-    .ring_clock (ring_clock),
-    .clk_rst_n  (clk_rst_n),
-    .ring_rst_n (ring_rst_n),
-    .cb_rst_n   (cb_rst_n)
+    .clk         (clk),
+    .ring_clk    (ring_clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .core_reset  (core_reset),
+    .ring_clock  (ring_clock),
+    .clk_rst_n   (clk_rst_n),
+    .slice_rst_n (slice_rst_n),
+    .ring_rst_n  (ring_rst_n),
+    .cb_rst_n    (cb_rst_n)
   );
 
   // Register ring
@@ -245,7 +247,7 @@ module katydid_core #(
     .ORDER_DEPTH (ORDER_DEPTH)
   ) u_slice_0 (
     .clk                (clk),
-    .rst_n              (clk_rst_n),
+    .rst_n              (slice_rst_n[0]),
     .cb_fine            (cb_fine[29:0]),
     .cb_pol             (cb_pol[5:0]),
     .cb_valid           (cb_valid[5:0]),
@@ -290,7 +292,7 @@ module katydid_core #(
     .ORDER_DEPTH (ORDER_DEPTH)
   ) u_slice_1 (
     .clk                (clk),
-    .rst_n              (clk_rst_n),
+    .rst_n              (slice_rst_n[1]),
     .cb_fine            (cb_fine[59:30]),
     .cb_pol             (cb_pol[11:6]),
     .cb_valid           (cb_valid[11:6]),
@@ -335,7 +337,7 @@ module katydid_core #(
     .ORDER_DEPTH (ORDER_DEPTH)
   ) u_slice_2 (
     .clk                (clk),
-    .rst_n              (clk_rst_n),
+    .rst_n              (slice_rst_n[2]),
     .cb_fine            (cb_fine[89:60]),
     .cb_pol             (cb_pol[17:12]),
     .cb_valid           (cb_valid[17:12]),
@@ -380,7 +382,7 @@ module katydid_core #(
     .ORDER_DEPTH (ORDER_DEPTH)
   ) u_slice_3 (
     .clk                (clk),
-    .rst_n              (clk_rst_n),
+    .rst_n              (slice_rst_n[3]),
     .cb_fine            (cb_fine[119:90]),
     .cb_pol             (cb_pol[23:18]),
     .cb_valid           (cb_valid[23:18]),
@@ -425,7 +427,7 @@ module katydid_core #(
     .ORDER_DEPTH (ORDER_DEPTH)
   ) u_slice_4 (
     .clk                (clk),
-    .rst_n              (clk_rst_n),
+    .rst_n              (slice_rst_n[4]),
     .cb_fine            (cb_fine[149:120]),
     .cb_pol             (cb_pol[29:24]),
     .cb_valid           (cb_valid[29:24]),
@@ -470,7 +472,7 @@ module katydid_core #(
     .ORDER_DEPTH (ORDER_DEPTH)
   ) u_slice_5 (
     .clk                (clk),
-    .rst_n              (clk_rst_n),
+    .rst_n              (slice_rst_n[5]),
     .cb_fine            (cb_fine[179:150]),
     .cb_pol             (cb_pol[35:30]),
     .cb_valid           (cb_valid[35:30]),
