@@ -42,6 +42,10 @@ export DONT_BUFFER_PORTS = 1
 # Power grid
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
+# Scan flops swapped before the grid is built, chains stitched by location after global placement
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 # Shared low ties for SCE and SCD, a few flops each, so that the design keeps its
 # function and no net gets a fanout the placer must spread. Stitching removes them.
 set tie_master [$db findMaster sg13g2_tielo]
-set flops_per_tie 16
+set flops_per_tie 4
 set tie_count 0
 set tie_net NULL
 set swap_count 0

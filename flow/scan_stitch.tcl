@@ -416,15 +416,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Ties left from the scan swap drive nothing now
+# Buffers that repair put on the scan ties drive nothing now
+set buffers_removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm [expr {[regexp {^sg13g2_buf} [[$inst getMaster] getName]] ? "X" : "Y"}]] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr buffers_removed
+    set changed 1
+  }
+}
+
+# Ties left from the scan swap. Repair may have handed a neighbour's constant loads to one of
+# them, so a tie that still drives a pin is kept; every scan input was rewired above.
 set ties_removed 0
+set ties_kept 0
 foreach inst [$block getInsts] {
   if {![string match u_scan_tie_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm L_LO] getNet]
   if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-    utl::error FLW 713 "scan_stitch: [$net getName] still has loads"
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+        utl::error FLW 713 "scan_stitch: [$net getName] still drives a scan input"
+      }
+    }
+    incr ties_kept
+    continue
   }
   odb::dbInst_destroy $inst
   if {$net ne "NULL"} {
@@ -441,7 +471,7 @@ set trees [lsort -unique [lmap inst $flops {set flop_tree($inst)}]]
 puts "scan_stitch: $flop_count flops in $chain_count chains of $shortest to $longest ([format %.2f $spread]% apart)"
 puts "scan_stitch: [llength $trees] clock trees: [join $trees {, }]"
 puts "scan_stitch: $lockup_count lockup latches, $::scan_enable_buffers scan enable buffers, [format %.0f $wire_total] um of chain wire"
-puts "scan_stitch: $gates_tied of $gates_total clock gates put on test_mode, $ties_removed ties removed"
+puts "scan_stitch: $gates_tied of $gates_total clock gates put on test_mode, $ties_removed ties and $buffers_removed buffers removed, $ties_kept ties kept for other loads"
 puts "scan_stitch: chains written to $chain_file"
 if {$spread > 2.0} {
   utl::error FLW 714 "scan_stitch: chain lengths are more than 2% apart"
