@@ -38,6 +38,9 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export DONT_BUFFER_PORTS = 1
+# Synthesis buffers are dropped before placement, without the pre-placement timing repair,
+# which shares equal gates between slices and so ties their logic together across the die
+export REMOVE_ABC_BUFFERS = 1
 
 # Power grid
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
