@@ -16,7 +16,8 @@ EAST_COLUMN = 220.0
 # Regions are fenced: no other cell, clock buffer or repair buffer may enter them. Each region is
 # cut into pieces with free slots between them, so that tree and repair buffers can sit beside
 # every group of flops. Slice 0's region ends one halo past its queue macro, and the rest of its
-# strip takes the control logic (ring, TAP, counters, BIST sequencer), whose signals are slow.
+# strip is a region for the control logic (ring, time base, BIST sequencer). Without it these small
+# units spread along the slots of the east column. The TAP stays free, near its pads.
 REGION_PIECE = 120.0
 REGION_SLOT = 12.0
 SLICES = 6
@@ -38,6 +39,7 @@ CAL_MACRO = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 QUEUE_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 CORNER_BLOCK = "tdc_corner"
 EAST_UNITS = ("u_merge_tree", "u_out_fifo", "u_formatter", "u_epoch_table")
+CONTROL_UNITS = ("u_ring_bridge", "u_ring_port", "u_ring_regs", "u_mbist_ctrl", "u_coarse_counter")
 
 
 def snap_down(value, grid):
@@ -163,6 +165,7 @@ def main():
                  "queue": (snap_up(cal_x + cal_w + HALO, SITE_X), 0.0, "MX")}
     queue_end = macros[0]["queue"][0] + queue_w
     regions[0] = (keepout_w, 0.0, min(core_w, snap_up(queue_end + HALO, SITE_X)), keepout_h)
+    control = (snap_up(regions[0][2] + REGION_SLOT, SITE_X), 0.0, core_w, keepout_h - REGION_SLOT)
     for s in range(1, SLICES):
         x0, y0, x1, y1 = regions[s]
         cal_x = channel
@@ -192,6 +195,8 @@ def main():
             continue
         match = re.match(r"u_core\.(u_slice_(\d)|" + "|".join(EAST_UNITS) + r")\.", name)
         unit = ("slice", int(match.group(2))) if match and match.group(2) else ("east", 0) if match else ("other", 0)
+        if re.match(r"u_core\.(" + "|".join(CONTROL_UNITS) + r")\.", name):
+            unit = ("control", 0)
         unit_area[unit] += area(master)
         if re.match(r"sg13g2_dfrbpq?_\d", master):
             unit_flops[unit] += 1
@@ -221,6 +226,9 @@ def main():
     x0, y0, x1, y1 = east_column
     free = (x1 - x0) * (y1 - y0) * REGION_PIECE / (REGION_PIECE + REGION_SLOT)
     report.append(f"east column {final(('east', 0)):12.0f} {free:14.0f} {100 * final(('east', 0)) / free:8.1f}%")
+    x0, y0, x1, y1 = control
+    free = (x1 - x0) * (y1 - y0) * REGION_PIECE / (REGION_PIECE + REGION_SLOT)
+    report.append(f"control     {final(('control', 0)):12.0f} {free:14.0f} {100 * final(('control', 0)) / free:8.1f}%")
     report.append(f"other       {final(('other', 0)):12.0f}   (no region)")
 
     args.out.mkdir(parents=True, exist_ok=True)
@@ -233,7 +241,7 @@ def main():
 
     write_pad_ring(args.out / "pad_ring.tcl", die_w, die_h, core_y, keepout_h)
     write_macro_place(args.out / "macro_place.tcl", core_x, core_y, keepout_w, keepout_h,
-                      regions, east_column, macros)
+                      regions, east_column, control, macros)
 
 
 def pad_names():
@@ -304,7 +312,7 @@ def write_pad_ring(path, die_w, die_h, core_y, keepout_h):
     path.write_text("\n".join(lines))
 
 
-def write_macro_place(path, core_x, core_y, keepout_w, keepout_h, regions, east_column, macros):
+def write_macro_place(path, core_x, core_y, keepout_w, keepout_h, regions, east_column, control, macros):
     um = lambda value: f"{value:.2f}"
 
     def boxes(region, vertical=False):
@@ -342,7 +350,8 @@ def write_macro_place(path, core_x, core_y, keepout_w, keepout_h, regions, east_
                          f"-orientation {orient}")
         lines.append("")
     lines += [
-        "# Placement regions: each slice in its band, the merge tree and readout in the east column",
+        "# Placement regions: each slice in its band, the merge tree and readout in the east column,",
+        "# the control logic east of slice 0",
         "proc region_for {name boxes pattern} {",
         "    set block [ord::get_db_block]",
         "    set dbu [$block getDbUnitsPerMicron]",
@@ -370,6 +379,8 @@ def write_macro_place(path, core_x, core_y, keepout_w, keepout_h, regions, east_
         lines.append(f"region_for slice_{s} {{{boxes(regions[s])}}} {{^u_core\\.u_slice_{s}\\.}}")
     units = "|".join(EAST_UNITS)
     lines.append(f"region_for east_column {{{boxes(east_column, vertical=True)}}} {{^u_core\\.({units})\\.}}")
+    units = "|".join(CONTROL_UNITS)
+    lines.append(f"region_for control {{{boxes(control, vertical=True)}}} {{^u_core\\.({units})\\.}}")
     lines.append("")
     path.write_text("\n".join(lines))
 
