@@ -34,7 +34,8 @@ set_design_rules -same_polarity -keep_tap_names
 # Units stay grouped, so that placement regions and reports can find each unit's cells. The units
 # that get a placement region keep their borders, so that none of their logic lands outside it.
 set_keep_hierarchy -all -across -min_size 200
-set_keep_hierarchy tdc_slice merge_tree out_fifo formatter epoch_table
+set_keep_hierarchy tdc_slice merge_tree out_fifo formatter epoch_table \
+    ring_bridge ring_port ring_regs mbist_ctrl coarse_counter
 
 read_rtl -top katydid_top -blackbox tdc_corner -ignore_assertions [glob rtl/*.sv]
 read_sdc constraints/func.sdc -read_dir /opt/signoff

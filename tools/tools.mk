@@ -42,18 +42,29 @@ flow-place: $(FLOOR_DIR)/floorplan.mk
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs
 
-# Reports and a picture of the placed layout; openroad reads only the DEF
+# Placed layout and netlist, written by laypnr at the end of detailed placement
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/katydid/base
+PLACED_DEF = $(ORFS_RESULTS)/3_place.def
+PLACED_NETLIST = $(ORFS_RESULTS)/3_place.v
+SCAN_CHAINS = $(ORFS_RESULTS)/scan_chains.tsv
+
+# Reports, floorplan check and a picture of the placed layout; openroad reads only the DEF
 PICTURE = $(FLOW_BUILD)/place/katydid_place.png
 
-.PHONY: flow-report flow-picture
+.PHONY: flow-report flow-check flow-picture
 
 flow-report:
 	mkdir -p $(FLOW_BUILD)/place
-	cd $(PROJECT_DIR) && $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl > $(FLOW_BUILD)/place/report_place.txt 2>&1
+	for mode in func bist; do \
+		cd $(PROJECT_DIR) && MODE=$$mode $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl \
+			> $(FLOW_BUILD)/place/report_place_$$mode.txt 2>&1 || exit 1; \
+	done
+
+flow-check:
+	cd $(PROJECT_DIR) && python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+		--chains $(SCAN_CHAINS)
 
 flow-picture:
 	mkdir -p $(dir $(PICTURE))
-	cd $(PROJECT_DIR) && RESULTS_DIR=$(ORFS_RESULTS) STAGE=3_place laypnr -exit flow/write_def.tcl
-	cd $(PROJECT_DIR) && PICTURE_DEF=$(ORFS_RESULTS)/3_place.def PICTURE_PNG=$(PICTURE) \
+	cd $(PROJECT_DIR) && PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(PICTURE) \
 		QT_QPA_PLATFORM=offscreen openroad -gui flow/picture.tcl
