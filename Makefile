@@ -1,0 +1,60 @@
+# Katydid-TDC build: RTL checks, layout flow, sign-off and hand-off views
+SHELL := /bin/bash
+CONFIG := signoff/katydid.toml
+JOBS ?= 4
+
+include tools/models.mk
+include tools/tools.mk
+include tools/equiv.mk
+include tools/place_checks.mk
+
+PLACED_DB = $(ORFS_RESULTS)/3_place.odb
+SIGNOFF_OUT = build/signoff
+
+.PHONY: ci bench unit place early floorcheck signoff lock clean
+
+# Every landing, on a clean clone. Each step runs and is timed even when an earlier one failed.
+CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck
+
+ci:
+	@bash .ci/steps $(CI_STEPS)
+
+lock:
+	signoff lock
+
+# The lock, design.json and the testbench
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench
+
+# Unit testbenches of the slice and the core
+unit: models
+	bash tests/unit/run_slice.sh
+	bash tests/unit/run_core.sh
+
+# Synthesis, floorplan, scan swap, power grid, placement and scan stitching.
+# One flow call makes the whole placed database, so the later targets read it rather than
+# calling the flow again.
+place: $(PLACED_DB)
+
+$(PLACED_DB): $(RTL_FILES) $(SDC_FILES) $(CORNER_VIEWS) $(wildcard flow/*) tools/synth.tcl tools/tools.mk
+	$(MAKE) flow-place
+
+place-check equiv-place: $(PLACED_DB)
+
+# Constraints and taps on the placed design, in every mode
+early: $(PLACED_DB)
+	@test -n "$(PLACED_DEF)" || { echo "early: the flow names no PLACED_DEF"; exit 1; }
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(SIGNOFF_OUT)/early
+
+# Floorplan and scan targets on the placed design
+floorcheck: $(PLACED_DB)
+	@test -n "$(PLACED_DEF)" || { echo "floorcheck: the flow names no PLACED_DEF"; exit 1; }
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(SCAN_CHAINS)
+
+# Whole sign-off. The flow ends at placement for now, so this runs what exists and then every
+# check, which fails where routing and the GDS are still missing.
+signoff: place place-check equiv-place floorcheck
+	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/katydid
+
+clean:
+	rm -rf build/flow build/signoff build/models build/equiv build/place_checks
