@@ -53,6 +53,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/join_regions.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/write_placed.tcl
 
 # Routing, signals on Metal1 to Metal5
