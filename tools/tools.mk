@@ -18,6 +18,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	FLOOR_DIR=$(FLOOR_DIR) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
 	OPENROAD_EXE=$(shell command -v laypnr) \
+	PRE_GLOBAL_PLACE_TCL=$(PROJECT_DIR)/tools/laypnr_place.tcl \
 	NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-clean
