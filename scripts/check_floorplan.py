@@ -267,6 +267,21 @@ def check_layers(design, settings, report):
         report.item("routed layers", not above, f"{len(routed)} routed nets" + (f", wires on {', '.join(above)}" if above else ""))
 
 
+def scan_steps(net, chain, design, loads, drivers, inverted=False):
+    """Scan loads of a net, seen through the buffers and inverters that repair puts on long nets."""
+    steps = []
+    for instance, pin in loads.get(net, []):
+        master = design["components"].get(instance, {}).get("master", "")
+        if pin == "SCD" or (pin == "D" and instance.startswith("u_scan_lockup_")) or \
+                (pin == "A1" and instance == f"u_scan_out_mux_{chain}"):
+            steps.append((instance, pin, inverted))
+        elif pin == "A" and re.match(r"sg13g2_(buf|dlygate)", master):
+            steps += scan_steps(drivers.get((instance, "X")), chain, design, loads, drivers, inverted)
+        elif pin == "A" and re.match(r"sg13g2_inv", master):
+            steps += scan_steps(drivers.get((instance, "Y")), chain, design, loads, drivers, not inverted)
+    return steps
+
+
 def trace_chains(design):
     """Follow each chain in the netlist from its scan-in buffer to its scan-out mux."""
     loads = {}
@@ -284,12 +299,12 @@ def trace_chains(design):
             if net is None or net in seen:
                 return None, f"chain {chain} is open after {flops} flops"
             seen.add(net)
-            steps = [(i, p) for i, p in loads.get(net, []) if p == "SCD" or
-                     (p == "D" and i.startswith("u_scan_lockup_")) or
-                     (p == "A1" and i == f"u_scan_out_mux_{chain}")]
+            steps = scan_steps(net, chain, design, loads, drivers)
             if len(steps) != 1:
                 return None, f"chain {chain} has {len(steps)} scan loads on net {net} after {flops} flops"
-            instance, pin = steps[0]
+            instance, pin, inverted = steps[0]
+            if inverted:
+                return None, f"chain {chain} is inverted on net {net} after {flops} flops"
             if pin == "A1":
                 break
             if pin == "SCD":
