@@ -13,8 +13,26 @@ def judge(lines):
     notes = []
     done = False
     section = ""
+    clock_ports = set()
+    endpoints = None
     for number, line in enumerate(lines, 1):
         line = line.rstrip("\n")
+        clock_port = re.match(r"place_checks: clock port (\S+)", line)
+        if clock_port:
+            clock_ports.add(clock_port.group(1))
+
+        # Endpoints listed under the unconstrained count. A port that a clock is defined on
+        # (the forwarded readout clock) is the clock itself and is not counted.
+        if endpoints is not None:
+            if line.startswith("  "):
+                if line.strip() not in clock_ports:
+                    endpoints.append(line.strip())
+                continue
+            if endpoints:
+                faults["unconstrained"].append("%d unconstrained endpoints, such as %s"
+                                               % (len(endpoints), ", ".join(endpoints[:3])))
+            endpoints = None
+
         step = re.match(r"place_checks: (reading constraints|check_setup|check_placement|check_power_grid)", line)
         if step:
             section = step.group(1)
@@ -26,8 +44,9 @@ def judge(lines):
             faults["constraint"].append(line)
 
         # check_setup
-        count = re.match(r"Warning: There (?:is|are) (\d+) (unconstrained endpoints?|unclocked register/latch pins?)", line)
-        if count:
+        if re.match(r"Warning: There (?:is|are) \d+ unconstrained endpoints?", line):
+            endpoints = []
+        elif re.match(r"Warning: There (?:is|are) \d+ unclocked register/latch pins?", line):
             faults["unconstrained"].append(line)
         elif re.match(r"Warning: There (?:is|are) \d+ ", line):
             notes.append(line)

@@ -16,6 +16,13 @@ puts "place_checks: reading constraints"
 foreach sdc $::env(PLACE_CHECK_SDC) {
   read_sdc $sdc
 }
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_ports -quiet [get_full_name $source]] ne ""} {
+      puts "place_checks: clock port [get_full_name $source]"
+    }
+  }
+}
 puts "place_checks: check_setup"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 
