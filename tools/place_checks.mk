@@ -25,7 +25,7 @@ PLACE_CHECK_LIBS = $(place_check_libs) \
 place-check:
 	@test -n "$(PLACED_DEF)" || { echo "place-check: the flow names no PLACED_DEF"; exit 1; }
 	mkdir -p $(PLACE_CHECK_DIR)
-	status=0; \
+	@status=0; \
 	for mode in $(PLACE_CHECK_MODES); do \
 		echo "== placed design, mode $$mode"; \
 		(cd $(PROJECT_DIR) && PLACE_CHECK_DEF=$(PLACED_DEF) PLACE_CHECK_SDC=constraints/$$mode.sdc \
