@@ -1,0 +1,13 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+place-00,2026-12-23,c1de64e,place,-1.13,-76.931,-0.669,0.0964,-,851737,51992,first full-size run without scan; worst judged path is the reset bound; ro_data -3.87 and tdo -0.28 apart
+place-01,2026-12-23,c1de64e+,place,-1.60,-345.642,-0.613,0.0945,-,1008507,54156,scan swapped and stitched; calibration read registered and merge root registered (to place-06); 3215 repair buffers on 16-flop scan ties removed at stitch
+place-02,2026-12-23,c1de64e+,place,-1.32,-105.116,-0.581,0.0959,-,967293,51444,timing-driven placement off; floorplan repair found sharing inverters between slices
+place-03,2026-12-23,c1de64e+,place,-2.81,-237.072,-0.563,0.0958,-,963902,50961,timing-driven off and synthesis buffers removed before placement; dropped
+place-04,2026-12-23,c1de64e+,place,-3.49,-2140.849,-0.574,0.0940,-,998894,53993,timing-driven on and synthesis buffers removed; BIST address logic spread along the east column
+place-05,2026-12-23,c1de64e+,place,-2.33,-90.292,-0.604,0.0951,-,1007852,54044,one reset synchronizer per slice; reset bound -3.31 to +0.31
+place-06,2026-12-23,c1de64e+,place,0.13,-67.595,-0.602,0.0960,-,985252,52965,control region east of slice 0; core clock -2.33 to +0.42
+place-07,2026-12-23,1cf150d+,place,-0.40,-71.381,-0.560,0.0958,-,990620,53106,merge tree as before (combinational pop): pop path +1.55; no RTL change kept
+place-08,2026-12-23,e5b282e+,place,-0.72,-73.932,-0.573,0.0958,-,986580,52356,reset trees rebuilt by location before repair; no gain; dropped
+place-09,2026-12-23,e5b282e+,place,-0.37,-76.681,-0.554,0.0958,-,970638,52356,setup repair after placement; legalization lost it and readout and TDO got worse; dropped
+place-10,2026-12-23,e5b282e+,place,-0.38,-70.986,-0.557,0.0965,-,994117,53285,logic kept as synthesized in placement; core clock +0.51 to +0.96; final configuration
+place-11,2026-12-23,e5b282e+,place,-4.56,-865.472,-0.551,0.0965,-,994117,53285,as place-10 without buffers joining regions; reset bound -0.38 to -4.56
