@@ -11,7 +11,7 @@ include tools/place_checks.mk
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci bench unit place early floorcheck signoff lock clean
+.PHONY: ci bench unit place early floorcheck signoff signoff-run lock clean
 
 # Every landing, on a clean clone. Each step runs and is timed even when an earlier one failed.
 CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck
@@ -51,9 +51,12 @@ floorcheck: $(PLACED_DB)
 	@test -n "$(PLACED_DEF)" || { echo "floorcheck: the flow names no PLACED_DEF"; exit 1; }
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(SCAN_CHAINS)
 
-# Whole sign-off. The flow ends at placement for now, so this runs what exists and then every
-# check, which fails where routing and the GDS are still missing.
-signoff: place place-check equiv-place floorcheck
+# Whole sign-off, outside CI. The flow ends at placement for now, so this runs what exists and
+# then every check, which fails where routing and the GDS are still missing.
+signoff:
+	@bash .ci/steps place place-check equiv-place floorcheck signoff-run
+
+signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/katydid
 
 clean:
