@@ -46,7 +46,9 @@ the north pad to slice 3's reset mux (2.7 ns) and 34 more reach its far flops (5
 In place-08 we stripped the buffers of every reset net with more than 100 pins after global
 placement and built a tree that splits the loads by place, at most eight a buffer. Repair then
 put slew buffers on the long branches, the bound came out at +0.15 ns against +0.13 ns
-without it, and a macro output path fell to -0.72 ns, so the script was dropped.
+without it, and a macro output path fell to -0.72 ns, so the script was dropped. Tried again on
+the final flow (place-12), it took the bound from -0.38 ns to -0.09 ns, but an SRAM read
+register then fell to -0.49 ns behind a one-unit buffer, so it stays out.
 
 Still open: the bound from the pad is within about 0.4 ns either way, depending on placement.
 A reset tree built with the clock tree, or a bound set from the 500 ns minimum reset pulse
