@@ -72,8 +72,10 @@ set_input_delay {*}$outside -min 0.0 [get_ports test_mode]
 
 # Asynchronous inputs, timed from clk so that their endpoints are constrained; the bounds below govern them
 set_input_delay {*}$outside 0.0 [get_ports {rst_n bunch_rst}]
-# rst_n asserts at any time and is released through a synchronizer in each domain; one core period bounds its wire.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 8.3
+# rst_n asserts at any time and is released through a synchronizer in each domain, whose release is timed as
+# recovery. The bound covers assertion alone: two core periods put every flop in reset early in the 500 ns
+# minimum pulse, and a tighter bound only lengthens the reset tree that spans the die.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {2.0 * $core_period}]
 # rst_n is asynchronous, so it has no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_n]
 # bunch_rst is an asynchronous event that enters a synchronizer; one core period bounds its wire.
