@@ -9,7 +9,6 @@ foreach lib $::env(PLACE_CHECK_LIBS) {
 read_def $::env(PLACE_CHECK_DEF)
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Constraints
 puts "place_checks: reading constraints"
@@ -26,7 +25,7 @@ foreach clock [all_clocks] {
 puts "place_checks: check_setup"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 
-# Standard cell placement
+# Placement legality
 puts "place_checks: check_placement"
 if {[catch {check_placement -verbose} message]} {
   puts "place_checks: FAIL placement: $message"
