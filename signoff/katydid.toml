@@ -1,0 +1,44 @@
+include = "signoff/katydid.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/katydid/base/1_synth.v"
+def = "build/flow/results/ihp-sg13g2/katydid/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/katydid/base/6_final.gds"
+
+# pads and the corner block per corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "tdc_corner"
+lef = "corner/tdc_corner.lef"
+lib = { slow = "corner/tdc_corner_slow.lib", typical = "corner/tdc_corner_typ.lib", fast = "corner/tdc_corner_fast.lib" }
+model = ["corner/tdc_corner_model.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
