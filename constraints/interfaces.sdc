@@ -7,6 +7,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# The corner block's views carry its budget (40% out, 35% setup) at every corner, which is a typical
+# view in effect, so its arcs get the wider derate of a block timed without corner data.
+set_timing_derate -early -cell_delay 0.90 [get_cells u_corner]
+set_timing_derate -late -cell_delay 1.10 [get_cells u_corner]
 
 # Board
 set_load 10.0 [all_outputs]
@@ -48,6 +52,14 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -min 0.0 $scan_outputs
     return
 }
+
+# Scan-in pads outside shift
+# disc[7:0] also feed the heads of the scan chains. With scan enable held off these paths carry nothing,
+# but they are timed at 45% of the core period so that no chain head is left unconstrained.
+set outside [at_mean_arrival clk]
+set scan_in_pads [get_ports {disc[0] disc[1] disc[2] disc[3] disc[4] disc[5] disc[6] disc[7]}]
+set_input_delay {*}$outside -max [expr {0.45 * $core_period}] $scan_in_pads
+set_input_delay {*}$outside -min 0.0 $scan_in_pads
 
 # Readout, data and valid within 1.2 ns of the forwarded clock's rising edge at the pads
 set readout [get_ports {ro_data[*] ro_valid}]

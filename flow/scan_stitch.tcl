@@ -463,6 +463,9 @@ foreach inst [$block getInsts] {
   incr ties_removed
 }
 
+# Supplies of the added cells
+global_connect
+
 # Report
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
