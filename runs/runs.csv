@@ -12,3 +12,4 @@ place-09,2026-12-23,e5b282e+,place,-0.37,-76.681,-0.554,0.0958,-,970638,52356,se
 place-10,2026-12-23,e5b282e+,place,-0.38,-70.986,-0.557,0.0965,-,994117,53285,logic kept as synthesized in placement; core clock +0.51 to +0.96; final configuration
 place-11,2026-12-23,e5b282e+,place,-4.56,-865.472,-0.551,0.0965,-,994117,53285,as place-10 without buffers joining regions; reset bound -0.38 to -4.56
 place-12,2026-12-23,8dfd7d6+,place,-0.49,-72.774,-0.560,0.0965,-,-,-,place-10 with reset trees rebuilt by location: reset bound -0.38 to -0.09 but an SRAM read register -0.49; dropped
+place-13,2026-12-23,6572966,place,0.78,-67.263,-0.586,-,-,-,53708,reset bound two core periods; stitch joins supplies; disc[7:0] timed; corner block derated 10%; wns is the core clock, ro_data -4.25 not judged before the tree and tdo -0.26 (DR-1) apart
