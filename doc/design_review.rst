@@ -5,9 +5,9 @@ Katydid-TDC design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. The time base and
 ordering were reviewed again after they changed, which gave the cases R2-1 to
-R2-6. Every case below was fixed in the plan, except where the table gives the
-reason, and the last column names the testbench run or layout check that covers
-it.
+R2-6. The cases R3-1 to R3-7 were found while the units were built. Every case
+below was fixed in the plan, except where the table gives the reason, and the
+last column names the testbench run or layout check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +155,57 @@ it.
        20-bit width and gave a short, wrong width.
      - Cut at 20'hFFFFF with a reserved width code and a continuation record.
      - ``pairing``
+   * - R3-1
+     - high
+     - The cut of R0 compared an unsigned difference, so a wire whose queue ran
+       empty saw the capture floor "far after" its lead and cut every ordinary
+       pulse.
+     - Signed modular difference, and a width of 0 for an edge older than its
+       lead.
+     - ``pairing``, ``random``
+   * - R3-2
+     - medium
+     - Threshold 1 rising at 6,000.50 and threshold 0 at 6,000.25, granted second
+       by raw time after calibration swapped them, hit the lost-trailing-edge
+       rule and split a fast pulse in two with a PAIR_ERROR.
+     - Rule R1a: a threshold implied by a higher one is open but not seen, and
+       its own leading edge is taken without error, keeping the earlier lead.
+     - ``pulses``, ``pairing``
+   * - R3-3
+     - medium
+     - A BIST start sent as a toggle made a TAP reset after an odd number of
+       starts look like a new start in ``clk``.
+     - Start is a level held in ``tck`` until ``clk`` acknowledges it, so no
+       reset starts a run.
+     - ``resets``
+   * - R3-4
+     - medium
+     - A ring write of TABLE_LOADED during a BIST run survived the run and let a
+       slice start over zeroed tables.
+     - The write is ignored while BIST is busy.
+     - ``tap_bist``
+   * - R3-5
+     - medium
+     - Retiring a boundary by the watermark while an eligible record still sat
+       in an order buffer converted that record against the next epoch.
+     - Boundaries retire by the watermark only while no slice offers a head,
+       against the watermark the slices judged by.
+     - ``epoch``
+   * - R3-6
+     - low
+     - An open cluster can trail the paired edge by the cut width, so the
+       boundary table can hold more rollovers than MODULUS ≥ AGE_LIMIT + 1,024
+       allowed for.
+     - Programming rule MODULUS ≥ AGE_LIMIT + 5,120. No hardware change,
+       because the defaults (10,692 and 4,096) keep to it.
+     - None. The rule is stated in the specification.
+   * - R3-7
+     - low
+     - A chip that enters or leaves reset in the middle of a ring frame passes
+       a cut frame downstream, which a later chip can execute.
+     - No hardware fix (frames carry no check bits). The host keeps the ring
+       idle around a reset of any chip.
+     - None. The rule is stated in the interface.
 
 Nothing in the requirements was eased. DR-1 stays open as a conflict between two
 requirements.

@@ -475,7 +475,7 @@ ack 1.
 MODULUS, OFFSET, AGE_LIMIT and CB_CFG are static. The host changes them only
 while every RUN bit is 0, and the ``clk`` domain takes a new value only while
 every synchronized RUN bit is 0. Besides the ranges in the table, MODULUS must be
-at least AGE_LIMIT + 1,024 and should be a multiple of three. Values outside these
+at least AGE_LIMIT + 5,120 and should be a multiple of three. Values outside these
 rules are not checked.
 
 A slice runs while its RUN bit, its TABLE_LOADED bit and no BIST run are all

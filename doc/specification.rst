@@ -148,14 +148,10 @@ record waits. The bunch lead is then (v + L.coarse − tb) mod 2^14 with the 8 f
 bits passed on. A ``bunch_rst`` that finds three or more boundaries pending is
 ignored (no load, no epoch change) and counted in BUNCH_IGNORED. A rollover is
 always entered, because the table keeps one place for it. That holds while at most
-one rollover is pending, which is why MODULUS must be at least AGE_LIMIT + 1,024.
-
-Note that a cluster can stay open for up to 4,096 cycles behind the edge being
-paired, so the watermark, and with it the oldest pending boundary, can trail
-``tfree`` by about AGE_LIMIT + 4,350 cycles. With MODULUS near AGE_LIMIT + 1,024
-two rollovers could then be pending. The defaults (4,096 and 10,692) leave about
-2,200 cycles to spare, and we keep MODULUS above AGE_LIMIT + 4,350 whenever
-AGE_LIMIT is raised.
+one rollover is pending. A cluster can stay open for up to 4,096 cycles behind the
+edge being paired, so the watermark, and with it the oldest pending boundary, can
+trail ``tfree`` by about AGE_LIMIT + 4,350 cycles. MODULUS must therefore be at
+least AGE_LIMIT + 5,120. The defaults (4,096 and 10,692) keep to this rule.
 
 As an example, take the defaults with OFFSET = 0. At ``tfree`` = 10,692 the
 counter rolls over and boundary {10,692, 0, 1} is entered. A ``bunch_rst`` that
