@@ -66,18 +66,13 @@ module bist_tb;
     .tdo       (tdo)
   );
 
-  // A released net reads 0 in two-state simulators, so high impedance is read from the pad's enable
   function automatic string tdo_seen();
-    if (dut.u_pad_tdo.c2p_en === 1'b0) begin
-      return "Z";
-    end
-    if (dut.u_pad_tdo.c2p_en === 1'b1 && tdo === 1'b0) begin
-      return "0";
-    end
-    if (dut.u_pad_tdo.c2p_en === 1'b1 && tdo === 1'b1) begin
-      return "1";
-    end
-    return "X";
+    case (tdo)
+      1'b0: return "0";
+      1'b1: return "1";
+      1'bz: return "Z";
+      default: return "X";
+    endcase
   endfunction
 
   // Free-running clocks, asynchronous to TCK
