@@ -2,7 +2,7 @@
 # kit's cell and pad models without their specify blocks.
 #   make -f tools/netlist_sims.mk bist-sim NETLIST=build/flow/synth/katydid.v
 
-NETLIST ?= build/flow/orfs/results/ihp-sg13g2/katydid/base/3_place.v
+NETLIST ?= $(or $(PLACED_NETLIST),build/flow/orfs/results/ihp-sg13g2/katydid/base/3_place.v)
 NETSIM_DIR ?= build/netsim
 NETSIM_THREADS ?= 4
 NETSIM_NAME = $(basename $(notdir $(NETLIST)))
