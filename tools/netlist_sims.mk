@@ -11,32 +11,40 @@ NETSIM_KIT_CELLS = $(NETSIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
 	$(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: bist-sim bist-sim-fault xcheck xcheck-rtl xcheck-bad-netlist
+NETSIM_RTL = $(filter-out rtl/tdc_corner.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: bist-sim bist-sim-rtl bist-sim-fault xcheck xcheck-rtl xcheck-bad-netlist
 
 # Memory BIST
 
-BIST_BUILD = $(NETSIM_DIR)/bist_$(NETSIM_NAME)
+BIST_NAME = $(NETSIM_NAME)
+BIST_DESIGN = tests/bist/bondpad_cell.sv $(NETLIST)
+BIST_LABEL = $(NETLIST)
+BIST_BUILD = $(NETSIM_DIR)/bist_$(BIST_NAME)
 BIST_VECTORS = tests/cases/bist_tap.vec
-BIST_SOURCES = tests/bist/bist_tb.sv tests/bist/sram_fault_models.sv tests/bist/bondpad_cell.sv \
-	corner/tdc_corner_model.sv $(NETSIM_KIT_CELLS) \
+BIST_SOURCES = tests/bist/bist_tb.sv tests/bist/sram_fault_models.sv corner/tdc_corner_model.sv $(NETSIM_KIT_CELLS) \
 	$(NETSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(NETSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BIST_RUN = poppy sim -f $(BIST_BUILD)/files.f --top bist_tb -nospecify -DFUNCTIONAL \
 	--threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) --cache $(BIST_BUILD)/cache
 
-BIST_FILES = mkdir -p $(BIST_BUILD) && printf '%s\n' $(BIST_SOURCES) $(NETLIST) > $(BIST_BUILD)/files.f
+BIST_FILES = mkdir -p $(BIST_BUILD) && printf '%s\n' $(BIST_SOURCES) $(BIST_DESIGN) > $(BIST_BUILD)/files.f
 
 # BIST_PLUSARGS can inject a fault into this run, which must then fail
 BIST_PLUSARGS ?=
 
-bist-sim:
+bist-sim-rtl: BIST_NAME = rtl
+bist-sim-rtl: BIST_DESIGN = $(NETSIM_RTL)
+bist-sim-rtl: BIST_LABEL = RTL
+
+bist-sim bist-sim-rtl:
 	$(BIST_FILES)
 	$(BIST_RUN) +vectors=$(BIST_VECTORS) $(BIST_PLUSARGS) > $(BIST_BUILD)/pass.log 2>&1; \
 	grep -E '^(MISS|row) ' $(BIST_BUILD)/pass.log; \
 	if grep -q '^BIST PASS' $(BIST_BUILD)/pass.log; then \
-	  echo "bist-sim PASS: $(NETLIST), every macro passes, $$(grep -o '[0-9]* tdo bits compared' $(BIST_BUILD)/pass.log)"; \
+	  echo "$@ PASS: $(BIST_LABEL), every macro passes, $$(grep -o '[0-9]* tdo bits compared' $(BIST_BUILD)/pass.log)"; \
 	else \
-	  echo "bist-sim FAIL: $(NETLIST), see $(BIST_BUILD)/pass.log"; exit 1; \
+	  echo "$@ FAIL: $(BIST_LABEL), see $(BIST_BUILD)/pass.log"; exit 1; \
 	fi
 
 # A stuck-at bit in one macro. FAULT_PORTS=AB puts it in the array, which the March finds
@@ -80,7 +88,7 @@ XCHECK_SOURCES = tests/xcheck/reset_xcheck_tb.sv corner/tdc_corner_model.sv $(XC
 xcheck: XCHECK_NAME = $(NETSIM_NAME)
 xcheck: XCHECK_DESIGN = tests/bist/bondpad_cell.sv $(NETLIST)
 xcheck-rtl: XCHECK_NAME = rtl
-xcheck-rtl: XCHECK_DESIGN = $(filter-out rtl/tdc_corner.sv,$(sort $(wildcard rtl/*.sv)))
+xcheck-rtl: XCHECK_DESIGN = $(NETSIM_RTL)
 
 xcheck xcheck-rtl:
 	mkdir -p $(NETSIM_DIR)/xcheck_$(XCHECK_NAME)
