@@ -7,6 +7,7 @@ include tools/models.mk
 include tools/tools.mk
 include tools/equiv.mk
 include tools/place_checks.mk
+include tools/netlist_sims.mk
 
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff
@@ -14,7 +15,7 @@ SIGNOFF_OUT = build/signoff
 .PHONY: ci bench unit place early floorcheck signoff signoff-run lock clean
 
 # Every landing, on a clean clone. Each step runs and is timed even when an earlier one failed.
-CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck
+CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck bist-sim bist-sim-fault xcheck
 
 ci:
 	@bash .ci/steps $(CI_STEPS)
@@ -39,7 +40,7 @@ place: $(PLACED_DB)
 $(PLACED_DB): $(RTL_FILES) $(SDC_FILES) $(CORNER_VIEWS) $(wildcard flow/*) tools/synth.tcl tools/tools.mk
 	$(MAKE) flow-place
 
-place-check equiv-place: $(PLACED_DB)
+place-check equiv-place bist-sim bist-sim-fault xcheck: $(PLACED_DB)
 
 # Constraints and taps on the placed design, in every mode
 early: $(PLACED_DB)
