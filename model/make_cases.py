@@ -85,6 +85,9 @@ class Case:
         self.origin = None
         self.config = model.Config()
         self.phase_count = 0
+        self.history = []
+        self.history_bunch = []
+        self.words = []
 
     # stream
     def op(self, code, a=0, b=0, c=0):
@@ -157,6 +160,9 @@ class Case:
             self.pad(begin + trst_cycles + 1, PAD_TRST, 1, 16)
         self.origin = release + 2
         self.config = model.Config()
+        self.history = []
+        self.history_bunch = []
+        self.words = []
         self.wait(release + 4)
         return release
 
@@ -226,8 +232,9 @@ class Case:
         """Pin the read of EPOCH to a cycle well away from every boundary."""
         self.sync()
         cycle = self.now + 100
-        while self.epoch_at(chip, cycle)[1] < 1500 or self.epoch_at(chip, cycle + 2 * FRAME_CYCLES)[1] < 1500:
-            cycle += 250
+        # no boundary from shortly before the wait until the frame has surely been served
+        while any(self.epoch_at(chip, c)[1] < 200 for c in range(cycle, cycle + 2 * FRAME_CYCLES + 1, 100)):
+            cycle += 50
         self.wait(cycle, late_check=False)
         self.read(EPOCH, self.epoch_at(chip, cycle)[0])
         self.sync()
@@ -245,8 +252,11 @@ class Case:
     def tfree(self, cycle):
         return cycle - self.origin
 
-    def run_model(self, transitions, bunch=(), run_from=None, until=None, mask=0x3F):
-        """transitions: (bench cycle, fine, disc, level). Returns the model chip of this segment."""
+    def run_model(self, transitions, bunch=(), run_from=None, until=None, mask=0x3F, history=True):
+        """transitions: (bench cycle, fine, disc, level), after the traffic since the last reset."""
+        if history:
+            transitions = sorted(self.history + list(transitions))
+            bunch = sorted(self.history_bunch + list(bunch))
         shifted = [(c - self.origin, f, d, l) for c, f, d, l in transitions]
         bunch_t = [c - self.origin for c in bunch]
         start = 1 if run_from is None else run_from - self.origin
@@ -256,15 +266,26 @@ class Case:
 
     def traffic(self, transitions, bunch=(), check=True, mode=MODE_EXACT, drain=True, allow=(), mask=0x3F,
                 earlier_bunch=()):
-        """Play transitions and bunch_rst pulses, expecting the model's words in exact order."""
-        chip = self.run_model(transitions, sorted(list(earlier_bunch) + list(bunch)), mask=mask)
+        """Play transitions and bunch_rst pulses, expecting the model's words in exact order.
+
+        The model runs over everything since the last reset, because counters and epochs carry on.
+        """
+        self.history_bunch += list(earlier_bunch)
+        chip = self.run_model(sorted(self.history + list(transitions)),
+                              sorted(self.history_bunch + list(bunch)), mask=mask, history=False)
+        if chip.output[:len(self.words)] != self.words:
+            raise SystemExit("%s: earlier traffic had not drained before the next" % self.name)
+        new_words = chip.output[len(self.words):]
+        self.words = list(chip.output)
+        self.history += list(transitions)
+        self.history_bunch += list(bunch)
         reasons = [r for r in chip.safety() if not any(a in r for a in allow)]
         if check and reasons:
             raise SystemExit("%s: traffic not safe for an exact check: %s" % (self.name, "; ".join(reasons[:6])))
         first = min([t[0] for t in transitions] + [b for b in bunch])
         self.wait(first - 40)
         self.op(OP_MODE, mode)
-        for word in chip.output:
+        for word in new_words:
             self.op(OP_EXPECT, 0, 0, word)
         for cycle, fine, disc, level in transitions:
             self.pad(cycle, disc, level, fine)
@@ -606,15 +627,19 @@ def case_epoch():
 
     # bunch_rst bursts: the fourth and later find three boundaries pending and are ignored
     case.phase()
-    t = case.now + 300
-    bunch = [t + 20 * i for i in range(6)]
-    tr = []
-    for i in range(8):
-        wire = i % 12
-        c = t + 30 + 25 * i
-        tr.append((c, case.fine_for(3 * wire), 3 * wire, 1))
-        tr.append((c + 4, case.fine_for(3 * wire), 3 * wire, 0))
+    for shift in range(0, 1500, 50):
+        t = case.now + 300 + shift
+        bunch = [t + 20 * i for i in range(6)]
+        tr = []
+        for i in range(8):
+            wire = i % 12
+            c = t + 30 + 25 * i
+            tr.append((c, case.fine_for(3 * wire), 3 * wire, 1))
+            tr.append((c + 4, case.fine_for(3 * wire), 3 * wire, 0))
+        if not case.run_model(sorted(tr), bunch).safety():
+            break
     chip = case.traffic(sorted(tr), bunch)
+    assert chip.bunch_ignored >= 2
     case.check_counters(chip)
     case.end()
     return case
