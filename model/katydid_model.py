@@ -13,7 +13,7 @@ MARKER_WIRE = 12
 PENDING_READY = 2
 ENQUEUE_DELAY = 4
 PAIR_DELAY = 1
-WATERMARK_DELAY = 3
+WATERMARK_DELAY = 10
 ROUND_CYCLES = 4
 WORD_CYCLES = 6
 OUT_FIFO_DEPTH = 16
@@ -45,7 +45,7 @@ class Config:
     modulus: int = 10692
     offset: int = 0
     age_limit: int = 4096
-    order_depth: int = 4
+    order_depth: int = 2
     # calibration words per slice, keyed by SRAM address {ld[2:0], fine[4:0]}
     cal: list = field(default_factory=lambda: [dict() for _ in range(6)])
 
@@ -85,11 +85,16 @@ class Record:
 def corner_reports(transitions):
     """Keep only the first transition of each discriminator in each cycle.
 
-    transitions: iterable of (tfree cycle, fine, disc, new level), in any order.
+    transitions: pad events (tfree cycle, fine, disc, new level), in any order. An event that
+    leaves the pad at its level is no transition.
     """
     seen = set()
+    level_now = {}
     reports = []
     for cycle, fine, disc, level in sorted(transitions):
+        if level_now.get(disc, 0) == level:
+            continue
+        level_now[disc] = level
         if (cycle, disc) in seen:
             continue
         seen.add((cycle, disc))
@@ -100,6 +105,7 @@ def corner_reports(transitions):
 class WireState:
     def __init__(self):
         self.open = [False, False, False]
+        self.seen = [False, False, False]
         self.fallen = [False, False, False]
         self.active = False
         self.lead = 0
@@ -139,29 +145,40 @@ class PairEngine:
         if edge.rising:
             if not s.open[k]:
                 if not s.active:
+                    # R1: lower thresholds are implied open, only k is seen
                     s.active = True
                     s.lead = t
                     s.level = k + 1
                     s.fallen = [False, False, False]
+                    s.seen = [False, False, False]
                     for j in range(k + 1):
                         s.open[j] = True
+                    s.seen[k] = True
                     return None, True
                 if not s.fallen[k]:
                     s.open[k] = True
+                    s.seen[k] = True
                     s.level = max(s.level, k + 1)
                     return None, True
                 record = self.emit(t - s.lead)
                 s.lead = t
                 s.level = k + 1
                 s.open[k] = True
+                s.seen[k] = True
                 s.fallen = [False, False, False]
                 return record, True
+            if not s.seen[k]:
+                # R1a: the implied threshold's own edge, the older time leads
+                s.seen[k] = True
+                s.lead = min(s.lead, t)
+                return None, True
             self.errors += 1
             if k == 0 and s.active:
                 record = self.emit(t - s.lead)
                 s.lead = t
                 s.level = 1
                 s.open = [True, False, False]
+                s.seen = [True, False, False]
                 s.fallen = [False, False, False]
                 return record, True
             return None, True
@@ -170,11 +187,13 @@ class PairEngine:
             return None, True
         if k > 0:
             s.open[k] = False
+            s.seen[k] = False
             s.fallen[k] = True
             return None, True
         record = self.emit(t - s.lead)
         s.active = False
         s.open = [False, False, False]
+        s.seen = [False, False, False]
         s.fallen = [False, False, False]
         return record, True
 
@@ -218,6 +237,7 @@ class Slice:
         self.max_queue = 0
         self.max_order = 0
         self.made = []
+        self.forced_at = []
         self.occupancy = []
         self.floor = 0
 
@@ -430,6 +450,7 @@ class Chip:
                 slice_.occupancy.append((cycle, len(slice_.order), False))
                 if forced:
                     slice_.counts["order_forced"] += 1
+                    slice_.forced_at.append(record.made)
                     record.forced = True
                 slice_.counts["records"] += 1
                 self.records_in_order.append(record)
@@ -504,9 +525,11 @@ class Chip:
             if slice_.max_pending_seen >= 2:
                 reasons.add("slice %d: a capture found a full pending pair" % s)
             c = slice_.counts
-            for name in ("capture_drop", "queue_drop", "age_drop", "order_forced"):
+            for name in ("capture_drop", "queue_drop", "age_drop"):
                 if c[name]:
                     reasons.add("slice %d: %s" % (s, name))
+            for made in slice_.forced_at:
+                reasons.add("slice %d: forced exit of a record made at %d" % (s, made))
             if slice_.max_queue > QUEUE_WORDS - 16:
                 reasons.add("slice %d: queue near full" % s)
             # a record made while the buffer is full or nearly so could be forced
@@ -515,7 +538,7 @@ class Chip:
                 for cycle, occupancy, _ in slice_.occupancy:
                     if cycle >= made:
                         occupancy -= 1
-                    if made - 24 <= cycle <= made + 24:
+                    if made - 48 <= cycle <= made + 48:
                         level = max(level, occupancy)
                 if level >= self.config.order_depth:
                     reasons.add("slice %d: record made at %d near a full order buffer" % (s, made))
@@ -526,6 +549,10 @@ class Chip:
                     if record.lead in leads:
                         reasons.add("slice %d: equal leads inside one slice" % s)
                     leads[record.lead] = True
+        for slice_ in self.slices:
+            for engine in slice_.engines:
+                if engine.state.active:
+                    reasons.add("wire %d: cluster still open at the end" % engine.wire)
         # a load is decided by the number of boundaries still pending
         for cycle, pending in self.pending_margin:
             if pending not in (2, 3):

@@ -3,6 +3,7 @@
 
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -296,15 +297,15 @@ class Case:
         last = max([t[0] for t in transitions] + [b + 6 for b in bunch])
         self.now = last
         if drain:
-            self.drain(chip)
+            self.drain(chip, started=first - 40)
         return chip
 
-    def drain(self, chip=None, quiet=400, timeout=None):
+    def drain(self, chip=None, quiet=400, timeout=None, started=None):
         busy_until = self.now
         if chip is not None:
             busy_until = max(busy_until, chip.end_cycle + self.origin)
         if timeout is None:
-            timeout = busy_until - self.now + 4000
+            timeout = busy_until - (self.now if started is None else started) + 4000
         self.op(OP_DRAIN, quiet, timeout)
         self.now = busy_until + quiet
 
@@ -401,15 +402,30 @@ def random_traffic(case, start, length, rate, **kwargs):
 
 
 def thin_until_safe(case, pulses, bunch=(), allow=()):
-    """Drop whole pulses of random traffic until the model says the exact order is certain."""
+    """Drop pulses of random traffic until the model says the exact order is certain.
+
+    A reason that names a slice and a cycle removes that slice's pulse nearest before it,
+    any other reason a random pulse.
+    """
     rng = case.rng
-    for _ in range(60):
+    pattern = re.compile(r"slice (\d+): .* at (\d+)")
+    for _ in range(400):
         chip = case.run_model(flatten(pulses), bunch)
         reasons = [r for r in chip.safety() if not any(a in r for a in allow)]
         if not reasons:
             return flatten(pulses)
-        for _ in range(max(1, len(pulses) // 20)):
-            pulses.pop(rng.randrange(len(pulses)))
+        match = pattern.search(reasons[0])
+        victim = None
+        if match:
+            s = int(match.group(1))
+            cycle = int(match.group(2)) + case.origin
+            near = [(cycle - p[0][0], i) for i, p in enumerate(pulses)
+                    if p[0][2] // 6 == s and -50 <= cycle - p[0][0] <= 600]
+            if near:
+                victim = min(near)[1]
+        if victim is None:
+            victim = rng.randrange(len(pulses))
+        pulses.pop(victim)
     raise SystemExit("%s: could not make the traffic safe: %s" % (case.name, reasons[:4]))
 
 
@@ -422,8 +438,8 @@ def case_random():
     case.load_table()
     case.start()
     begin = case.now + 150
-    transitions = random_pulses(case, begin, 9000, rate=1 / 450)
-    bunch = [begin + 4000]
+    transitions = random_pulses(case, begin, 16000, rate=1 / 600)
+    bunch = [begin + 7000]
     transitions = thin_until_safe(case, transitions, bunch)
     case.phase()
     chip = case.traffic(transitions, bunch)
@@ -455,7 +471,7 @@ def case_pairing():
 
     def edge(cycle, wire, k, level, fine=None):
         disc = 3 * wire + k
-        tr.append((cycle, case.fine_for(disc) if fine is None else 8 + fine % 8, disc, level))
+        tr.append((cycle, case.fine_for(disc) if fine is None else 8 + fine // 4, disc, level))
 
     # R1 and R6: threshold 0 alone
     edge(t, 0, 0, 1, 3)
@@ -468,9 +484,10 @@ def case_pairing():
     edge(t + 12, 1, 2, 0, 4)
     edge(t + 13, 1, 1, 0, 7)
     edge(t + 14, 1, 0, 0, 2)
-    # R1 opening on threshold 1 first (threshold 0 lost)
+    # R1 opening on threshold 1, whose edge comes first in the cycle, then R4 on threshold 0
     t += 300
-    edge(t, 10, 1, 1, 5)
+    edge(t, 10, 1, 1, 4)
+    edge(t, 10, 0, 1, 20)
     edge(t + 7, 10, 1, 0, 5)
     edge(t + 9, 10, 0, 0, 5)
     # R3 pile-up: threshold 1 falls and rises again inside the pulse
@@ -543,32 +560,61 @@ def case_order():
     case.start()
     t = case.now + 200
     tr = []
-    # equal-age records on every pair of slices, the upper slice's edges first in time of arrival
-    for a in range(6):
-        for b in range(a + 1, 6):
+    # equal-age records on every pair of slices, in five rounds that use each slice once, so
+    # no order buffer ever has to force a record out
+    rounds = [[(0, 1), (2, 3), (4, 5)], [(0, 2), (1, 4), (3, 5)], [(0, 3), (1, 5), (2, 4)],
+              [(0, 4), (1, 3), (2, 5)], [(0, 5), (1, 2), (3, 4)]]
+    for pairs in rounds:
+        for a, b in pairs:
             wire_a = 2 * a + (b & 1)
             wire_b = 2 * b + (a & 1)
             fine = 12 + (a + b) % 4
             for wire in (wire_b, wire_a):
                 tr.append((t, fine, 3 * wire, 1))
                 tr.append((t + 6 + (wire % 5), fine, 3 * wire, 0))
-            t += 60
+            t += 70
+        t += 200
     case.phase()
     chip = case.traffic(sorted(tr))
     case.check_counters(chip)
 
-    # back-pressure: four records per slice at once, more than the output FIFO holds
+    # two records per slice at once, all leads interleaved across slices
     case.phase()
     t = case.now + 200
     tr = []
     for s in range(6):
-        for i in range(4):
-            wire = 2 * s + (i & 1)
-            start = t + 5 * i + case.rng.randint(0, 3)
+        for i in range(2):
+            wire = 2 * s + i
+            start = t + 3 * i + case.rng.randint(0, 3)
             tr.append((start, case.rng.randint(12, 15), 3 * wire, 1))
             tr.append((start + 2, case.rng.randint(12, 15), 3 * wire, 0))
     chip = case.traffic(sorted(tr))
     case.check_counters(chip)
+
+    # back-pressure: more records than the readout takes, so the output FIFO fills; every
+    # record that is not counted as forced must still leave in lead order
+    case.phase()
+    t = case.now + 200
+    tr = []
+    for wire in range(12):
+        c = t + wire
+        while c < t + 1500:
+            tr.append((c, case.rng.randint(12, 15), 3 * wire, 1))
+            tr.append((c + 3, case.rng.randint(12, 15), 3 * wire, 0))
+            c += case.rng.randint(25, 40)
+    case.store_counters(2)
+    t = max(t, case.now + 200)
+    tr = [(c + t - tr[0][0], f, d, l) for c, f, d, l in tr]
+    case.wait(t - 40)
+    case.op(OP_MODE, MODE_COLLECT)
+    case.rollover_bounds()
+    for c, f, d, l in tr:
+        case.pad(c, d, l, f)
+    case.flush()
+    case.now = t + 1500
+    case.drain(quiet=600, timeout=40000)
+    case.store_counters(1)
+    case.op(OP_CHECK, 0, 1, 2 << 4)
     case.end()
     return case
 
@@ -591,14 +637,15 @@ def case_pulses():
                 tr.append((t, first + k, disc, 1))
                 tr.append((t + 1, first + count - 1 - k, disc, 0))
         t += 300
-    # a single threshold, rising and falling in consecutive cycles, on every threshold
+    # pulses peaking at each threshold, rising and falling in consecutive cycles
     for wire in range(12):
-        for k in range(3):
-            disc = 3 * wire + k
-            first, count = case.blocks[(wire // 2, disc % 6)]
-            tr.append((t, first + count - 1, disc, 1))
-            tr.append((t + 1, first, disc, 0))
-            t += 40
+        for top in range(3):
+            for k in range(top + 1):
+                disc = 3 * wire + k
+                first, count = case.blocks[(wire // 2, disc % 6)]
+                tr.append((t, first + count - 1, disc, 1))
+                tr.append((t + 1, first, disc, 0))
+            t += 150
     case.phase()
     chip = case.traffic(sorted(tr))
     case.check_counters(chip)
@@ -610,7 +657,7 @@ def case_epoch():
     case = Case("epoch", 15)
     case.phase()
     case.reset()
-    case.configure(modulus=1500, offset=777, age_limit=400)
+    case.configure(modulus=5700, offset=777, age_limit=400)
     # large offsets move calibrated times across orbit boundaries
     case.random_table(bins=5, spread=200, jitter=20, wire_spread=100 * 256)
     case.load_table()
@@ -627,7 +674,7 @@ def case_epoch():
 
     # bunch_rst bursts: the fourth and later find three boundaries pending and are ignored
     case.phase()
-    for shift in range(0, 1500, 50):
+    for shift in range(0, 5700, 50):
         t = case.now + 300 + shift
         bunch = [t + 20 * i for i in range(6)]
         tr = []
@@ -713,7 +760,7 @@ def case_ring_cal():
     for i in range(60):
         wire = 4 + (i & 1)
         k = case.rng.randint(0, 2)
-        c = t + 60 * i
+        c = t + 170 * i
         for j in range(k + 1):
             disc = 3 * wire + j
             tr.append((c + j, case.rng.randint(0, 31), disc, 1))
@@ -763,7 +810,7 @@ def case_bist_reload():
     case.start()
     t = case.now + 150
     tr = thin_until_safe(case, random_pulses(case, t, 1500, rate=1 / 500))
-    case.traffic(tr)
+    first_chip = case.traffic(tr)
 
     # BIST refused while the slices run
     case.phase()
@@ -800,15 +847,17 @@ def case_bist_reload():
     case.flush()
     case.now = t + 200
     case.drain(quiet=500)
-    for s in range(6):
-        for k in range(6):
-            case.read(counter_address(s, k), 0)
+    # counters keep their values over a BIST run and grow no further without a table
+    for s, values in enumerate(first_chip.counters()):
+        for k, value in enumerate(values):
+            case.read(counter_address(s, k), value)
     case.read(STATUS, 0x3F, mask=0x3F)
     case.write(RUN, 0)
     case.sync()
 
     # core reset in mid-BIST aborts it and leaves TABLE_LOADED clear
     case.phase()
+    case.op(OP_MODE, MODE_IGNORE)
     case.write(TABLE_LOADED, 0x3F)
     case.read(TABLE_LOADED, 0x3F)
     case.sync()

@@ -580,7 +580,7 @@ module katydid_tb;
 
   // Records that left as eligible are in lead order, so at most ORDER_FORCED records may
   // stand out of order: the longest ordered subsequence must hold all the others.
-  task automatic check_collected(input int bank, input bit workload);
+  task automatic check_collected(input int bank, input int base, input bit workload);
     longint keys [$];
     longint tails [$];
     int per_slice [0:5];
@@ -599,7 +599,7 @@ module katydid_tb;
       per_slice[s] = 0;
     forced = 0;
     for (int s = 0; s < 6; s++)
-      forced += captured[bank][8'h20 + 8 * s + 4];
+      forced += captured[bank][8'h20 + 8 * s + 4] - captured[base][8'h20 + 8 * s + 4];
     marker_seen = 0;
     epoch = 0;
     foreach (collected[i]) begin
@@ -623,9 +623,13 @@ module katydid_tb;
       end
     end
     for (int s = 0; s < 6; s++)
-      if (per_slice[s] != captured[bank][8'h20 + 8 * s + 5])
-        fail($sformatf("slice %0d sent %0d records, RECORDS reads %0d", s, per_slice[s],
-                       captured[bank][8'h20 + 8 * s + 5]));
+      $display("NOTE slice %0d: %0d records at the pads, counters %0d %0d %0d %0d %0d %0d", s, per_slice[s],
+               captured[bank][8'h20 + 8 * s], captured[bank][8'h21 + 8 * s], captured[bank][8'h22 + 8 * s],
+               captured[bank][8'h23 + 8 * s], captured[bank][8'h24 + 8 * s], captured[bank][8'h25 + 8 * s]);
+    for (int s = 0; s < 6; s++)
+      if (per_slice[s] != captured[bank][8'h20 + 8 * s + 5] - captured[base][8'h20 + 8 * s + 5])
+        fail($sformatf("slice %0d sent %0d records, RECORDS rose by %0d", s, per_slice[s],
+                       captured[bank][8'h20 + 8 * s + 5] - captured[base][8'h20 + 8 * s + 5]));
     foreach (keys[i]) begin
       lo = 0;
       hi = tails.size();
@@ -646,7 +650,7 @@ module katydid_tb;
       fail($sformatf("%0d records out of lead order with %0d forced exits", keys.size() - tails.size(), forced));
     if (workload)
       for (int s = 0; s < 6; s++)
-        if (captured[bank][8'h20 + 8 * s] == 0)
+        if (captured[bank][8'h20 + 8 * s] - captured[base][8'h20 + 8 * s] == 0)
           fail($sformatf("slice %0d dropped no edge in a saturating burst", s));
   endtask
 
@@ -787,7 +791,7 @@ module katydid_tb;
             default: fail("unknown TAP step");
           endcase
         end
-        OP_CHECK: check_collected(b[1:0], c[0]);
+        OP_CHECK: check_collected(b[1:0], c[5:4], c[0]);
         OP_BOUND: begin
           bound_tb[a[5:0]] = c;
           bound_v[a[5:0]] = b;
