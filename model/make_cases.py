@@ -34,6 +34,7 @@ OP_BOUND = 0x0A
 OP_FIGURE = 0x0B
 OP_SWEEP = 0x0C
 OP_PHASE = 0x0D
+OP_REBASE = 0x0E
 OP_END = 0x0F
 
 PAD_BUNCH = 36
@@ -1013,15 +1014,19 @@ def case_backlog():
     case.rollover_bounds()
     case.now = t + 2000
     case.drain(quiet=600, timeout=60000)
+    # the model's drain time is only an estimate under saturation
+    case.now = max(case.now, chip.end_cycle + case.origin) + 8000
     case.store_counters(1)
     case.op(OP_CHECK, 0, 1, 0)
 
-    # afterwards the time base is still right: a quiet pulse is exact
+    # stopping discards the clusters that lost their trailing edges, and every slice goes idle
     case.phase()
-    t = case.now + 300
-    tr = [(t, case.fine_for(0), 0, 1), (t + 7, case.fine_for(0), 0, 0),
-          (t + 50, case.fine_for(33), 33, 1), (t + 58, case.fine_for(33), 33, 0)]
-    case.traffic(tr)
+    case.op(OP_MODE, MODE_IGNORE)
+    case.write(RUN, 0)
+    case.sync()
+    case.idle(300)
+    case.read(STATUS, 0x3F, mask=0x13F)
+    case.sync()
     case.end()
     return case
 
@@ -1034,30 +1039,32 @@ def case_workload():
     case.load_table()
     case.start()
 
-    def burst(start, cycles):
+    def burst(cycles):
         tr = []
         level = {}
-        for c in range(start, start + cycles):
+        for c in range(cycles):
             for disc in range(36):
                 level[disc] = 1 - level.get(disc, 0)
                 tr.append((c, case.fine_for(disc), disc, level[disc]))
         for disc in range(36):
             if level[disc]:
-                tr.append((start + cycles + 1, case.fine_for(disc), disc, 0))
+                tr.append((cycles + 1, case.fine_for(disc), disc, 0))
         return tr
 
-    # two short bursts measure the slice's steady edge rate from the drop counters
+    def play(tr):
+        # a saturated chip drains for a time the model cannot pin, so bursts start relative
+        case.flush()
+        case.op(OP_REBASE, 0)
+        for c, f, d, l in sorted(tr):
+            case.op(OP_PAD, c, (f << 16) | (l << 8) | d)
+
+    # two short bursts give the slice's steady edge rate from the drop counters
     case.phase()
     short, long_ = 100, 200
+    case.op(OP_MODE, MODE_IGNORE)
     for bank, cycles in ((1, short), (2, long_)):
-        t = case.now + 200
-        case.wait(t - 40)
-        case.op(OP_MODE, MODE_IGNORE)
-        for c, f, d, l in burst(t, cycles):
-            case.pad(c, d, l, f)
-        case.flush()
-        case.now = t + cycles
-        case.drain(quiet=400, timeout=60000)
+        play(burst(cycles))
+        case.op(OP_DRAIN, 600, 200000)
         case.store_counters(bank)
     case.op(OP_FIGURE, 0, short, long_)
 
@@ -1067,16 +1074,10 @@ def case_workload():
     case.write(CORE_RESET, 0)
     case.write(TABLE_LOADED, 0x3F)
     case.sync()
-    t = case.now + 200
-    tr = burst(t, 1500)
-    case.wait(t - 40)
     case.op(OP_MODE, MODE_COLLECT)
     case.rollover_bounds()
-    for c, f, d, l in tr:
-        case.pad(c, d, l, f)
-    case.flush()
-    case.now = t + 1500
-    case.drain(quiet=600, timeout=80000)
+    play(burst(1500))
+    case.op(OP_DRAIN, 600, 300000)
     case.store_counters(3)
     case.op(OP_CHECK, 0, 3, 1)
     case.op(OP_FIGURE, 1)

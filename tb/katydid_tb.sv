@@ -16,6 +16,7 @@ module katydid_tb;
   localparam int OP_FIGURE = 8'h0B;
   localparam int OP_SWEEP = 8'h0C;
   localparam int OP_PHASE = 8'h0D;
+  localparam int OP_REBASE = 8'h0E;
   localparam int OP_END = 8'h0F;
 
   localparam int MODE_EXACT = 0;
@@ -172,6 +173,7 @@ module katydid_tb;
   } pad_event_t;
 
   pad_event_t pad_queue [$];
+  longint     pad_base;
   longint     rst_rise_ps;
 
   task automatic apply_pad(input int pad, input bit level);
@@ -739,8 +741,10 @@ module katydid_tb;
       {code, a, b, c} = ops[pc];
       case (code)
         OP_PAD: begin
-          pad_queue.push_back('{longint'(a), int'(b[20:16]), int'(b[7:0]), b[8]});
+          pad_queue.push_back('{longint'(a) + pad_base, int'(b[20:16]), int'(b[7:0]), b[8]});
         end
+        // pad events after this step count from 50 cycles ahead
+        OP_REBASE: pad_base = bench_cycle + 50 - longint'(a);
         OP_RING: begin
           access.frame = {1'b1, b[13], b[12:9], b[8], b[7:0], c[15:0], 1'b0};
           access.expect_ack = b[16];
@@ -836,6 +840,7 @@ module katydid_tb;
     failed = 0;
     phase = 0;
     rst_rise_ps = 0;
+    pad_base = 0;
     ring_since_release = 0;
     ring_since_start = 1000;
     tx_bits_left = 0;
