@@ -409,11 +409,15 @@ module katydid_tb;
   task automatic tap_walk_states();
     // every state once, from Test-Logic-Reset and back
     bit path [$] = '{1, 1, 1, 1, 1, 0, 1, 0, 0, 1, 0, 1, 0, 1, 1, 1, 1, 0, 0, 1, 0, 1, 0, 1, 1, 0, 1, 1, 1};
-    logic unused;
     bit released;
     bit known;
+    @(negedge tck_drive);
     foreach (path[i]) begin
-      tap_step(path[i], 1'b1, unused);
+      // TMS changes after the check, well before the next rising edge
+      tms_drive = path[i];
+      tdi_drive = 1'b1;
+      @(posedge tck_drive);
+      tap_state = tap_next(tap_state, path[i]);
       @(negedge tck_drive);
       #10ns;
       tdo_released(released, known);
@@ -780,7 +784,7 @@ module katydid_tb;
             4: tap_bist_start();
             5: begin
               tap_bist_status();
-              if (((bist_status[14:0] ^ c[14:0]) & 15'h7FFF) !== 15'h0)
+              if (((bist_status[14:0] ^ c[14:0]) & (c[46:32] != 0 ? c[46:32] : 15'h7FFF)) !== 15'h0)
                 fail($sformatf("MBIST_STATUS %h, expected done/refused/busy/fail %h", bist_status[14:0], c[14:0]));
             end
             6: begin
