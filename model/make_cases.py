@@ -1117,8 +1117,8 @@ def case_workload():
     play(burst(1500))
     case.op(OP_DRAIN, 600, 300000)
     case.store_counters(3)
-    case.op(OP_CHECK, 0, 3, 1)
     case.op(OP_FIGURE, 1)
+    case.op(OP_CHECK, 0, 3, 1)
     case.end()
     return case
 

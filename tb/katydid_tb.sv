@@ -885,7 +885,7 @@ module katydid_tb;
     keep_going = $test$plusargs("keep_going");
     mismatches = 0;
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-      watchdog_cycles = 3000000;
+      watchdog_cycles = 600000;
     case_file = {"tests/cases/", test_name, ".hex"};
     $readmemh(case_file, ops);
     if (ops[0][127:120] == 8'h00)
