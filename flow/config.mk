@@ -59,3 +59,23 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/write_placed.tcl
 # Routing, signals on Metal1 to Metal5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree. The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks
+# at most. Skew is bounded so that the tree is not spent on data paths, and the clock-pin slew is
+# aimed at the sign-off limit at the slow corner.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -max_sink_slew 0.15 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export TIMING_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.03
+export SKIP_PIN_SWAP = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS. The corner block has no layout view yet, so its cell stays empty in the merged GDS;
+# the platform's list of the SRAMs' empty bit-cell views is kept.
+override export GDS_ALLOW_EMPTY = tdc_corner|RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -1,0 +1,22 @@
+# Timing repair behind the clock tree
+#
+# Port budgets count from the mean clock arrival of the built tree, so the mode's constraints are
+# read again once the tree stands, and only then is timing repaired.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hold into the SRAMs is kept 0.1 ns in hand beyond the flow's margin, because their read and write
+# pins sit at the end of long channels whose extracted wires come out faster than the estimate.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+    -filter "name =~ *_CLK"]
+set_clock_uncertainty -hold 0.15 $sram_clock_pins
+
+repair_timing_helper
+detailed_placement
+check_placement
+
+report_tns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

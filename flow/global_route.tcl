@@ -1,0 +1,16 @@
+# Routing capacity and discriminator nets, before global routing
+
+# Metal2 gives most of its tracks to pin access and Metal3 half of them, which keeps the
+# detailed router out of crowded Metal2 and shortens it
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Discriminator nets from the pads to the corner block get double spacing, to keep crosstalk
+# jitter off the edges that calibration cannot remove
+set block [ord::get_db_block]
+create_ndr -name disc_double_spacing -spacing {Metal2:Metal5 *2}
+for {set disc 0} {$disc < 36} {incr disc} {
+    set net [[[$block findInst u_pad_disc_$disc] findITerm p2c] getNet]
+    assign_ndr -ndr disc_double_spacing -net [$net getName]
+}
