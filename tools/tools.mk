@@ -69,3 +69,19 @@ flow-picture:
 	mkdir -p $(dir $(PICTURE))
 	cd $(PROJECT_DIR) && PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(PICTURE) \
 		QT_QPA_PLATFORM=offscreen openroad -gui flow/picture.tcl
+
+# Clock tree, routing and finishing, each stage from the saved database of the one before, so
+# that none of them redoes placement. laypnr runs every stage; KLayout merges the GDS.
+.PHONY: flow-cts flow-grt flow-route flow-finish
+
+flow-cts:
+	cd $(PROJECT_DIR) && $(ORFS) do-cts
+
+flow-grt:
+	cd $(PROJECT_DIR) && $(ORFS) do-5_1_grt
+
+flow-route:
+	cd $(PROJECT_DIR) && $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+flow-finish:
+	cd $(PROJECT_DIR) && $(ORFS) do-finish
