@@ -34,25 +34,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.3167, "target_ns": 8.3167},
-    {"port": "ring_clk", "period_ns": 100, "target_ns": 100},
-    {"port": "tck", "period_ns": 100, "target_ns": 100}
+    {
+      "port": "clk",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100,
+      "target_ns": 100
+    },
+    {
+      "port": "tck",
+      "period_ns": 100,
+      "target_ns": 100
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "katydid_tb",
-    "files": ["tb/katydid_tb.sv"],
+    "files": [
+      "tb/katydid_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=pairing",
+      "+test=ring_cal",
+      "+test=tap_bist",
+      "+test=resets",
+      "+test=order",
+      "+test=epoch",
+      "+test=backlog",
+      "+test=pulses",
+      "+test=bist_reload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/katydid_model.py",
-  "macros": ["RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "tdc_corner"],
+  "macros": [
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "tdc_corner"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

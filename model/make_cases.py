@@ -1054,15 +1054,17 @@ def case_backlog():
     case.drain(quiet=600, timeout=60000)
     # the model's drain time is only an estimate under saturation
     case.now = max(case.now, chip.end_cycle + case.origin) + 8000
-    case.store_counters(1)
-    case.op(OP_CHECK, 0, 1, 0)
 
-    # stopping discards the clusters that lost their trailing edges, and every slice goes idle
-    case.phase()
-    case.op(OP_MODE, MODE_IGNORE)
+    # stopping discards the clusters that lost their trailing edges, and every slice goes idle;
+    # the counters are read after that, so no cut record can leave after the read
     case.write(RUN, 0)
     case.sync()
     case.idle(300)
+    case.op(OP_DRAIN, 600, 60000)
+    case.store_counters(1)
+    case.op(OP_CHECK, 0, 1, 0)
+    case.phase()
+    case.op(OP_MODE, MODE_IGNORE)
     case.read(STATUS, 0x3F, mask=0x13F)
     case.sync()
     case.end()
@@ -1115,6 +1117,11 @@ def case_workload():
     case.op(OP_MODE, MODE_COLLECT)
     case.rollover_bounds()
     play(burst(1500))
+    case.op(OP_DRAIN, 600, 300000)
+    # Stop the slices before the counters are read. Clusters that lost their trailing edges
+    # are otherwise still cut every 4,096 cycles, and those records would leave after the read.
+    case.write(RUN, 0)
+    case.sync()
     case.op(OP_DRAIN, 600, 300000)
     case.store_counters(3)
     case.op(OP_FIGURE, 1)
