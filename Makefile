@@ -12,7 +12,7 @@ include tools/netlist_sims.mk
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci bench unit place early floorcheck signoff signoff-run lock clean
+.PHONY: FORCE ci bench unit place early floorcheck signoff signoff-run lock clean
 
 # Every landing, on a clean clone. Each step runs and is timed even when an earlier one failed.
 CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck bist-sim bist-sim-fault xcheck
@@ -37,8 +37,22 @@ unit: models
 # calling the flow again.
 place: $(PLACED_DB)
 
-$(PLACED_DB): $(RTL_FILES) $(SDC_FILES) $(CORNER_VIEWS) $(wildcard flow/*) tools/synth.tcl tools/tools.mk
+# The placement is redone when the content of its inputs changes, not their dates. The stamp
+# holds their checksums and is rewritten only when one differs; the layout stages follow only
+# the netlist, so a change clears them before the flow runs again.
+PLACE_INPUTS = $(RTL_FILES) $(SDC_FILES) $(CORNER_VIEWS) $(sort $(wildcard flow/*)) tools/synth.tcl tools/tools.mk
+PLACE_STAMP = build/flow/place_inputs.sha
+
+$(PLACE_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(PLACE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "placement inputs changed"; fi
+
+$(PLACED_DB): $(PLACE_STAMP)
+	$(MAKE) flow-clean
 	$(MAKE) flow-place
+
+FORCE:
 
 place-check equiv-place bist-sim bist-sim-fault xcheck: $(PLACED_DB)
 
