@@ -203,7 +203,9 @@ module katydid_tb;
       target = edge_ps(event_now.cycle) + ((2 * event_now.fine + 1) * period_ps) / 64;
       if (target < now_ps())
         fail($sformatf("pad %0d event for cycle %0d is late", event_now.pad, event_now.cycle));
-      #((target - now_ps()) * 1ps);
+      // A zero delay here let the simulator drop the second of two pad events due at one instant.
+      if (target > now_ps())
+        #((target - now_ps()) * 1ps);
       apply_pad(event_now.pad, event_now.level);
     end
   end
