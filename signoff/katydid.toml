@@ -42,3 +42,20 @@ sdc = ["constraints/bist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk tree to the ring tree and back"
+
+# scan is stitched after placement; functional mode holds it off
+[[inserted]]
+hold = { test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan chains, scan enable tree and readout test muxes are added by the layout flow"
+
+# the heavier of the two loads is the saturating burst of the workload run
+[power]
+workload = "test=workload"
