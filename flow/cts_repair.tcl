@@ -13,6 +13,16 @@ set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_
     -filter "name =~ *_CLK"]
 set_clock_uncertainty -hold 0.15 $sram_clock_pins
 
+# The scan enable tree is kept as stitched. Its nets are constant in the functional mode that
+# repair works in, so repair would shrink and rebuffer it for area, and it then breaks the slew
+# limits of the scan flops in shift.
+set scan_enable_buffers [get_cells u_scan_enable_buf_*]
+set_dont_touch $scan_enable_buffers
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_enable_buffers]]
+
+# Slew and load are repaired with a fifth in hand, because the SRAM pins' limits (64 fF out,
+# 0.6 ns in) are tight and extracted wires came out above the placement estimate
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing_helper
 detailed_placement
 check_placement

@@ -14,6 +14,16 @@ set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
+
+# Routed layouts show their signal wires, without the grid and the filler cells
+if {[info exists ::env(PICTURE_WIRES)]} {
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+}
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 save_image -area $area -width 1400 $::env(PICTURE_PNG)
