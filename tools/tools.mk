@@ -85,3 +85,32 @@ flow-route:
 
 flow-finish:
 	cd $(PROJECT_DIR) && $(ORFS) do-finish
+
+# Final layout: DEF for sign-off, and the GDS with IHP's seal ring and the tiled metal fill.
+# KLayout merges the cells' layouts into the routed DEF, the kit's script draws the seal ring
+# at the die's edge, and flow/fill.py adds the fill inside it.
+FINAL_DEF = $(ORFS_RESULTS)/6_final.def
+GDS_DIR = $(FLOW_BUILD)/gds
+FINAL_GDS = $(GDS_DIR)/katydid.gds
+IHP_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+.PHONY: flow-gds
+
+flow-gds:
+	cd $(PROJECT_DIR) && $(ORFS) do-gds
+	mkdir -p $(GDS_DIR)
+	read width height < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(FINAL_DEF)) && \
+		PDK=ihp-sg13g2 KLAYOUT_PATH=$(IHP_KLAYOUT) klayout -n sg13g2 -zz \
+		-r $(IHP_KLAYOUT)/tech/scripts/sealring.py -rd width=$$width -rd height=$$height \
+		-rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(GDS_DIR)/katydid_sealed.gds
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/fill.py --input $(GDS_DIR)/katydid_sealed.gds --output $(FINAL_GDS) \
+		> $(GDS_DIR)/fill.log
+
+ROUTED_PICTURE = $(FLOW_BUILD)/route/katydid_routed.png
+
+.PHONY: flow-route-picture
+
+flow-route-picture:
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	cd $(PROJECT_DIR) && PICTURE_WIRES=1 PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(ROUTED_PICTURE) \
+		QT_QPA_PLATFORM=offscreen openroad -threads 2 -gui flow/picture.tcl
