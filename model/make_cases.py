@@ -592,6 +592,41 @@ def case_order():
     chip = case.traffic(sorted(tr))
     case.check_counters(chip)
 
+    # A long pulse on wire 7 holds the watermark at its lead. A record two cycles older leaves
+    # once the capture floors pass it, and the two records after it then fill the order buffer
+    # without a forced exit. Bit 10 of the lead is set, so a floor that lost that bit shows here.
+    case.phase()
+    t = case.now + 200
+    while not case.tfree(t) & 4:
+        t += 1
+    tr = [(t, 13, 21, 1), (t + 400, 13, 21, 0), (t - 2, 12, 0, 1), (t + 1, 12, 0, 0)]
+    for c in (t + 230, t + 250):
+        tr += [(c, 14, 3, 1), (c + 3, 14, 3, 0)]
+    chip = case.traffic(sorted(tr))
+    assert chip.counters()[0][4] == 0
+    case.check_counters(chip)
+
+    # Slice 2 backed up: wire 4 gets an ignored trailing edge every cycle, so its queue lags by
+    # more than the capture lag. Its record must still leave ahead of a younger one on slice 0,
+    # which only the queue's floor holds back. Bit 19 of that floor is 0 during the test.
+    case.phase()
+    t = case.now + 200
+    while not 300 <= case.tfree(t) % 4096 <= 1500:
+        t += 1
+    tr = [(t + k, 13, 12 + k, 1) for k in range(3)]
+    late = t + 3 + 206
+    for c in range(t + 3, late + 12):
+        disc = 14 - (c - t - 3) % 3
+        if c == late - 3 or c >= late + 9:
+            tr.append((c, 12, disc, 0))
+        elif c == late:
+            tr.append((c, 14, disc, 1))
+        else:
+            tr += [(c, 12, disc, 0), (c, 15, disc, 1)]
+    tr += [(late + 1, 13, 0, 1), (late + 4, 13, 0, 0)]
+    chip = case.traffic(sorted(tr))
+    case.check_counters(chip)
+
     # back-pressure: more records than the readout takes, so the output FIFO fills; every
     # record that is not counted as forced must still leave in lead order
     case.phase()
