@@ -80,6 +80,12 @@ module tdc_corner #(
         end
       end
     end
+    // nothing reported in reset
+    if (!cb_rst_n) begin
+      fine_next = '0;
+      pol_next = '0;
+      valid_next = '0;
+    end
     cb_fine <= fine_next;
     cb_pol <= pol_next;
     cb_valid <= valid_next;
@@ -88,7 +94,8 @@ module tdc_corner #(
     cycle_known = 1;
 
     // lock and configuration
-    if (clocks_seen < LOCK_CYCLES) clocks_seen++;
+    if (!cb_rst_n) clocks_seen = 0;
+    else if (clocks_seen < LOCK_CYCLES) clocks_seen++;
     cb_lock <= (clocks_seen >= LOCK_CYCLES);
     cfg_stored <= cb_rst_n ? cb_cfg : '0;
   end

@@ -31,7 +31,8 @@ views, all written by one generator script in ``corner/``:
    * - ``corner/tdc_corner_model.sv``
      - Behavioural model for simulation, which stamps the first transition of
        each discriminator in a cycle as Katydid-TDC interface, Cycle-exact
-       timing describes
+       timing describes. While ``cb_rst_n`` is low it reports no edges and
+       holds ``cb_lock`` at 0, which it raises again 8 cycles after the release.
    * - ``rtl/tdc_corner.sv``
      - Port-only stub, so that synthesis treats the block as a black box
 
