@@ -462,6 +462,36 @@ module katydid_tb;
     tap_scan(1'b0, 1, 128'h1, out);
   endtask
 
+  // The request is set on the tck edge that leaves Update-DR. Pause-DR is held until that edge
+  // falls at least 3 ns ahead of the next clk edge, and trst_n falls 1 ns after it, so the clk
+  // domain cannot have sampled the request.
+  task automatic tap_bist_start_cancelled(input int low_ns);
+    logic unused;
+    longint setting_ps;
+    longint clk_phase_ps;
+    tap_ir(4'b1000);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b0, 1'b0, unused);
+    forever begin
+      setting_ps = now_ps() + 3 * TCK_PERIOD_PS;
+      clk_phase_ps = (setting_ps - FIRST_EDGE_PS) % period_ps;
+      if (clk_phase_ps >= 500 && period_ps - clk_phase_ps >= 3000)
+        break;
+      tap_step(1'b0, 1'b0, unused);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    #1ns;
+    trst_drive = 1'b0;
+    #(low_ns * 1ns);
+    trst_drive = 1'b1;
+    tms_drive = 1'b1;
+  endtask
+
   task automatic tap_trst(input int low_ns, input bit mid_scan);
     logic unused;
     bit released;
@@ -798,6 +828,7 @@ module katydid_tb;
               end while (bist_status[2] === 1'b1 || (bist_status[0] !== 1'b1 && bist_status[1] !== 1'b1));
             end
             7: tap_trst(a[23:8], c[0]);
+            8: tap_bist_start_cancelled(a[23:8]);
             default: fail("unknown TAP step");
           endcase
         end
