@@ -692,7 +692,10 @@ Requests that meet
    * - Ring side of the handshake reset (``rst_n``)
      - ``rst_n`` resets the ``clk`` side too, so both sides start clean.
    * - TAP reset while a BIST start is on its way or a run is busy
-     - The run goes on, or the request is lost. A TAP reset never starts a run.
+     - The run goes on, or the request is lost. ``trst_n`` cancels a start
+       request that ``clk`` has not yet sampled, which is the case when it falls
+       before the first rising ``clk`` edge after the Update-DR edge. A TAP
+       reset never starts a run.
    * - ``clk``-domain reset while a BIST start is on its way or a run is busy
      - The run is aborted, the results and TABLE_LOADED are cleared, and the
        request is lost. The reset never starts a run.

@@ -53,6 +53,7 @@ TAP_BIST_START = 4
 TAP_BIST_STATUS = 5
 TAP_BIST_WAIT = 6
 TAP_RESET = 7
+TAP_BIST_CANCEL = 8
 
 # ring addresses
 ID = 0x00
@@ -1038,6 +1039,27 @@ def case_resets():
     case.read(STATUS, 0x000, mask=0x100)
     case.sync()
     case.tap(TAP_BIST_STATUS, 1)
+
+    # trst_n cancels a start request that clk has not sampled yet, and one held back by a
+    # clk-domain reset
+    case.phase()
+    case.write(TABLE_LOADED, 0x3F)
+    case.sync()
+    case.tap(TAP_BIST_CANCEL, arg=TRST_LOW_NS)
+    case.read(STATUS, 0x000, mask=0x100)
+    case.read(TABLE_LOADED, 0x3F)
+    case.sync()
+    case.tap(TAP_BIST_STATUS, 1)
+    case.write(CORE_RESET, 1)
+    case.sync()
+    case.tap(TAP_BIST_START)
+    case.tap(TAP_RESET, 0, arg=TRST_LOW_NS)
+    case.write(CORE_RESET, 0)
+    case.write(TABLE_LOADED, 0x3F)
+    case.read(STATUS, 0x000, mask=0x100)
+    case.read(TABLE_LOADED, 0x3F)
+    case.sync()
+    case.tap(TAP_BIST_STATUS, 0)
 
     # rst_n in each cycle of a ring-to-core transfer
     case.phase()
