@@ -13,3 +13,9 @@ place-10,2026-12-23,e5b282e+,place,-0.38,-70.986,-0.557,0.0965,-,994117,53285,lo
 place-11,2026-12-23,e5b282e+,place,-4.56,-865.472,-0.551,0.0965,-,994117,53285,as place-10 without buffers joining regions; reset bound -0.38 to -4.56
 place-12,2026-12-23,8dfd7d6+,place,-0.49,-72.774,-0.560,0.0965,-,-,-,place-10 with reset trees rebuilt by location: reset bound -0.38 to -0.09 but an SRAM read register -0.49; dropped
 place-13,2026-12-23,6572966,place,0.78,-67.263,-0.586,-,-,-,53708,reset bound two core periods; stitch joins supplies; disc[7:0] timed; corner block derated 10%; wns is the core clock, ro_data -4.25 not judged before the tree and tdo -0.26 (DR-1) apart
+route-01,2026-12-23,70dd7d9,route,-0.663,-0.663,0.037,0,0,1022413,55817,first tree and route; only tdo misses (DR-1); electrical fails on the scan enable tree and 5 SRAM pins; readout registers within 0.076 ns
+route-02,2026-12-23,eecbd6d+,route,-0.660,-0.660,0.051,0,0,1044405,57012,scan enable tree held; slew and load repaired with 20% in hand before the tree's repair; 3 SRAM pins left over their limits
+route-03,2026-12-24,599751b,route,-1.175,-7.970,0.053,0,0,1045040,57095,slew and load repaired again after global route; SRAM pins clean but the rst_n bound broken; dropped
+route-04,2026-12-24,599751b+,route,-0.658,-0.658,-0.076,0,0,1045512,57209,load repair and buffers behind delay cells at SRAM inputs then setup repair; readout hold broken and 11 SRAM pins; dropped
+route-05,2026-12-24,599751b+,route,-5.500,-78.125,0.023,0,0,1048063,57405,load repair alone after global route; rst_n bound -5.50; dropped
+route-06,2026-12-24,fe62eb8,route,-0.660,-0.660,0.051,0,0,1044405,57012,route-02 repeated with identical figures; the routed chip for the GDS
