@@ -1,7 +1,7 @@
 # Katydid-TDC build: RTL checks, layout flow, sign-off and hand-off views
 SHELL := /bin/bash
 CONFIG := signoff/katydid.toml
-JOBS ?= 4
+JOBS ?= 8
 
 include tools/models.mk
 include tools/tools.mk
@@ -23,9 +23,9 @@ ci:
 lock:
 	signoff lock
 
-# The lock, design.json and the testbench
+# The lock, design.json, the testbench and its mutants
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/bench
 
 # Unit testbenches of the slice and the core
 unit: models
