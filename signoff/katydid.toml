@@ -59,3 +59,8 @@ reason = "scan chains, scan enable tree and readout test muxes are added by the 
 # the heavier of the two loads is the saturating burst of the workload run
 [power]
 workload = "test=workload"
+
+# the board's 10 pF on the output pads lies above the pads' own capacitance limits
+[[timing.macro_pin]]
+name = ["u_pad_ro_data_*/pad", "u_pad_ro_valid/pad", "u_pad_ro_clk/pad", "u_pad_ring_out/pad", "u_pad_tdo/pad"]
+reason = "the specification's board load of 10 pF is above the output pads' Liberty limits (0.7 to 2.6 pF), and their tables reach 10 to 30 pF"
