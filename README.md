@@ -19,29 +19,35 @@ are in [doc/integration.rst](doc/integration.rst) and the review table is in
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, specification, constraints by
-mode and a placed layout with scan exist. The clock trees, routing, GDS and the
-whole sign-off run are still open. Layout figures come from run place-13 on
-commit 6572966 (runs/place-13-checks.rst).
+The design is **not signed off**. The RTL, the testbench with its reference model,
+the specification, constraints by mode and a placed layout with scan pass CI. A
+first clock tree and route of the whole chip exist (run route-01), and the whole
+sign-off run is still open. Layout figures come from run place-13 on commit
+6572966 and run route-01 (runs/), bench figures from commit 9a43e65.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup after placement, slow corner | 8.3167 ns, slack >= -0.42 ns at placement | +0.78 ns (func and bist) | place-13 |
-| readout data and valid against `ro_clk` | within 1.2 ns at the pads | not judged before the clock tree (-4.25 ns with ideal clocks) | place-13 |
-| TDO against TCK | 45% of 100 ns outside | -0.26 ns after placement, known conflict DR-1 | place-13 |
-| cells | about 32,000 planned, 64,000 ceiling | 44,288 at synthesis, 53,708 placed instances with pads | place-10, place-13 |
+| testbench on the RTL | every run passes | 11 of 11 runs pass | sign-off bench, 9a43e65 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, 9a43e65 |
+| RTL coverage | 90% of lines and branches | passes | sign-off coverage, 768ac5c |
+| slice throughput | 100 edges in 100 cycles | 100 | workload run |
+| readout throughput | 100 records in 600 cycles | 100 | workload run |
+| core clock, setup after placement, slow corner | slack >= -0.42 ns at placement | +0.78 ns (func and bist) | place-13 |
+| setup after routing, slow corner | >= 0 | -0.66 ns on `tdo` only, the known conflict DR-1; all else met | route-01 |
+| hold after routing, fast corner | >= 0 | +0.037 ns | route-01 |
+| readout data and valid against `ro_clk` | within 1.2 ns at the pads | met at every corner (+0.395 ns worst) | route-01 |
+| skew of the 18 readout registers | 0.15 ns | 0.076 ns slow, 0.030 ns fast | route-01 |
+| cells | about 32,000 planned, 64,000 ceiling | 44,288 at synthesis, 55,817 after routing | place-10, route-01 |
 | scan chains | 8, lengths within 2% | 8 of 1,157 to 1,158 flops (0.09%), 2 lockup latches | place-13 |
-| utilization | 52% | 48% at placement (final not built) | place-10 |
+| utilization | 52% | 48% at placement (final not measured) | place-10 |
 | corner block keep-out | southwest 12% of the core | 12.0% | place-10 |
-| equivalence, placed netlist against RTL | proved | proved (test_mode held at 0) | place-13 |
-| slice throughput | 100 edges per 100 cycles | open (testbench) | |
-| readout throughput | 100 records per 600 cycles | open (testbench) | |
-| March C- on 12 macros through the TAP | passes on the final netlist | RTL only so far | |
+| equivalence, placed netlist against RTL | proved | proved (test_mode held at 0) | CI |
+| March C- on 12 macros through the TAP | passes on the final netlist | passes on the placed netlist, and a fault in one macro is reported with its address | CI (bist-sim) |
 | static IR drop | 1.6% at the heavier load | not run | |
-| DRC, LVS, antennas, hold | clean | not run | |
+| DRC, LVS, antennas | clean | router clean; DRC and LVS not run | route-01 |
 
-Open items are listed with their figures in `signoff/pending` and `tb/pending`.
-Run records are in `runs/`.
+Open items are listed with their figures in `signoff/pending`. Run records are in
+`runs/`.
 
 ## Test
 
