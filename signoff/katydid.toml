@@ -2,9 +2,9 @@ include = "signoff/katydid.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/katydid/base/1_synth.v"
-def = "build/flow/results/ihp-sg13g2/katydid/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/katydid/base/6_final.gds"
+synth = "build/flow/synth/katydid.v"
+def = "build/flow/orfs/results/ihp-sg13g2/katydid/base/6_final.def"
+gds = "build/flow/gds/katydid.gds"
 
 # pads and the corner block per corner
 [[corner]]
