@@ -71,7 +71,15 @@ floorcheck: $(PLACED_DB)
 signoff:
 	@bash .ci/steps place place-check equiv-place floorcheck signoff-run
 
-signoff-run:
+# The routed DEF read back into an OpenROAD database with the bond pads' view, which
+# sign-off does not add when it reads a DEF
+FINAL_ODB = build/flow/final/katydid.odb
+
+$(FINAL_ODB): $(FINAL_DEF) scripts/def_to_odb.tcl
+	mkdir -p $(dir $@)
+	SIGNOFF_DEF=$(FINAL_DEF) SIGNOFF_ODB=$@ openroad -exit -no_init -threads 4 scripts/def_to_odb.tcl
+
+signoff-run: $(FINAL_ODB)
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/katydid
 
 clean:

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/katydid.v"
-def = "build/flow/orfs/results/ihp-sg13g2/katydid/base/6_final.def"
+odb = "build/flow/final/katydid.odb"
 gds = "build/flow/gds/katydid.gds"
 
 # pads and the corner block per corner

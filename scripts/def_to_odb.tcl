@@ -1,0 +1,14 @@
+# Routed DEF to an OpenROAD database with every view it names, bond pads included, for sign-off
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+read_lef $sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_lef corner/tdc_corner.lef
+
+read_def $::env(SIGNOFF_DEF)
+write_db $::env(SIGNOFF_ODB)
