@@ -7,11 +7,13 @@ FILLER = 22
 NOFILL = 23
 SLIT = 24
 
-# Metal layers: GDS layer, keep-off from drawn shapes, and tiles from large to small as (side, spacing)
+# Metal layers: GDS layer, keep-off from drawn shapes, and tiles from large to small as (side, spacing).
+# Metal2 and Metal3 keep closer to the rule (0.42 um), because 800 um windows over the east column
+# stayed under 25% with 0.6 um.
 METALS = {
     "Metal1": (8, 0.6, [(3.5, 1.0), (1.0, 0.6)]),
-    "Metal2": (10, 0.6, [(3.5, 1.0), (1.0, 0.6)]),
-    "Metal3": (30, 0.6, [(3.5, 1.0), (1.0, 0.6)]),
+    "Metal2": (10, 0.45, [(3.5, 1.0), (1.0, 0.45)]),
+    "Metal3": (30, 0.45, [(3.5, 1.0), (1.0, 0.45)]),
     "Metal4": (50, 0.6, [(3.5, 1.0), (1.0, 0.6)]),
     "Metal5": (67, 0.6, [(3.5, 1.0), (1.0, 0.6)]),
     "TopMetal1": (126, 3.0, [(6.0, 3.0)]),
@@ -114,8 +116,8 @@ def main():
                + (nwell.sized(sized) - nwell.sized(-sized)) + read(top, PWELL, 21).sized(um(1.5, dbu))
                + read(top, ACTIV, NOFILL) + read(top, GATPOLY, NOFILL))
     crossed = tile_cell(layout, "FILL_ACTIV", [((ACTIV, FILLER), db.Box(0, 0, um(3.4, dbu), um(3.4, dbu))),
-                                               ((GATPOLY, FILLER), db.Box(-um(0.3, dbu), um(1.0, dbu),
-                                                                          um(3.7, dbu), um(2.4, dbu)))])
+                                               ((GATPOLY, FILLER), db.Box(-um(0.3, dbu), um(0.9, dbu),
+                                                                          um(3.7, dbu), um(2.5, dbu)))])
     bar = tile_cell(layout, "FILL_GATPOLY", [((GATPOLY, FILLER), db.Box(0, 0, um(2.0, dbu), um(0.7, dbu)))])
     tiles, holder = fill(layout, chip - blocked,
                  [(crossed, db.Box(-um(0.8, dbu), -um(0.8, dbu), um(4.2, dbu), um(4.2, dbu))),
