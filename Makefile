@@ -40,7 +40,10 @@ place: $(PLACED_DB)
 # The placement is redone when the content of its inputs changes, not their dates. The stamp
 # holds their checksums and is rewritten only when one differs; the layout stages follow only
 # the netlist, so a change clears them before the flow runs again.
-PLACE_INPUTS = $(RTL_FILES) $(SDC_FILES) $(CORNER_VIEWS) $(sort $(wildcard flow/*)) tools/synth.tcl tools/tools.mk
+PLACE_SCRIPTS = config.mk floorplan.py rows.tcl tracks.tcl fastroute.tcl pdn.tcl scan_replace.tcl \
+                scan_stitch.tcl join_regions.tcl write_placed.tcl
+PLACE_INPUTS = $(RTL_FILES) $(SDC_FILES) $(CORNER_VIEWS) $(addprefix flow/,$(PLACE_SCRIPTS)) \
+               tools/synth.tcl tools/laypnr_place.tcl
 PLACE_STAMP = build/flow/place_inputs.sha
 
 $(PLACE_STAMP): FORCE
