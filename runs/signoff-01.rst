@@ -1,0 +1,71 @@
+First whole sign-off run (signoff-01)
+=====================================
+
+This is the first run of the whole sign-off on the routed chip of route-06: the
+synthesized netlist, the routed DEF read back into an OpenROAD database with the bond
+pads' view, and the GDS with the kit's seal ring and our tiled fill. It ran on commit
+9233c41 with eight cores and took about 25 minutes for everything but DRC.
+
+The first attempt stopped at once on every layout check::
+
+   openroad exited with 1: [WARNING ODB-0092] error: unknown library cell referenced
+   (bondpad_70x70) for instance (IO_BOND_u_pad_bunch_rst)
+
+The command adds the bond pads' view when it reads a placed DEF early, but not when it
+reads the routed DEF. The layout now goes to it as a database that ``scripts/def_to_odb.tcl``
+reads from the DEF with every view, bond pads included.
+
+.. list-table:: Results of the second attempt
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - lock, design, size, bench, coverage, mutants
+     - pass
+     - 11 runs; mutants 26 of 30 and 18 of 20
+   * - gatesim
+     - pass
+     - 22 of 22 (synthesized and final netlists, three random starts and all ones)
+   * - equiv, rtl, structure
+     - pass
+     -
+   * - placement, macros, grid, antenna, parasitics, corners, clocks, exceptions
+     - pass
+     -
+   * - power, ir
+     - pass
+     - static drop 0.90% on VDD and 0.81% on VSS against 1.6%, from the workload run
+   * - lvs
+     - pass
+     - 27 of 27; SRAMs, pads and the corner block are black boxes
+   * - slack
+     - fail
+     - ``tdo`` setup -0.660 ns at the slow corner in every mode (DR-1); all other setup and hold met
+   * - electrical
+     - fail
+     - two queue SRAM address pins over their slew limit (1.368 ns against 0.595 ns), one
+       SRAM data output at 92 fF against 64 fF, and ``u_pad_tdo/pad`` at 10.35 pF against 10 pF
+   * - crossings
+     - fail
+     - no ``[[crossing]]`` entries yet, so 10,282 crossings in func and bist and 267 in shift are unlisted
+   * - routing
+     - fail
+     - ``top_layer``: 66 port nets reach their bond pads on TopMetal2
+   * - sdc, constrained
+     - fail
+     - port budgets counted from the registers' mean clock arrival read short against the
+       pin edge, and disc[9] to disc[35] (analog only) have no input delay
+   * - drc
+     - open at the time of this record
+     - the back-end deck marks the fill of Metal1, 3, 4, 5 and TopMetal2 off the manufacturing grid
+       (over a million markers), 930 M5Fil.c and a few M2Fil and M3Fil density windows; the
+       kit's Pad.fR markers at the bond pads are not counted by the command
+   * - record
+     - fail
+     - no row in runs/signoff.csv yet
+
+Each miss stands in ``signoff/pending`` with its figure. The power figure rests on the
+corner block's assumed 20 mW and on activity without cell delays, so power and drop are
+estimates. Only the saturating burst was simulated for power. The parallel BIST load has
+not been compared with it yet.
