@@ -8,11 +8,12 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/place_checks.mk
 include tools/netlist_sims.mk
+include tools/scan_sim.mk
 
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff
 
-.PHONY: FORCE ci bench unit place early floorcheck signoff signoff-run lock clean
+.PHONY: FORCE route final-checks ci bench unit place early floorcheck signoff signoff-run lock clean
 
 # Every landing, on a clean clone. Each step runs and is timed even when an earlier one failed.
 CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck bist-sim bist-sim-fault xcheck
@@ -57,7 +58,7 @@ $(PLACED_DB): $(PLACE_STAMP)
 
 FORCE:
 
-place-check equiv-place bist-sim bist-sim-fault xcheck: $(PLACED_DB)
+place-check equiv-place: $(PLACED_DB)
 
 # Constraints and taps on the placed design, in every mode
 early: $(PLACED_DB)
@@ -72,7 +73,19 @@ floorcheck: $(PLACED_DB)
 # Whole sign-off, outside CI. The flow ends at placement for now, so this runs what exists and
 # then every check, which fails where routing and the GDS are still missing.
 signoff:
-	@bash .ci/steps place place-check equiv-place floorcheck signoff-run
+	@bash .ci/steps place place-check equiv-place floorcheck route final-checks signoff-run
+
+# Clock tree, routing and the GDS with seal ring and fill, from the placed database
+route: $(PLACED_DB)
+	$(MAKE) flow-cts flow-grt flow-route flow-finish flow-gds flow-route-picture
+
+# The project's own checks on the routed netlist: scan shift through every chain, March C-
+# through the TAP with and without a faulty macro, and the four-state reset check
+FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
+
+final-checks:
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(ORFS_RESULTS)/scan_chains.tsv SCAN_SIM_DIR=build/scan-final
+	$(MAKE) bist-sim bist-sim-fault xcheck NETLIST=$(FINAL_NETLIST)
 
 # The routed DEF read back into an OpenROAD database with the bond pads' view, which
 # sign-off does not add when it reads a DEF
