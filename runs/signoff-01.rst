@@ -69,3 +69,10 @@ Each miss stands in ``signoff/pending`` with its figure. The power figure rests 
 corner block's assumed 20 mW and on activity without cell delays, so power and drop are
 estimates. Only the saturating burst was simulated for power. The parallel BIST load has
 not been compared with it yet.
+
+The project's own checks ran on the routed netlist as well. The scan shift simulation
+passed through all eight chains (4,632 cycles, every bit as shifted in), and on the
+netlist that sign-off wrote from the routed database March C- through the TAP passed on
+all 12 macros, the run with a stuck bit in slice 3's queue macro reported exactly that
+macro with its first failing address (0x5a, port A), and the four-state reset check found
+no unknown output.
