@@ -44,7 +44,9 @@ runs place-13, route-06 and signoff-01 (runs/), bench figures from commit 9a43e6
 | utilization | 52% | 48% at placement, routed figure not measured | place-10 |
 | corner block keep-out | southwest 12% of the core | 12.0% | place-10 |
 | equivalence and register match, final netlist | proved | pass | signoff-01 |
-| March C- on 12 macros through the TAP | passes on the final netlist | passes on the placed netlist, and a fault in one macro is reported with its address | CI (bist-sim) |
+| March C- on 12 macros through the TAP | passes on the final netlist | passes on the routed netlist, and a fault in one macro is reported with its address | signoff-01 |
+| scan shift through every chain | passes on the final netlist | 8 chains pass on the routed netlist | signoff-01 |
+| no control output unknown after reset | four-state simulation | passes on the routed netlist | signoff-01 |
 | static IR drop | 1.6% at the heavier load | 0.90% VDD, 0.81% VSS at the saturating burst (estimate, BIST load not compared) | signoff-01 |
 | LVS, antennas, grid | clean | pass | signoff-01 |
 | DRC | clean | fails on the fill (off-grid shapes, Metal5 fill spacing) | signoff-01 |
