@@ -4,7 +4,8 @@ First whole sign-off run (signoff-01)
 This is the first run of the whole sign-off on the routed chip of route-06: the
 synthesized netlist, the routed DEF read back into an OpenROAD database with the bond
 pads' view, and the GDS with the kit's seal ring and our tiled fill. It ran on commit
-9233c41 with eight cores and took about 25 minutes for everything but DRC.
+9233c41 with eight cores and took 39 minutes, 39 of them in DRC's extra rules running
+side by side with the rest. It passed 22 checks and failed 8.
 
 The first attempt stopped at once on every layout check::
 
@@ -35,7 +36,7 @@ reads from the DEF with every view, bond pads included.
      -
    * - power, ir
      - pass
-     - static drop 0.90% on VDD and 0.81% on VSS against 1.6%, from the workload run
+     - 95.2 mW; static drop 0.90% on VDD and 0.81% on VSS against 1.6%, from the workload run
    * - lvs
      - pass
      - 27 of 27; SRAMs, pads and the corner block are black boxes
@@ -57,10 +58,11 @@ reads from the DEF with every view, bond pads included.
      - port budgets counted from the registers' mean clock arrival read short against the
        pin edge, and disc[9] to disc[35] (analog only) have no input delay
    * - drc
-     - open at the time of this record
-     - the back-end deck marks the fill of Metal1, 3, 4, 5 and TopMetal2 off the manufacturing grid
-       (over a million markers), 930 M5Fil.c and a few M2Fil and M3Fil density windows; the
-       kit's Pad.fR markers at the bond pads are not counted by the command
+     - fail
+     - 11 rules: the fill is off the 5 nm drawing grid on Metal1, 3, 4, 5 and TopMetal2
+       (1,144,316 markers), 909 M5Fil.c and 4 M2Fil.c spacings, Metal2 and Metal3 coverage
+       under 25% in five 800 um windows over the east column, global GatPoly under 15%, and
+       22 pSD.k areas. The kit's Pad.fR markers at the bond pads are not counted by the command
    * - record
      - fail
      - no row in runs/signoff.csv yet

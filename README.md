@@ -22,8 +22,8 @@ are in [doc/integration.rst](doc/integration.rst) and the review table is in
 The design is **not signed off**. The RTL, the testbench with its reference model,
 the specification, constraints by mode and a placed layout with scan pass CI. The
 whole chip has been routed and streamed to a GDS with seal ring and fill, and the
-first whole sign-off run (runs/signoff-01.rst, commit 9233c41) passes 26 checks and
-fails 7, each listed in `signoff/pending` with its figure. Layout figures come from
+first whole sign-off run (runs/signoff-01.rst, commit 9233c41) passes 22 checks and
+fails 8, each listed in `signoff/pending` with its figure. Layout figures come from
 runs place-13, route-06 and signoff-01 (runs/), bench figures from commit 9a43e65.
 
 | target | specification | measured | run |
@@ -49,7 +49,8 @@ runs place-13, route-06 and signoff-01 (runs/), bench figures from commit 9a43e6
 | no control output unknown after reset | four-state simulation | passes on the routed netlist | signoff-01 |
 | static IR drop | 1.6% at the heavier load | 0.90% VDD, 0.81% VSS at the saturating burst (estimate, BIST load not compared) | signoff-01 |
 | LVS, antennas, grid | clean | pass | signoff-01 |
-| DRC | clean | fails on the fill (off-grid shapes, Metal5 fill spacing) | signoff-01 |
+| DRC | clean | 11 rules fail, nearly all on our fill (off-grid shapes, fill spacing, window coverage) | signoff-01 |
+| power at the saturating burst | recorded | 95.2 mW (estimate: corner block assumed, no glitches) | signoff-01 |
 | electrical | within limits | two SRAM address pins over slew, one SRAM output and the `tdo` pad over capacitance | signoff-01 |
 | clock-domain crossings | every crossing listed | not yet listed | signoff-01 |
 
