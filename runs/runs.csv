@@ -19,3 +19,4 @@ route-03,2026-12-24,599751b,route,-1.175,-7.970,0.053,0,0,1045040,57095,slew and
 route-04,2026-12-24,599751b+,route,-0.658,-0.658,-0.076,0,0,1045512,57209,load repair and buffers behind delay cells at SRAM inputs then setup repair; readout hold broken and 11 SRAM pins; dropped
 route-05,2026-12-24,599751b+,route,-5.500,-78.125,0.023,0,0,1048063,57405,load repair alone after global route; rst_n bound -5.50; dropped
 route-06,2026-12-24,fe62eb8,route,-0.660,-0.660,0.051,0,0,1044405,57012,route-02 repeated with identical figures; the routed chip for the GDS
+signoff-01,2026-12-24,9233c41,signoff,-0.660,-0.660,0.051,0,1144316+,1044400,57012,whole sign-off of route-06: 22 pass 8 fail; setup miss is tdo only (DR-1); drc count is fill off grid plus 11 rules; power 95.2 mW; ir 0.90%

@@ -4,8 +4,7 @@ First whole sign-off run (signoff-01)
 This is the first run of the whole sign-off on the routed chip of route-06: the
 synthesized netlist, the routed DEF read back into an OpenROAD database with the bond
 pads' view, and the GDS with the kit's seal ring and our tiled fill. It ran on commit
-9233c41 with eight cores and took 39 minutes, 39 of them in DRC's extra rules running
-side by side with the rest. It passed 22 checks and failed 8.
+9233c41 with eight cores and took 39 minutes, most of it in DRC. It passed 22 checks and failed 8.
 
 The first attempt stopped at once on every layout check::
 
