@@ -64,3 +64,53 @@ workload = "test=workload"
 [[timing.macro_pin]]
 name = ["u_pad_ro_data_*/pad", "u_pad_ro_valid/pad", "u_pad_ro_clk/pad", "u_pad_ring_out/pad", "u_pad_tdo/pad"]
 reason = "the specification's board load of 10 pF is above the output pads' Liberty limits (0.7 to 2.6 pF), and their tables reach 10 to 30 pF"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["bunch_rst"]
+gated_by = ["disc[8]", "test_mode"]
+reason = "an outside pin, synchronized and edge-detected in clk; the scan mux ahead of stage 2 is held by scan enable (disc[8] in test mode)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring_bridge.req", "u_core.u_ring_bridge.ack", "u_core.u_ring_regs.run", "u_core.u_tap_regs.bist_start", "u_core.u_mbist_ctrl.start_ack", "u_core.u_mbist_ctrl.busy", "u_core.u_mbist_ctrl.done", "u_core.u_mbist_ctrl.refused"]
+gated_by = ["disc[8]", "test_mode"]
+reason = "handshake levels of the ring bridge and the BIST start, and the slices' run requests, each through two flops; the scan mux ahead of stage 2 is held by scan enable (disc[8] in test mode)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_ring_regs.core_reset"]
+modes = ["func", "bist"]
+reason = "chip reset and the ring's core reset assert at once and release through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode every asynchronous reset comes straight from the rst_n pad, which the tester holds during shift"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous TAP reset; TCK is held while it is low, as the standard requires of the host"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_port.frame_data", "u_core.u_ring_port.frame_address", "u_core.u_ring_port.frame_write"]
+reason = "frame fields held stable by the ring side while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_bridge.read_data"]
+reason = "read data held stable by the clk side while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_slice_*.u_slice_bist.bist_fail", "u_core.u_slice_*.u_slice_bist.bist_fail_queue", "u_core.u_slice_*.u_slice_bist.cal_fail_address"]
+reason = "BIST results held stable once busy falls, read in tck after the synchronized done"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_ring_regs.modulus", "u_core.u_ring_regs.offset", "u_core.u_ring_regs.age_limit", "u_core.u_ring_regs.cb_cfg"]
+reason = "static settings, written only while every RUN bit is 0 and copied into clk only while every synchronized RUN bit is 0"
