@@ -77,3 +77,8 @@ netlist that sign-off wrote from the routed database March C- through the TAP pa
 all 12 macros, the run with a stuck bit in slice 3's queue macro reported exactly that
 macro with its first failing address (0x5a, port A), and the four-state reset check found
 no unknown output.
+
+After the run the crossings were listed in the sign-off configuration and checked alone
+(``--only crossings``): 14 of 15 items pass. The reset scheme still finds ``rst_n``
+reaching the six slice run registers as if they were a first synchronizer stage, which
+stays pending.

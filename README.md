@@ -52,7 +52,7 @@ runs place-13, route-06 and signoff-01 (runs/), bench figures from commit 9a43e6
 | DRC | clean | 11 rules fail, nearly all on our fill (off-grid shapes, fill spacing, window coverage) | signoff-01 |
 | power at the saturating burst | recorded | 95.2 mW (estimate: corner block assumed, no glitches) | signoff-01 |
 | electrical | within limits | two SRAM address pins over slew, one SRAM output and the `tdo` pad over capacitance | signoff-01 |
-| clock-domain crossings | every crossing listed | not yet listed | signoff-01 |
+| clock-domain crossings | every crossing listed | all listed; 14 of 15 items pass, the reset structure at the slice run registers fails | signoff-01 (crossings alone) |
 
 Open items are listed with their figures in `signoff/pending`. Run records are in
 `runs/`.
