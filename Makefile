@@ -44,7 +44,7 @@ place: $(PLACED_DB)
 PLACE_SCRIPTS = config.mk floorplan.py rows.tcl tracks.tcl fastroute.tcl pdn.tcl scan_replace.tcl \
                 scan_stitch.tcl join_regions.tcl write_placed.tcl
 PLACE_INPUTS = $(RTL_FILES) $(SDC_FILES) $(CORNER_VIEWS) $(addprefix flow/,$(PLACE_SCRIPTS)) \
-               tools/synth.tcl tools/laypnr_place.tcl
+               $(wildcard tools/*.tcl)
 PLACE_STAMP = build/flow/place_inputs.sha
 
 $(PLACE_STAMP): FORCE

@@ -10,7 +10,7 @@ and detailed placement. The placed DEF and netlist are written at the end (PLACE
 PLACED_NETLIST), and the floorplan check passes on them, chains included.
 
 Two flow settings decided this run. Repair and tree buffers join the region of the cells they
-serve before legalization (place-11 is the same run without that), and laypnr keeps the logic
+serve before legalization (place-11 is the same run without that), and the placer keeps the logic
 as synthesized, where it had made slices share each other's inverters (tools/README.rst).
 
 .. list-table:: Worst setup slack, slow corner
