@@ -175,10 +175,16 @@ module katydid_tb;
   pad_event_t pad_queue [$];
   longint     pad_base;
   longint     rst_rise_ps;
+  longint     burst_first_ps;
+  longint     burst_last_ps;
 
   task automatic apply_pad(input int pad, input bit level);
-    if (pad < 36)
+    if (pad < 36) begin
       disc_drive[pad] = level;
+      if (burst_first_ps < 0)
+        burst_first_ps = now_ps();
+      burst_last_ps = now_ps();
+    end
     else if (pad == 36)
       bunch_drive = level;
     else if (pad == 37) begin
@@ -448,18 +454,37 @@ module katydid_tb;
   endtask
 
   logic [127:0] bist_status;
+  longint       bist_start_ps;
+  longint       bist_busy_ps;
+  bit           bist_window_shown;
 
+  // Busy seen at Capture-DR means the March was still running when this read began.
   task automatic tap_bist_status();
     logic [127:0] out;
+    longint asked_ps;
+    asked_ps = now_ps();
     tap_ir(4'b1001);
     tap_scan(1'b0, 123, 128'h0, out);
     bist_status = out;
+    if (bist_status[2] === 1'b1)
+      bist_busy_ps = asked_ps;
   endtask
 
   task automatic tap_bist_start();
     logic [127:0] out;
     tap_ir(4'b1000);
     tap_scan(1'b0, 1, 128'h1, out);
+    bist_start_ps = now_ps();
+  endtask
+
+  // The first March that ends with done and not refused gives the power window: from the start
+  // request to the last status read that still found it busy.
+  task automatic figure_bist_window();
+    if (bist_window_shown || bist_status[0] !== 1'b1 || bist_status[1] === 1'b1 || bist_busy_ps <= bist_start_ps)
+      return;
+    $display("FIGURE bist_start_ns %0d", (bist_start_ps + 999) / 1000);
+    $display("FIGURE bist_end_ns %0d", bist_busy_ps / 1000);
+    bist_window_shown = 1;
   endtask
 
   // The request is set on the tck edge that leaves Update-DR. Pause-DR is held until that edge
@@ -741,6 +766,8 @@ module katydid_tb;
       fewest = 0;
     end
     $display("FIGURE records_per_600_cycles %0d", fewest);
+    $display("FIGURE burst_start_ns %0d", (burst_first_ps + 999) / 1000);
+    $display("FIGURE burst_end_ns %0d", burst_last_ps / 1000);
   endtask
 
   // rst_n pulse at a clk offset after the last bit of a ring write was sampled
@@ -780,7 +807,10 @@ module katydid_tb;
           pad_queue.push_back('{longint'(a) + pad_base, int'(b[20:16]), int'(b[7:0]), b[8]});
         end
         // pad events after this step count from 50 cycles ahead
-        OP_REBASE: pad_base = bench_cycle + 50 - longint'(a);
+        OP_REBASE: begin
+          pad_base = bench_cycle + 50 - longint'(a);
+          burst_first_ps = -1;
+        end
         OP_RING: begin
           access.frame = {1'b1, b[13], b[12:9], b[8], b[7:0], c[15:0], 1'b0};
           access.expect_ack = b[16];
@@ -826,6 +856,7 @@ module katydid_tb;
                 if (bench_cycle - start > longint'(a[23:8]) * 1000000 / period_ps)
                   fail("BIST did not finish");
               end while (bist_status[2] === 1'b1 || (bist_status[0] !== 1'b1 && bist_status[1] !== 1'b1));
+              figure_bist_window();
             end
             7: tap_trst(a[23:8], c[0]);
             8: tap_bist_start_cancelled(a[23:8]);
@@ -899,6 +930,11 @@ module katydid_tb;
     ro_clk_last = 1'b0;
     tap_state = TLR;
     bist_status = '0;
+    bist_start_ps = 0;
+    bist_busy_ps = 0;
+    bist_window_shown = 0;
+    burst_first_ps = -1;
+    burst_last_ps = 0;
     for (int i = 0; i < 64; i++) begin
       bound_tb[i] = 0;
       bound_v[i] = 0;
