@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/reset_mux.sv",
     "rtl/sram_cal.sv",
     "rtl/sram_queue.sv",
     "rtl/hit_capture.sv",

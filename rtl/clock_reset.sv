@@ -34,7 +34,12 @@ module clock_reset (
     .reset_n  (ring_sync_n)
   );
 
-  assign ring_rst_n = test_mode ? rst_n : ring_sync_n;
+  reset_mux u_ring_reset_mux (
+    .synced_n  (ring_sync_n),
+    .pad_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_n   (ring_rst_n)
+  );
 
   // Clock domain reset, chip reset or CORE_RESET
   assign clk_source_n = test_mode ? rst_n : (rst_n & ~core_reset);
@@ -45,7 +50,12 @@ module clock_reset (
     .reset_n  (clk_sync_n)
   );
 
-  assign clk_rst_n = test_mode ? rst_n : clk_sync_n;
+  reset_mux u_clk_reset_mux (
+    .synced_n  (clk_sync_n),
+    .pad_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_n   (clk_rst_n)
+  );
 
   // Slice resets
   // A release that meets a clock edge may free one slice a cycle apart from the rest. Every slice
@@ -59,7 +69,12 @@ module clock_reset (
       .reset_n  (slice_sync_n)
     );
 
-    assign slice_rst_n[s] = test_mode ? rst_n : slice_sync_n;
+    reset_mux u_reset_mux (
+      .synced_n  (slice_sync_n),
+      .pad_n     (rst_n),
+      .test_mode (test_mode),
+      .reset_n   (slice_rst_n[s])
+    );
   end
 
   // Corner block reset
