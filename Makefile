@@ -24,9 +24,9 @@ ci:
 lock:
 	signoff lock
 
-# The lock, design.json, the testbench and its mutants
+# The lock, design.json, the testbench, its line and branch coverage, and its mutants
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/bench
 
 # Unit testbenches of the slice and the core
 unit: models
