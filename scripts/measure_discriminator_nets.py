@@ -1,0 +1,380 @@
+#!/usr/bin/env python3
+"""Length, spacing and delay spread of the 36 discriminator nets of a routed DEF (DR-9)."""
+
+import argparse
+import math
+import re
+import sys
+
+DISCRIMINATORS = 36
+GRID = 10000
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_lef(paths):
+    layers = {}
+    vias = {}
+    for path in paths:
+        with open(path) as lef:
+            text = lef.read()
+        for match in re.finditer(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1", text, re.M | re.S):
+            body = match.group(2)
+            if not re.search(r"TYPE\s+ROUTING", body):
+                continue
+            width = re.search(r"^\s*WIDTH\s+([\d.]+)", body, re.M)
+            spacing = re.search(r"^\s*SPACING\s+([\d.]+)", body, re.M)
+            table = re.search(r"SPACINGTABLE.*?WIDTH\s+[\d.]+\s+([\d.]+)", body, re.S)
+            layers[match.group(1)] = {
+                "width": float(width.group(1)),
+                "spacing": float(spacing.group(1)) if spacing else float(table.group(1)),
+            }
+        for match in re.finditer(r"^VIA\s+(\S+).*?\n(.*?)^\s*END\s+\1", text, re.M | re.S | re.I):
+            shapes = []
+            layer = None
+            for line in match.group(2).splitlines():
+                words = line.replace(";", " ").split()
+                if words[:1] == ["LAYER"]:
+                    layer = words[1]
+                elif words[:1] == ["RECT"] and layer:
+                    shapes.append((layer, *[float(v) for v in words[1:5]]))
+            vias[match.group(1)] = shapes
+    return layers, vias
+
+
+def read_def_vias(path, dbu):
+    vias = {}
+    inside = False
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith("VIAS"):
+                inside = True
+                continue
+            if line.startswith("END VIAS"):
+                break
+            if not inside or "VIARULE" not in line:
+                continue
+            name = line.split()[1]
+            field = {}
+            for key in ("CUTSIZE", "CUTSPACING", "ENCLOSURE", "ROWCOL"):
+                found = re.search(key + r"((?:\s+-?\d+)+)", line)
+                field[key] = [int(v) for v in found.group(1).split()]
+            layers = re.search(r"LAYERS\s+(\S+)\s+\S+\s+(\S+)", line).groups()
+            rows, columns = field["ROWCOL"]
+            cut_w, cut_h = field["CUTSIZE"]
+            space_x, space_y = field["CUTSPACING"]
+            array_w = columns * cut_w + (columns - 1) * space_x
+            array_h = rows * cut_h + (rows - 1) * space_y
+            enclosure = field["ENCLOSURE"]
+            shapes = []
+            for layer, (ex, ey) in zip(layers, (enclosure[0:2], enclosure[2:4])):
+                half_w = array_w / 2 + ex
+                half_h = array_h / 2 + ey
+                shapes.append((layer, -half_w / dbu, -half_h / dbu, half_w / dbu, half_h / dbu))
+            vias[name] = shapes
+    return vias
+
+
+def net_statements(path):
+    """Yield (header, routing text) of each regular net."""
+    inside = False
+    statement = []
+    with open(path) as def_file:
+        for line in def_file:
+            if not inside:
+                if line.startswith("NETS "):
+                    inside = True
+                continue
+            if line.startswith("END NETS"):
+                return
+            statement.append(line)
+            if line.rstrip().endswith(";"):
+                text = "".join(statement)
+                statement = []
+                yield text
+    raise Unreadable("no END NETS")
+
+
+def parse_routing(text, dbu, layers, vias, widths):
+    """Wire and via rectangles in um, and the centre-line length of the wires."""
+    shapes = []
+    length = 0.0
+    tokens = text.replace("(", " ( ").replace(")", " ) ").split()
+    position = 0
+    routed = False
+    layer = None
+    point = None
+    taper = False
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "+":
+            keyword = tokens[position + 1]
+            routed = keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+            position += 2
+            if routed:
+                layer = tokens[position]
+                point = None
+                taper = False
+                position += 1
+            continue
+        if not routed:
+            position += 1
+            continue
+        if token == "NEW":
+            layer = tokens[position + 1]
+            point = None
+            taper = False
+            position += 2
+        elif token == "TAPER":
+            taper = True
+            position += 1
+        elif token in ("TAPERRULE", "STYLE", "MASK"):
+            taper = taper or token == "TAPERRULE"
+            position += 2
+        elif token == "VIRTUAL":
+            x, y = tokens[position + 2], tokens[position + 3]
+            point = (int(x) / dbu, int(y) / dbu)
+            position += 5
+        elif token == "RECT":
+            dx1, dy1, dx2, dy2 = (int(v) / dbu for v in tokens[position + 2:position + 6])
+            shapes.append((layer, point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2, True))
+            position += 7
+        elif token == "(":
+            closing = tokens.index(")", position)
+            values = tokens[position + 1:closing]
+            x = point[0] if values[0] == "*" else int(values[0]) / dbu
+            y = point[1] if values[1] == "*" else int(values[1]) / dbu
+            extension = None if len(values) < 3 else int(values[2]) / dbu
+            if point is not None:
+                half = widths.get(layer, layers[layer]["width"]) / 2
+                end = half if extension is None else extension
+                x1, x2 = sorted((point[0], x))
+                y1, y2 = sorted((point[1], y))
+                if x1 == x2:
+                    shapes.append((layer, x1 - half, y1 - end, x2 + half, y2 + end, taper))
+                else:
+                    shapes.append((layer, x1 - end, y1 - half, x2 + end, y2 + half, taper))
+                length += abs(x - point[0]) + abs(y - point[1])
+            point = (x, y)
+            position = closing + 1
+        elif token == ";":
+            position += 1
+        else:
+            if token not in vias:
+                raise Unreadable(f"unknown via {token}")
+            for via_layer, x1, y1, x2, y2 in vias[token]:
+                if via_layer in layers:
+                    shapes.append((via_layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2, taper))
+            position += 1
+    return shapes, length
+
+
+def rect_distance(a, b):
+    dx = max(0.0, max(a[1], b[1]) - min(a[3], b[3]))
+    dy = max(0.0, max(a[2], b[2]) - min(a[4], b[4]))
+    return math.hypot(dx, dy)
+
+
+def cells_of(shape, margin):
+    for ix in range(int((shape[1] - margin) * 1000 // GRID), int((shape[3] + margin) * 1000 // GRID) + 1):
+        for iy in range(int((shape[2] - margin) * 1000 // GRID), int((shape[4] + margin) * 1000 // GRID) + 1):
+            yield shape[0], ix, iy
+
+
+def read_delays(path):
+    delays = {}
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if words[:1] == ["delay"] and len(words) == 5:
+                delays[int(words[1])] = (float(words[3]), float(words[4]))
+    return delays
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--delays", action="append", required=True, metavar="CORNER=FILE",
+                        help="delay report of measure_discriminator_delay.tcl at one corner")
+    parser.add_argument("--corridor", default="8-17,26-35",
+                        help="discriminators that run in the corridor, whose lengths are matched")
+    parser.add_argument("--length-match", type=float, required=True,
+                        help="largest difference of corridor net lengths, in percent of the longest")
+    parser.add_argument("--layers", default="Metal2,Metal3,Metal4,Metal5",
+                        help="layers that the double spacing rule covers")
+    parser.add_argument("--search", type=float, default=3.0, help="neighbour search radius in um")
+    args = parser.parse_args()
+
+    corridor = set()
+    for part in args.corridor.split(","):
+        first, last = (int(v) for v in part.split("-"))
+        corridor.update(range(first, last + 1))
+    spaced_layers = args.layers.split(",")
+
+    try:
+        layers, vias = read_lef(args.lef)
+        with open(args.def_path) as def_file:
+            for line in def_file:
+                if line.startswith("UNITS"):
+                    dbu = int(line.split()[3])
+                    break
+            else:
+                raise Unreadable("no UNITS line")
+        vias.update(read_def_vias(args.def_path, dbu))
+
+        # Non-default widths
+        rule_widths = {}
+        with open(args.def_path) as def_file:
+            rule = None
+            for line in def_file:
+                if line.startswith("END NONDEFAULTRULES"):
+                    break
+                words = line.split()
+                if words[:1] == ["-"]:
+                    rule = words[1]
+                    rule_widths[rule] = {}
+                elif rule and words[:2] and words[0] == "+" and words[1] == "LAYER" and "WIDTH" in words:
+                    rule_widths[rule][words[2]] = int(words[words.index("WIDTH") + 1]) / dbu
+
+        # Discriminator nets
+        nets = {}
+        for text in net_statements(args.def_path):
+            pad = re.search(r"\(\s*u_pad_disc_(\d+)\s+p2c\s*\)", text)
+            if not pad:
+                continue
+            disc = int(pad.group(1))
+            header = text.split("+ ROUTED")[0]
+            name = text.split()[1]
+            rule = re.search(r"NONDEFAULTRULE\s+(\S+)", header)
+            widths = rule_widths.get(rule.group(1), {}) if rule else {}
+            shapes, length = parse_routing(text, dbu, layers, vias, widths)
+            loads = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", header)
+            nets[disc] = {"name": name, "rule": rule.group(1) if rule else "-", "shapes": shapes,
+                          "length": length, "loads": loads}
+        missing = [d for d in range(DISCRIMINATORS) if d not in nets]
+        if missing:
+            raise Unreadable(f"no net from the pad of disc{missing}")
+
+        # Neighbour shapes in the grid cells around the discriminator nets
+        wanted = set()
+        for net in nets.values():
+            for shape in net["shapes"]:
+                wanted.update(cells_of(shape, args.search))
+        grid = {}
+        for text in net_statements(args.def_path):
+            name = text.split()[1]
+            if "+ ROUTED" not in text:
+                continue
+            header = text.split("+ ROUTED")[0]
+            rule = re.search(r"NONDEFAULTRULE\s+(\S+)", header)
+            widths = rule_widths.get(rule.group(1), {}) if rule else {}
+            shapes, _ = parse_routing(text, dbu, layers, vias, widths)
+            for shape in shapes:
+                for cell in cells_of(shape, 0.0):
+                    if cell in wanted:
+                        grid.setdefault(cell, []).append((name, shape))
+        delays = {}
+        for entry in args.delays:
+            corner, path = entry.split("=", 1)
+            delays[corner] = read_delays(path)
+            absent = [d for d in range(DISCRIMINATORS) if d not in delays[corner]]
+            if absent:
+                raise Unreadable(f"no {corner} delay for disc{absent} in {path}")
+    except (OSError, ValueError, IndexError, KeyError, AttributeError, Unreadable) as error:
+        print(f"measure_discriminator_nets: FAIL cannot read the layout or the delays: {error!r}")
+        return 1
+
+    # Smallest spacing of each net to other signal wires on the same layer
+    failures = []
+    header = f"{'disc':>4} {'net':10} {'rule':20} {'length um':>9} {'space um':>8} {'at taper':>8}  neighbour"
+    for corner in delays:
+        header += f" {corner + ' rise/fall ns':>20}"
+    print(header)
+    for disc in range(DISCRIMINATORS):
+        net = nets[disc]
+        nearest = (math.inf, None, None)
+        nearest_taper = (math.inf, None, None)
+        for shape in net["shapes"]:
+            if shape[0] not in spaced_layers:
+                continue
+            seen = set()
+            for cell in cells_of(shape, args.search):
+                for other_name, other in grid.get(cell, []):
+                    if other_name == net["name"] or id(other) in seen or other[0] != shape[0]:
+                        continue
+                    seen.add(id(other))
+                    distance = rect_distance(shape, other)
+                    if shape[5]:
+                        if distance < nearest_taper[0]:
+                            nearest_taper = (distance, other_name, shape)
+                    elif distance < nearest[0]:
+                        nearest = (distance, other_name, shape)
+        net["space"] = nearest
+        net["space_taper"] = nearest_taper
+        line = (f"{disc:>4} {net['name']:10} {net['rule']:20} {net['length']:9.1f} "
+                f"{nearest[0]:8.3f} {nearest_taper[0]:8.3f}  {str(nearest[1]):10}")
+        for corner in delays:
+            rise, fall = delays[corner][disc]
+            line += f" {rise:9.4f} {fall:9.4f}"
+        print(line)
+
+    # Spacing: twice the layer's minimum spacing on the double-spaced layers
+    for disc in range(DISCRIMINATORS):
+        distance, other, shape = nets[disc]["space"]
+        if distance == math.inf:
+            continue
+        needed = 2 * layers[shape[0]]["spacing"]
+        if distance < needed - 1e-6:
+            failures.append(f"disc[{disc}] lies {distance:.3f} um from {other} on {shape[0]} at "
+                            f"({shape[1]:.2f}, {shape[2]:.2f}), double spacing needs {needed:.2f} um")
+    neighbours = sum(len(shapes) for shapes in grid.values())
+    print(f"{neighbours} wire and via shapes lie within {args.search:g} um of the 36 nets' grid cells")
+    if neighbours == 0:
+        failures.append("no other wire was found near the nets, so the routing was not read")
+    rules = sorted({nets[d]["rule"] for d in range(DISCRIMINATORS)})
+    print(f"non-default rules on the 36 nets: {', '.join(rules)}")
+    closest = min(range(DISCRIMINATORS), key=lambda d: nets[d]["space"][0])
+    doubled = ", ".join(f"{layer} {2 * layers[layer]['spacing']:.2f}" for layer in spaced_layers)
+    print(f"smallest spacing outside tapers: {nets[closest]['space'][0]:.3f} um (disc[{closest}]), "
+          f"double spacing {doubled} um")
+
+    # Length match of the corridor nets
+    lengths = {d: nets[d]["length"] for d in sorted(corridor)}
+    shortest = min(lengths, key=lengths.get)
+    longest = max(lengths, key=lengths.get)
+    mismatch = 100.0 * (lengths[longest] - lengths[shortest]) / lengths[longest]
+    print(f"corridor lengths: {lengths[shortest]:.1f} um (disc[{shortest}]) to {lengths[longest]:.1f} um "
+          f"(disc[{longest}]), {mismatch:.1f}% of the longest apart, limit {args.length_match:g}%")
+    if mismatch > args.length_match:
+        failures.append(f"corridor lengths differ by {mismatch:.1f}%, more than {args.length_match:g}%")
+    all_lengths = [nets[d]["length"] for d in range(DISCRIMINATORS)]
+    print(f"all 36 lengths: {min(all_lengths):.1f} to {max(all_lengths):.1f} um")
+
+    # Delay spread, reported for calibration
+    for corner, table in delays.items():
+        worst = [max(table[d]) for d in range(DISCRIMINATORS)]
+        print(f"delay spread at the {corner} corner: {min(worst):.4f} to {max(worst):.4f} ns, "
+              f"spread {max(worst) - min(worst):.4f} ns")
+
+    # Loads other than the corner block
+    for disc in range(DISCRIMINATORS):
+        extra = [f"{inst}/{pin}" for inst, pin in nets[disc]["loads"]
+                 if inst not in (f"u_pad_disc_{disc}", "u_corner")]
+        if not any(inst == "u_corner" and pin == f"disc[{disc}]" for inst, pin in nets[disc]["loads"]):
+            failures.append(f"disc[{disc}] does not reach the corner block's pin disc[{disc}]")
+        if extra:
+            print(f"disc[{disc}] also loads {', '.join(extra)}")
+
+    for failure in failures:
+        print(f"measure_discriminator_nets: FAIL {failure}")
+    if failures:
+        return 1
+    print("measure_discriminator_nets: PASS length, spacing and delay of the 36 discriminator nets")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
