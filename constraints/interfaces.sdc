@@ -1,7 +1,5 @@
 # Loads, drivers, port budgets and crossings; sourced after the mode's case analysis
 
-source /opt/signoff/sdc.tcl
-
 # Variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -18,8 +16,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 set tap_inputs [get_ports {tms tdi}]
 
+# Port budgets count from the clock's edge at its pad, so each one holds the clock tree's latency.
+
 # TAP, 45% of tck outside in every mode
-set outside [at_mean_arrival tck]
+set outside [list -clock tck]
 set_input_delay {*}$outside -max [expr {0.45 * $tck_period}] $tap_inputs
 set_input_delay {*}$outside -min 0.0 $tap_inputs
 set_output_delay {*}$outside -max [expr {0.45 * $tck_period}] [get_ports tdo]
@@ -43,20 +43,26 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 if {$mode eq "shift"} {
     # Scan shift, every other port at 45% of the shift period outside
-    set outside [at_mean_arrival clk]
-    set scan_inputs [get_ports {disc[*] rst_n bunch_rst test_mode ring_in}]
+    set outside [list -clock clk]
+    set scan_inputs [get_ports {disc[*] rst_n test_mode ring_in}]
     set scan_outputs [get_ports {ro_data[*] ro_valid ro_clk ring_out}]
     set_input_delay {*}$outside -max [expr {0.45 * $core_period}] $scan_inputs
     set_input_delay {*}$outside -min 0.0 $scan_inputs
     set_output_delay {*}$outside -max [expr {0.45 * $core_period}] $scan_outputs
     set_output_delay {*}$outside -min 0.0 $scan_outputs
+    # bunch_rst is no scan input. It enters its synchronizer in shift too, timed from clk so that its
+    # endpoint is constrained; one core period of the functional mode bounds its wire.
+    set_input_delay {*}$outside 0.0 [get_ports bunch_rst]
+    set_max_delay -ignore_clock_latency -from [get_ports bunch_rst] 8.3
+    # bunch_rst is asynchronous in shift as well, so it has no hold relation to clk.
+    set_false_path -hold -from [get_ports bunch_rst]
     return
 }
 
 # Scan-in pads outside shift
 # disc[7:0] also feed the heads of the scan chains. With scan enable held off these paths carry nothing,
 # but they are timed at 45% of the core period so that no chain head is left unconstrained.
-set outside [at_mean_arrival clk]
+set outside [list -clock clk]
 set scan_in_pads [get_ports {disc[0] disc[1] disc[2] disc[3] disc[4] disc[5] disc[6] disc[7]}]
 set_input_delay {*}$outside -max [expr {0.45 * $core_period}] $scan_in_pads
 set_input_delay {*}$outside -min 0.0 $scan_in_pads
@@ -71,14 +77,14 @@ set_multicycle_path 0 -setup -start -from [get_clocks clk] -to $readout
 set_multicycle_path -1 -hold -start -from [get_clocks clk] -to $readout
 
 # Ring, 45% of the ring period outside
-set outside [at_mean_arrival ring_clk]
+set outside [list -clock ring_clk]
 set_input_delay {*}$outside -max [expr {0.45 * $ring_period}] [get_ports ring_in]
 set_input_delay {*}$outside -min 0.0 [get_ports ring_in]
 set_output_delay {*}$outside -max [expr {0.45 * $ring_period}] [get_ports ring_out]
 set_output_delay {*}$outside -min 0.0 [get_ports ring_out]
 
 # Static test input, held by case analysis
-set outside [at_mean_arrival clk]
+set outside [list -clock clk]
 set_input_delay {*}$outside -max [expr {0.45 * $core_period}] [get_ports test_mode]
 set_input_delay {*}$outside -min 0.0 [get_ports test_mode]
 

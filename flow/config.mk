@@ -60,6 +60,9 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/write_placed.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# The readout registers get a branch of their own before the tree is built (DR-8)
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/readout_clock.tcl
+
 # Clock tree. The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks
 # at most. Skew is bounded so that the tree is not spent on data paths, and the clock-pin slew is
 # aimed at the sign-off limit at the slow corner.

@@ -23,8 +23,9 @@ REGION_SLOT = 12.0
 SLICES = 6
 
 # Growth from the synthesized netlist to the routed one: every flop but the TAP's becomes a
-# scan flop, and the clock tree and timing repair add about 8% of the cell area.
-TREE_AND_REPAIR = 0.08
+# scan flop, and the clock tree, hold and slew repair and the scan hold delay add 15% of the
+# cell area (1,054,838 um2 routed against 914,264 um2 of scanned cells, measure-01).
+TREE_AND_REPAIR = 0.15
 
 SITE_X = 0.48
 ROW_Y = 3.78

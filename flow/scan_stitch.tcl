@@ -75,6 +75,21 @@ proc scan_place {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Delay cells in series behind a driver, placed beside it. Returns the last cell's output net.
+proc scan_delay_chain {driver_net name count x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set net $driver_net
+  for {set i 0} {$i < $count} {incr i} {
+    set cell [odb::dbInst_create $block $master ${name}_$i]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net_$i]
+    [$cell findITerm X] connect $net
+    scan_place $cell $x $y
+  }
+  return $net
+}
+
 # A new cell joins the placement group that all the cells it serves share, if any
 proc scan_join_group {inst served} {
   set groups [lsort -unique [lmap other $served {$other getGroup}]]
@@ -293,6 +308,12 @@ set lockup_master [$db findMaster sg13g2_dllrq_1]
 set mux_master [$db findMaster sg13g2_mux2_2]
 set buffer_master [$db findMaster sg13g2_buf_2]
 
+# Shift budgets count from the clk edge at its pad, and the chain heads and scan enable pins see it
+# after the clock tree (about 1.5 ns at the fast corner). Timing repair works in the functional mode,
+# where these paths are off, so the scan-in and scan enable paths carry their hold delay from here:
+# six delay cells give about 1.8 ns at the fast corner and cost 5 ns of the 27 ns setup room in shift.
+set scan_hold_cells 6
+
 # Chains
 set chain_file [expr {[info exists ::env(RESULTS_DIR)] ? "$::env(RESULTS_DIR)/scan_chains.tsv" : "scan_chains.tsv"}]
 set report [open $chain_file w]
@@ -309,9 +330,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lassign [$in_pin getAvgXY] ok pin_x pin_y
   set in_buffer [odb::dbInst_create $block $buffer_master u_scan_in_buf_$k]
   [$in_buffer findITerm A] connect [$in_pin getNet]
-  set previous_net [odb::dbNet_create $block scan_in_$k]
-  [$in_buffer findITerm X] connect $previous_net
+  set buffer_net [odb::dbNet_create $block scan_in_$k]
+  [$in_buffer findITerm X] connect $buffer_net
   scan_place $in_buffer $pin_x $pin_y
+  set previous_net [scan_delay_chain $buffer_net u_scan_in_delay_$k $scan_hold_cells $pin_x $pin_y]
   puts $report "$k\t0\tscan_in\t[$in_pad getName]\t-"
 
   set previous ""
@@ -386,9 +408,10 @@ lassign [$enable_pin getAvgXY] ok pin_x pin_y
 set enable_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] u_scan_enable_and]
 [$enable_gate findITerm A] connect $test_mode_net
 [$enable_gate findITerm B] connect [$enable_pin getNet]
-set enable_net [odb::dbNet_create $block scan_enable]
-[$enable_gate findITerm X] connect $enable_net
+set gate_net [odb::dbNet_create $block scan_enable_gate]
+[$enable_gate findITerm X] connect $gate_net
 scan_place $enable_gate $pin_x $pin_y
+set enable_net [scan_delay_chain $gate_net u_scan_enable_delay $scan_hold_cells $pin_x $pin_y]
 
 set enable_loads {}
 foreach inst $flops {
