@@ -3,7 +3,7 @@
 
 PROJECT_DIR ?= $(CURDIR)
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 5
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/katydid.v
@@ -80,8 +80,13 @@ flow-cts:
 flow-grt:
 	cd $(PROJECT_DIR) && $(ORFS) do-5_1_grt
 
+# The routed database is repaired once more on extracted wires, as a stage of its own that reads
+# 5_3_fillcell.odb and writes 5_route.odb in place of the flow's plain copy.
 flow-route:
-	cd $(PROJECT_DIR) && $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cd $(PROJECT_DIR) && $(ORFS) do-5_2_route do-5_3_fillcell
+	cd $(PROJECT_DIR) && $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/tools/laypnr_route_eco.tcl \
+		> $(FLOW_BUILD)/route_eco.log 2>&1 || (tail -30 $(FLOW_BUILD)/route_eco.log; exit 1)
+	cd $(PROJECT_DIR) && $(ORFS) do-5_route.sdc
 
 flow-finish:
 	cd $(PROJECT_DIR) && $(ORFS) do-finish
