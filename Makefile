@@ -9,6 +9,7 @@ include tools/equiv.mk
 include tools/place_checks.mk
 include tools/netlist_sims.mk
 include tools/scan_sim.mk
+include scripts/measure.mk
 
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff

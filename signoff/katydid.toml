@@ -56,14 +56,22 @@ ports = []
 stage = "layout"
 reason = "scan chains, scan enable tree and readout test muxes are added by the layout flow"
 
-# the heavier of the two loads is the saturating burst of the workload run
+# the heavier of the two loads: the saturating burst (176.6 mW) against the parallel
+# March C- (114.1 mW), each over its own window (measure-01)
 [power]
 workload = "test=workload"
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
 
 # the board's 10 pF on the output pads lies above the pads' own capacitance limits
 [[timing.macro_pin]]
 name = ["u_pad_ro_data_*/pad", "u_pad_ro_valid/pad", "u_pad_ro_clk/pad", "u_pad_ring_out/pad", "u_pad_tdo/pad"]
 reason = "the specification's board load of 10 pF is above the output pads' Liberty limits (0.7 to 2.6 pF), and their tables reach 10 to 30 pF"
+
+# discriminator inputs that reach only the corner block's delay lines
+[[timing.analog_port]]
+name = ["disc[9]", "disc[10]", "disc[11]", "disc[12]", "disc[13]", "disc[14]", "disc[15]", "disc[16]", "disc[17]", "disc[18]", "disc[19]", "disc[20]", "disc[21]", "disc[22]", "disc[23]", "disc[24]", "disc[25]", "disc[26]", "disc[27]", "disc[28]", "disc[29]", "disc[30]", "disc[31]", "disc[32]", "disc[33]", "disc[34]", "disc[35]"]
+reason = "discriminator edges are asynchronous analog events that the corner block's delay lines time to the clock; they meet no register of the core, so they carry no input delay"
 
 # Clock-domain crossings
 [[crossing]]
