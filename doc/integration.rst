@@ -184,17 +184,21 @@ Only about eight pads on each of the west and south edges lie beside the 616 µm
 corner block. The other ten discriminator nets of each edge (``disc[8]`` to
 ``disc[17]`` and ``disc[26]`` to ``disc[35]``) run to the block along the core's
 west and south edges, over up to about 780 µm. Crosstalk from the switching logic
-there would add jitter that calibration cannot remove, so these 20 nets run in a
-reserved corridor. The corridor is kept free of cells and of other signal routing
-along the core boundary, the nets use double spacing, and their lengths are
-matched to each other. Fixed delay differences between discriminators are removed
-by calibration, so what matters is that no aggressor runs beside them. After
-routing, our own script reports the length, spacing and delay of all 36 nets, and
-the spread of the delays goes to the calibration procedure.
+there would add jitter that calibration cannot remove, so all 36 nets are routed
+with double spacing to other wires. Fixed delay differences between discriminators
+are removed by calibration, so what matters is that no aggressor runs beside them.
+After routing, our own script (``make measure-dr9``) reports the length, spacing
+and delay of all 36 nets, and the spread of the delays goes to the calibration
+procedure.
 
-In test mode ``disc[0]`` to ``disc[8]`` also feed scan-in and scan enable. Their
-branch into the core leaves the net next to the pad, so that the corridor carries
-only the path to the corner block.
+Two parts of the plan are not in the layout yet. No blockage reserves a corridor
+along the core's edges, and the lengths of the 20 long nets are not matched, so
+they differ by up to 43% (measure-01). Their wire delays lie within 29 ps of each
+other, under one fine bin of 32.5 ps.
+
+In test mode ``disc[0]`` to ``disc[8]`` also feed scan-in and scan enable. These
+pads lie beside the corner block's keep-out, so the scan buffers sit above it and
+the branches run up to about 700 µm along the west edge.
 
 
 Hand-off views
