@@ -11,15 +11,21 @@ from pathlib import Path
 UTILIZATION = 0.52
 KEEPOUT_SHARE = 0.12
 HALO = 40.0
+# Four rows along each macro's pin edge stay out of the slice's region. Repair and hold buffers join
+# no region, so without these rows they landed across the macro from its pins, or hundreds of
+# microns along it, and broke the SRAM pins' slew and load limits.
+PIN_STRIP = 4 * 3.78
 EAST_COLUMN = 220.0
 
 # Regions are fenced: no other cell, clock buffer or repair buffer may enter them. Each region is
 # cut into pieces with free slots between them, so that tree and repair buffers can sit beside
 # every group of flops. Slice 0's region ends one halo past its queue macro, and the rest of its
 # strip is a region for the control logic (ring, time base, BIST sequencer). Without it these small
-# units spread along the slots of the east column. The TAP stays free, near its pads.
-REGION_PIECE = 120.0
-REGION_SLOT = 12.0
+# units spread along the slots of the east column. The TAP stays free, near its pads. With pieces of
+# 120 um and slots of 12 um the tree builder found no room near many registers, and leaves stood up
+# to 450 um from them; pieces of 80 um and slots of 18 um keep every register within 50 um of a slot.
+REGION_PIECE = 80.0
+REGION_SLOT = 18.0
 SLICES = 6
 
 # Growth from the synthesized netlist to the routed one: every flop but the TAP's becomes a
@@ -241,8 +247,10 @@ def main():
         f"export CORE_AREA = {core_x:.2f} {core_y:.2f} {core_x + core_w:.2f} {core_y + core_h:.2f}\n")
 
     write_pad_ring(args.out / "pad_ring.tcl", die_w, die_h, core_y, keepout_h)
+    sizes_by_kind = {"cal": (cal_w, cal_h), "queue": (queue_w, queue_h)}
+    strips = {s: pin_strips(macros[s], sizes_by_kind) for s in range(SLICES)}
     write_macro_place(args.out / "macro_place.tcl", core_x, core_y, keepout_w, keepout_h,
-                      regions, east_column, control, macros)
+                      regions, east_column, control, macros, strips)
 
 
 def pad_names():
@@ -313,18 +321,48 @@ def write_pad_ring(path, die_w, die_h, core_y, keepout_h):
     path.write_text("\n".join(lines))
 
 
-def write_macro_place(path, core_x, core_y, keepout_w, keepout_h, regions, east_column, control, macros):
+def subtract(box, hole):
+    """What is left of a box when a hole is cut out of it, as up to four boxes."""
+    x0, y0, x1, y1 = box
+    hx0, hy0, hx1, hy1 = hole
+    if hx0 >= x1 or hx1 <= x0 or hy0 >= y1 or hy1 <= y0:
+        return [box]
+    left = [(x0, y0, hx0, y1)] if hx0 > x0 else []
+    right = [(hx1, y0, x1, y1)] if hx1 < x1 else []
+    below = [(max(x0, hx0), y0, min(x1, hx1), hy0)] if hy0 > y0 else []
+    above = [(max(x0, hx0), hy1, min(x1, hx1), y1)] if hy1 < y1 else []
+    return left + right + below + above
+
+
+def pin_strips(placed, sizes_by_kind):
+    """Rows along the pin edge of each macro, kept out of the slice's region."""
+    strips = []
+    for kind, (mx, my, orient) in placed.items():
+        w, h = sizes_by_kind[kind]
+        if orient == "R0":
+            strips.append((mx, my - PIN_STRIP, mx + w, my))
+        else:
+            strips.append((mx, my + h, mx + w, my + h + PIN_STRIP))
+    return strips
+
+
+def write_macro_place(path, core_x, core_y, keepout_w, keepout_h, regions, east_column, control, macros,
+                      strips):
     um = lambda value: f"{value:.2f}"
 
-    def boxes(region, vertical=False):
-        """The region cut into pieces along x (along y for the east column), as Tcl boxes."""
+    def boxes(region, vertical=False, holes=()):
+        """The region cut into pieces along x (along y for the east column), less the holes, as Tcl boxes."""
         x0, y0, x1, y1 = region
         low, high = (y0, y1) if vertical else (x0, x1)
         pieces = []
         while low < high - 1.0:
             end = min(high, low + REGION_PIECE)
-            piece = (x0, low, x1, end) if vertical else (low, y0, end, y1)
-            pieces.append("{" + " ".join(um(v + (core_x if i % 2 == 0 else core_y)) for i, v in enumerate(piece)) + "}")
+            left = [(x0, low, x1, end) if vertical else (low, y0, end, y1)]
+            for hole in holes:
+                left = [part for box in left for part in subtract(box, hole)]
+            for piece in left:
+                pieces.append("{" + " ".join(um(v + (core_x if i % 2 == 0 else core_y))
+                                             for i, v in enumerate(piece)) + "}")
             low = end + REGION_SLOT
         return " ".join(pieces)
 
@@ -377,7 +415,7 @@ def write_macro_place(path, core_x, core_y, keepout_w, keepout_h, regions, east_
         "",
     ]
     for s in range(SLICES):
-        lines.append(f"region_for slice_{s} {{{boxes(regions[s])}}} {{^u_core\\.u_slice_{s}\\.}}")
+        lines.append(f"region_for slice_{s} {{{boxes(regions[s], holes=strips[s])}}} {{^u_core\\.u_slice_{s}\\.}}")
     units = "|".join(EAST_UNITS)
     lines.append(f"region_for east_column {{{boxes(east_column, vertical=True)}}} {{^u_core\\.({units})\\.}}")
     units = "|".join(CONTROL_UNITS)
