@@ -60,12 +60,19 @@ if {$mode eq "shift"} {
 }
 
 # Scan-in pads outside shift
-# disc[7:0] also feed the heads of the scan chains. With scan enable held off these paths carry nothing,
-# but they are timed at 45% of the core period so that no chain head is left unconstrained.
+# disc[7:0] also feed the heads of the scan chains, through the hold delay that shift needs.
 set outside [list -clock clk]
 set scan_in_pads [get_ports {disc[0] disc[1] disc[2] disc[3] disc[4] disc[5] disc[6] disc[7]}]
 set_input_delay {*}$outside -max [expr {0.45 * $core_period}] $scan_in_pads
 set_input_delay {*}$outside -min 0.0 $scan_in_pads
+# The scan-in buffers exist once the chains are stitched, after synthesis and the floorplan.
+set scan_in_buffers [get_pins -quiet {u_scan_in_buf_*/X}]
+if {[llength $scan_in_buffers] > 0} {
+    # The scan-in paths carry nothing outside shift: test_mode is held low, so scan enable (test_mode
+    # and disc[8]) keeps every scan flop on its functional input. Timed, they drew repair buffers onto
+    # the discriminator nets ahead of the corner block.
+    set_false_path -from $scan_in_pads -through $scan_in_buffers
+}
 
 # Readout, data and valid within 1.2 ns of the forwarded clock's rising edge at the pads
 set readout [get_ports {ro_data[*] ro_valid}]

@@ -421,6 +421,12 @@ set ::scan_enable_buffers 0
 set top [scan_enable_tree $enable_loads]
 [lindex $top 0] connect $enable_net
 
+# The discriminator nets from the pads to the corner block stay as drawn: no repair may put a buffer
+# ahead of the corner block's analog inputs
+for {set disc 0} {$disc < 36} {incr disc} {
+  [[[$block findInst u_pad_disc_$disc] findITerm p2c] getNet] setDoNotTouch 1
+}
+
 # Clock gates pass the clock in test mode
 set gates_tied 0
 set gates_total 0
