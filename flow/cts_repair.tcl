@@ -28,6 +28,42 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_enable_buffers]
 # The hold delay of the scan-in and scan enable paths is kept for the same reason
 set_dont_touch [get_cells {u_scan_in_delay_* u_scan_enable_delay_*}]
 
+# SRAM outputs with loads beyond 80 um get a buffer in the free rows along the macro's pin edge. Their
+# limit of 64 fF is reached by about 150 um of extracted wire at the slow corner's maximum RC, and
+# repair put its buffers for load where the wire ended, up to 250 um along the macro from the pin.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set sram_buffers 0
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  set box [[sta::sta_to_db_inst $macro] getBBox]
+  foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set reach 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok load_x load_y
+      set reach [expr {max($reach, abs($load_x - $pin_x) + abs($load_y - $pin_y))}]
+    }
+    if {$reach < 80 * $dbu} {
+      continue
+    }
+    if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+      set buffer_y [expr {double([$box yMin]) / $dbu - 7.5}]
+    } else {
+      set buffer_y [expr {double([$box yMax]) / $dbu + 7.5}]
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {double($pin_x) / $dbu}] $buffer_y] -buffer_name sram_out_buf -net_name sram_out]
+    set_dont_touch $buffer
+    incr sram_buffers
+  }
+}
+puts "cts_repair: $sram_buffers SRAM outputs buffered beside their pins"
+detailed_placement
+
 # Slew and load are repaired with a fifth in hand, because the SRAM pins' limits (64 fF out,
 # 0.6 ns in) are tight and extracted wires came out above the placement estimate
 repair_design -slew_margin 20 -cap_margin 20
