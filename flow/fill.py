@@ -1,5 +1,11 @@
-"""Density fill of the sealed chip GDS, in tiles on the filler datatype of each layer."""
+"""Density fill of the sealed chip GDS on the filler datatype of each layer."""
 import argparse
+import multiprocessing
+import re
+import tempfile
+import time
+from pathlib import Path
+from types import SimpleNamespace
 
 import klayout.db as db
 
@@ -7,23 +13,44 @@ FILLER = 22
 NOFILL = 23
 SLIT = 24
 
-# Metal layers: GDS layer, keep-off from drawn shapes, and tiles from large to small as (side, spacing).
-# Metal2 and Metal3 keep closer to the rule (0.42 um), because 800 um windows over the east column
-# stayed under 25% with 0.6 um.
+# Every fill shape must lie on the kit's 5 nm drawing grid. The fill is worked out in a scratch layout
+# with that database unit, so tile origins and patch edges cannot fall between grid points.
+GRID = 0.005
+
+# Metal layers: GDS layer, keep-off from drawn shapes, square tiles from large to small as (side, spacing),
+# and whether patches are cut from what the tiles leave. Patches reach between the routed wires, where
+# no tile fits, and keep Metal2 and Metal3 over 25% in 800 um windows over the east column.
 METALS = {
-    "Metal1": (8, 0.6, [(3.5, 1.0), (1.0, 0.6)]),
-    "Metal2": (10, 0.45, [(3.5, 1.0), (1.0, 0.45)]),
-    "Metal3": (30, 0.45, [(3.5, 1.0), (1.0, 0.45)]),
-    "Metal4": (50, 0.6, [(3.5, 1.0), (1.0, 0.6)]),
-    "Metal5": (67, 0.6, [(3.5, 1.0), (1.0, 0.6)]),
-    "TopMetal1": (126, 3.0, [(6.0, 3.0)]),
-    "TopMetal2": (134, 3.0, [(6.0, 3.0)]),
+    "Metal1": (8, 0.45, [(3.5, 1.0), (1.0, 0.6)], False),
+    "Metal2": (10, 0.45, [(3.5, 1.0)], True),
+    "Metal3": (30, 0.45, [(3.5, 1.0)], True),
+    "Metal4": (50, 0.45, [(3.5, 1.0), (1.0, 0.6)], False),
+    "Metal5": (67, 0.45, [(3.5, 1.0), (1.0, 0.6)], False),
+    "TopMetal1": (126, 3.0, [(6.0, 3.0)], False),
+    "TopMetal2": (134, 3.0, [(6.0, 3.0)], False),
 }
+METAL_FILL_WIDTH = 1.0
+METAL_FILL_SPACE = 0.45
+PATCH_SIDE = 4.5
+
+# Density windows of the kit's deck, and the coverage under which a window of Metal1 to Metal5 gets the
+# dense fill, which is patches alone. Windows over the empty corner block need it.
+WINDOW = 800.0
+WINDOW_STEP = 400.0
+WINDOW_TARGET = 0.30
+DENSE_PATCH_SIDE = 5.0
 ACTIV, NSD, GATPOLY, CONT, PSD, TRANS, SALBLOCK, NWELL, EDGESEAL, PWELL = 1, 7, 5, 6, 14, 26, 28, 31, 39, 46
 NO_METAL_FILLER = 160
+DEVICE_LAYERS = (ACTIV, GATPOLY, CONT, NSD, PSD, NWELL, PWELL)
 
 # Fill stays this far inside the seal ring
 SEAL_KEEP_OFF = 10.0
+
+# Layers are filled in worker processes, the slowest first; they share the chip read before the fork
+JOBS = ["Activ", "Metal2", "Metal1", "Metal4", "Metal3", "Metal5", "TopMetal1", "TopMetal2"]
+CHIP = None
+
+REPOSITORY = Path(__file__).resolve().parent.parent
 
 
 def um(value, dbu):
@@ -34,110 +61,248 @@ def read(top, layer, datatype=0):
     return db.Region(top.begin_shapes_rec(top.layout().layer(layer, datatype)))
 
 
-def tile_cell(layout, name, shapes):
-    cell = layout.create_cell(name)
-    for (layer, datatype), box in shapes:
-        cell.shapes(layout.layer(layer, datatype)).insert(box)
-    return cell
+def lef_outline(lef, name):
+    """Outline of a macro in its own coordinates, from SIZE and ORIGIN in its LEF."""
+    text = Path(lef).read_text()
+    macro = re.search(rf"^\s*MACRO\s+{re.escape(name)}\s*$(.*?)^\s*END\s+{re.escape(name)}\s*$", text, re.M | re.S)
+    if not macro:
+        raise SystemExit(f"{lef} has no macro {name}")
+    size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", macro.group(1))
+    origin = re.search(r"\bORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", macro.group(1))
+    left, bottom = (-float(origin.group(1)), -float(origin.group(2))) if origin else (0.0, 0.0)
+    return db.DBox(left, bottom, left + float(size.group(1)), bottom + float(size.group(2)))
 
 
-def fill(layout, area, passes):
-    """Fill the area with tile cells, each pass in what the one before left; returns the flat tiles by layer
-    and the cell that holds them."""
-    holder = layout.create_cell("FILL_HOLDER")
-    for cell, footprint in passes:
-        left = db.Region()
-        holder.fill_region(area, cell.cell_index(), footprint, None, left, db.Vector(0, 0), None)
-        area = left
-    tiles = {}
-    for layer_index in layout.layer_indexes():
-        found = db.Region(holder.begin_shapes_rec(layer_index))
-        if not found.is_empty():
-            tiles[layer_index] = found
-    return tiles, holder
+def density_windows(frame, dbu):
+    """The deck's windows: stepped from the lower left corner, plus a row and a column flush with the
+    upper and right edges where the steps fall short of them."""
+    size, step = um(WINDOW, dbu), um(WINDOW_STEP, dbu)
+
+    def starts(low, high):
+        count = max(1 + (high - low - size) // step, 1)
+        found = [low + index * step for index in range(count)]
+        if high - low > size + (count - 1) * step:
+            found.append(max(high - size, low))
+        return found
+
+    return [db.Box(x, y, min(x + size, frame.right), min(y + size, frame.top))
+            for x in starts(frame.left, frame.right) for y in starts(frame.bottom, frame.top)]
+
+
+class Grid:
+    """Scratch layout on the drawing grid; regions go in shrunk to the grid and come back exact."""
+
+    def __init__(self, dbu):
+        self.layout = db.Layout()
+        self.layout.dbu = GRID
+        self.inward = db.ICplxTrans(dbu / GRID)
+        self.outward = db.ICplxTrans(GRID / dbu)
+        self.slack = um(GRID / 2, dbu) + 1
+
+    def take(self, region):
+        return region.sized(-self.slack).transformed(self.inward)
+
+    def give(self, region):
+        return region.transformed(self.outward)
+
+    def units(self, value):
+        return um(value, GRID)
+
+    def tile(self, name, shapes):
+        cell = self.layout.create_cell(name)
+        for (layer, datatype), box in shapes:
+            cell.shapes(self.layout.layer(layer, datatype)).insert(db.DBox(*box).to_itype(GRID))
+        return cell
+
+    def fill(self, area, passes):
+        """Fill the area with tiles, each pass in what the one before left; returns the tiles by
+        (layer, datatype) and the area left over."""
+        holder = self.layout.create_cell("FILL_HOLDER")
+        for cell, footprint in passes:
+            left = db.Region()
+            holder.fill_region(area, cell.cell_index(), db.DBox(*footprint).to_itype(GRID), None, left,
+                               db.Vector(0, 0), None)
+            area = left
+        tiles = {}
+        for layer_index in self.layout.layer_indexes():
+            found = db.Region()
+            found.insert(holder.begin_shapes_rec(layer_index))
+            if not found.is_empty():
+                info = self.layout.get_info(layer_index)
+                tiles[(info.layer, info.datatype)] = found
+        self.layout.delete_cell_rec(holder.cell_index())
+        return tiles, area
+
+    def patches(self, area, side, width, space, frame):
+        """Cut the area into squares of the given side on a fixed pitch, then keep only what is at
+        least the minimum width everywhere."""
+        side, space, half = self.units(side), self.units(space), self.units(width) // 2
+        pitch = side + space
+        left, bottom, right, top = frame.left // pitch, frame.bottom // pitch, frame.right // pitch + 1, frame.top // pitch + 1
+        cells = db.Region()
+        for column in range(left, right):
+            cells.insert(db.Box(column * pitch, bottom * pitch, column * pitch + side, top * pitch))
+        rows = db.Region()
+        for row in range(bottom, top):
+            rows.insert(db.Box(left * pitch, row * pitch, right * pitch, row * pitch + side))
+        # Opening a polygon with slanted edges can grow past it, so squares that meet one are dropped
+        pieces = (area & cells & rows).rectilinear()
+        return pieces.sized(-half).sized(half)
+
+
+def metal_fill(grid, area, layer, sizes, patched, frame):
+    """Tiles from large to small, then patches in what they leave; all in grid units."""
+    passes = []
+    for side, spacing in sizes:
+        cell = grid.tile(f"FILL_{layer}_{side}", [((layer, FILLER), (0, 0, side, side))])
+        passes.append((cell, (-spacing / 2, -spacing / 2, side + spacing / 2, side + spacing / 2)))
+    tiles, _ = grid.fill(area, passes)
+    found = tiles.get((layer, FILLER), db.Region())
+    if patched:
+        rest = area - found.sized(grid.units(METAL_FILL_SPACE))
+        found += grid.patches(rest, PATCH_SIDE, METAL_FILL_WIDTH, METAL_FILL_SPACE, frame)
+    return found
+
+
+def fill_metal(name):
+    chip = CHIP
+    top, dbu, grid = chip.top, chip.dbu, Grid(chip.dbu)
+    layer, keep_off, sizes, patched = METALS[name]
+    drawn = read(top, layer) + read(top, layer, 2)
+    blocked = ((drawn + chip.black_boxes).sized(um(keep_off, dbu))
+               + chip.trans.sized(um(1.0 if layer < 100 else 4.9, dbu))
+               + read(top, layer, NOFILL) + read(top, layer, SLIT) + read(top, NO_METAL_FILLER))
+    area = chip.area - blocked
+    found = grid.give(metal_fill(grid, grid.take(area), layer, sizes, patched, chip.frame))
+    note = ""
+
+    # Sparse windows: the fill in and near them is done again, denser
+    if layer < 100:
+        covered = (drawn + found).merged()
+        sparse = db.Region()
+        for window in chip.windows:
+            if covered.area(window) < WINDOW_TARGET * window.area():
+                sparse.insert(window)
+        if not sparse.is_empty():
+            space = um(METAL_FILL_SPACE, dbu)
+            kept = found.outside(sparse.sized(space))
+            dense_area = (area & sparse.sized(um(2 * PATCH_SIDE, dbu))) - kept.sized(space)
+            dense = grid.patches(grid.take(dense_area), DENSE_PATCH_SIDE, METAL_FILL_WIDTH, METAL_FILL_SPACE,
+                                 chip.frame)
+            found = kept + grid.give(dense)
+            note = f", dense in {sparse.count()} of {len(chip.windows)} windows"
+
+    covered = (drawn.merged() + found) & chip.inside_seal
+    return {(layer, FILLER): found}, {name: covered.area()}, note
+
+
+def fill_devices():
+    """Activ squares, each crossed by a GatPoly bar with end caps, outside every cell; then GatPoly
+    bars alone where no square fits."""
+    chip = CHIP
+    top, dbu, grid = chip.top, chip.dbu, Grid(chip.dbu)
+    sized = um(1.1, dbu)
+    nwell = read(top, NWELL)
+    blocked = ((chip.outlines + read(top, ACTIV) + read(top, ACTIV, 2) + read(top, ACTIV, 20) + read(top, GATPOLY)
+                + read(top, CONT) + read(top, PSD) + read(top, NSD, 21) + read(top, SALBLOCK) + chip.trans
+                ).sized(sized)
+               + (nwell.sized(sized) - nwell.sized(-sized)) + read(top, PWELL, 21).sized(um(1.5, dbu))
+               + read(top, ACTIV, NOFILL) + read(top, GATPOLY, NOFILL))
+    crossed = grid.tile("FILL_ACTIV", [((ACTIV, FILLER), (0, 0, 3.4, 3.4)),
+                                       ((GATPOLY, FILLER), (-0.3, 0.6, 3.7, 2.8))])
+    long_bar = grid.tile("FILL_GATPOLY_LONG", [((GATPOLY, FILLER), (0, 0, 4.0, 1.6))])
+    bar = grid.tile("FILL_GATPOLY", [((GATPOLY, FILLER), (0, 0, 2.0, 0.7))])
+    tiles, _ = grid.fill(grid.take(chip.area - blocked),
+                         [(crossed, (-0.8, -0.8, 4.2, 4.2)),
+                          (long_bar, (-0.45, -0.45, 4.45, 2.05)),
+                          (bar, (-0.45, -0.45, 2.45, 1.15))])
+    shapes, areas = {}, {}
+    for name, layer, drawn_types in (("Activ", ACTIV, (0, 2, 20)), ("GatPoly", GATPOLY, (0,))):
+        found = grid.give(tiles.get((layer, FILLER), db.Region()))
+        shapes[(layer, FILLER)] = found
+        drawn = db.Region()
+        for datatype in drawn_types:
+            drawn += read(top, layer, datatype)
+        areas[name] = ((drawn.merged() + found) & chip.inside_seal).area()
+    return shapes, areas, ""
+
+
+def run_job(name):
+    """Fill one layer (or Activ with GatPoly) and write the fill to a file of its own in the scratch folder."""
+    start = time.time()
+    shapes, areas, note = fill_devices() if name == "Activ" else fill_metal(name)
+    part = db.Layout()
+    part.dbu = CHIP.dbu
+    cell = part.create_cell(CHIP.top.name)
+    for (layer, datatype), region in shapes.items():
+        cell.shapes(part.layer(layer, datatype)).insert(region)
+    path = Path(CHIP.scratch) / f"{name}.oas"
+    part.write(str(path))
+    return str(path), areas, f"{name:10s} filled in {time.time() - start:4.0f} s{note}"
 
 
 def main():
+    global CHIP
     parser = argparse.ArgumentParser()
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--black-boxes", default="tdc_corner",
                         help="cells whose outline gets no fill on any layer, since their layout comes later")
+    parser.add_argument("--black-box-lef", default=str(REPOSITORY / "corner" / "tdc_corner.lef"),
+                        help="LEF that gives the outline of a black box whose cell is still empty")
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
+    start = time.time()
     layout = db.Layout()
     layout.read(args.input)
     top = layout.top_cell()
     dbu = layout.dbu
 
     inside_seal = read(top, EDGESEAL).holes()
-    chip = inside_seal.sized(-um(SEAL_KEEP_OFF, dbu))
-    chip_area = inside_seal.area()
+    area = inside_seal.sized(-um(SEAL_KEEP_OFF, dbu))
 
-    # Cell outlines, the seal ring aside: black boxes keep out every layer, all cells keep out Activ and GatPoly
+    # Cell outlines, the seal ring and via cells aside: black boxes keep out every layer, cells with
+    # devices keep out Activ and GatPoly. An empty black box takes its outline from the LEF.
+    device_layers = [index for index in layout.layer_indexes() if layout.get_info(index).layer in DEVICE_LAYERS]
+    device_cells = {cell.cell_index() for cell in layout.each_cell()
+                    if any(not cell.bbox(index).empty() for index in device_layers)}
+    black_box_names = args.black_boxes.split(",")
     black_boxes = db.Region()
     outlines = db.Region()
     for instance in top.each_inst():
-        if instance.cell.name.startswith("sealring"):
+        cell = instance.cell
+        if cell.name.startswith("sealring"):
             continue
-        outlines.insert(instance.bbox())
-        if instance.cell.name in args.black_boxes.split(","):
-            black_boxes.insert(instance.bbox())
+        if cell.name in black_box_names:
+            outline = instance.bbox()
+            if outline.empty():
+                outline = lef_outline(args.black_box_lef, cell.name).transformed(instance.dcplx_trans).to_itype(dbu)
+            black_boxes.insert(outline)
+            outlines.insert(outline)
+        elif cell.cell_index() in device_cells:
+            outlines.insert(instance.bbox())
     outlines.merge()
-    trans = read(top, TRANS)
 
-    densities = {}
-    holders = []
+    CHIP = SimpleNamespace(top=top, dbu=dbu, inside_seal=inside_seal, area=area, outlines=outlines,
+                           black_boxes=black_boxes, trans=read(top, TRANS),
+                           frame=Grid(dbu).take(area).bbox(), windows=density_windows(top.bbox(), dbu))
 
-    # Metals and top metals
-    for name, (layer, keep_off, sizes) in METALS.items():
-        drawn = read(top, layer) + read(top, layer, 2)
-        blocked = (drawn.sized(um(keep_off, dbu)) + trans.sized(um(1.0 if layer < 100 else 4.9, dbu))
-                   + read(top, layer, NOFILL) + read(top, layer, SLIT) + read(top, NO_METAL_FILLER)
-                   + black_boxes)
-        passes = []
-        for side, spacing in sizes:
-            cell = tile_cell(layout, f"FILL_{name}_{side}", [((layer, FILLER), db.Box(0, 0, um(side, dbu), um(side, dbu)))])
-            half = um(spacing / 2, dbu)
-            passes.append((cell, db.Box(-half, -half, um(side, dbu) + half, um(side, dbu) + half)))
-        tiles, holder = fill(layout, chip - blocked, passes)
-        holders.append(holder)
-        layer_index = layout.layer(layer, FILLER)
-        top.shapes(layer_index).insert(tiles.get(layer_index, db.Region()))
-        densities[name] = (drawn.merged() + tiles.get(layer_index, db.Region())) & inside_seal
-
-    # Activ squares, each crossed by a GatPoly bar with end caps, outside every cell; then GatPoly
-    # bars alone where no square fits
-    sized = um(1.1, dbu)
-    nwell = read(top, NWELL)
-    blocked = ((outlines + read(top, ACTIV) + read(top, ACTIV, 2) + read(top, ACTIV, 20) + read(top, GATPOLY)
-                + read(top, CONT) + read(top, PSD) + read(top, NSD, 21) + read(top, SALBLOCK) + trans
-                ).sized(sized)
-               + (nwell.sized(sized) - nwell.sized(-sized)) + read(top, PWELL, 21).sized(um(1.5, dbu))
-               + read(top, ACTIV, NOFILL) + read(top, GATPOLY, NOFILL))
-    crossed = tile_cell(layout, "FILL_ACTIV", [((ACTIV, FILLER), db.Box(0, 0, um(3.4, dbu), um(3.4, dbu))),
-                                               ((GATPOLY, FILLER), db.Box(-um(0.3, dbu), um(0.9, dbu),
-                                                                          um(3.7, dbu), um(2.5, dbu)))])
-    bar = tile_cell(layout, "FILL_GATPOLY", [((GATPOLY, FILLER), db.Box(0, 0, um(2.0, dbu), um(0.7, dbu)))])
-    tiles, holder = fill(layout, chip - blocked,
-                 [(crossed, db.Box(-um(0.8, dbu), -um(0.8, dbu), um(4.2, dbu), um(4.2, dbu))),
-                  (bar, db.Box(-um(0.45, dbu), -um(0.45, dbu), um(2.45, dbu), um(1.15, dbu)))])
-    holders.append(holder)
-    for name, layer, drawn_types in (("Activ", ACTIV, (0, 2, 20)), ("GatPoly", GATPOLY, (0,))):
-        layer_index = layout.layer(layer, FILLER)
-        top.shapes(layer_index).insert(tiles.get(layer_index, db.Region()))
-        drawn = db.Region()
-        for datatype in drawn_types:
-            drawn += read(top, layer, datatype)
-        densities[name] = (drawn.merged() + tiles.get(layer_index, db.Region())) & inside_seal
-
-    # The tiles now lie flat in the top cell, so the holders and tile cells go
-    for holder in holders:
-        layout.delete_cell_rec(holder.cell_index())
+    with tempfile.TemporaryDirectory(dir=Path(args.output).resolve().parent) as scratch:
+        CHIP.scratch = scratch
+        with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+            results = pool.map(run_job, JOBS, chunksize=1)
+        areas = {}
+        for path, found, note in results:
+            layout.read(path)
+            areas.update(found)
+            print(note)
     layout.write(args.output)
 
-    for name, covered in densities.items():
-        print(f"{name:10s} global density {100.0 * covered.area() / chip_area:5.1f} %")
+    chip_area = inside_seal.area()
+    for name in [*METALS, "Activ", "GatPoly"]:
+        print(f"{name:10s} global density {100.0 * areas[name] / chip_area:5.1f} %")
+    print(f"fill took {time.time() - start:.0f} s")
 
 
 if __name__ == "__main__":
