@@ -20,3 +20,14 @@ route-04,2026-12-24,599751b+,route,-0.658,-0.658,-0.076,0,0,1045512,57209,load r
 route-05,2026-12-24,599751b+,route,-5.500,-78.125,0.023,0,0,1048063,57405,load repair alone after global route; rst_n bound -5.50; dropped
 route-06,2026-12-24,fe62eb8,route,-0.660,-0.660,0.051,0,0,1044405,57012,route-02 repeated with identical figures; the routed chip for the GDS
 signoff-01,2026-12-24,9233c41,signoff,-0.660,-0.660,0.051,0,1144316+,1044400,57012,whole sign-off of route-06: 22 pass 8 fail; setup miss is tdo only (DR-1); drc count is fill off grid plus 11 rules; power 95.2 mW; ir 0.90%
+route-07,2026-12-24,b456112+,route,-2.192,-,-0.017,-,-,-,-,port budgets from the pad edge; reset muxes; scan hold delay; sdc and constrained pass; 4 readout outputs and 7 SRAM pins and 6 clock pins miss
+route-08,2026-12-24,b456112+,route,-2.226,-,-1.103,-,-,1054838,59042,readout branch and repair on extracted wires; SRAM address pins clean; bunch_rst hold in shift; utilization 54.0%
+route-09,2026-12-24,b456112+,route,-2.325,-,0.063,-,-,1063728,59199,core sized for 52% (52.12%); buffers beside far SRAM outputs; slice 3 read path -0.612
+route-10,2026-12-24,b456112+,route,-2.336,-,0.021,-,-,-,-,SRAM output buffers in their loads' region; read path -1.056; dropped
+route-11,2026-12-24,6c20b2e,route,-2.315,-,0.076,-,-,-,-,no SRAM output buffers; only tdo and its pad load miss; readout skew 0.233 by the own script
+route-12,2026-12-24,6c20b2e+,route,-2.205,-,-,-,-,-,-,one readout clock buffer (skew 0.036 ns); 3 SRAM inputs of slice 4 over slew behind hold cells placed across the macro
+route-13,2026-12-24,744c082+,route,-2.373,-,-,-,-,1051991,59869,rows along SRAM pin edges left free; SRAM pins clean; 16 clock pins at 249 ps
+route-14,2026-12-24,744c082+,route,-2.097,-,-,-,-,-,-,region pieces of 80 um; only tdo and its pad load miss
+route-15,2026-12-24,01804d0,route,-1.923,-,-,-,-,1026303,56107,slots of 18 um; only tdo (DR-1) and its pad load miss; readout skew 0.018 ns; utilization 51.05%; the routed chip
+route-16,2026-12-24,957627f,route,-1.921,-,-,-,-,1038691,57545,scan-in paths false outside shift; discriminator nets do-not-touch; one SRAM output at 79.85 fF
+route-17,2026-12-24,86cc98a,route,-1.916,-1.916,-,-,-,1044583,57895,buffers beside SRAM outputs with loads beyond 80 um; only tdo (DR-1) and its pad load miss; readout skew 0.017 ns; utilization 51.57%; the routed chip
