@@ -192,9 +192,9 @@ and delay of all 36 nets, and the spread of the delays goes to the calibration
 procedure.
 
 Two parts of the plan are not in the layout yet. No blockage reserves a corridor
-along the core's edges, and the lengths of the 20 long nets are not matched, so
-they differ by up to 43% (measure-01). Their wire delays lie within 29 ps of each
-other, under one fine bin of 32.5 ps.
+along the core's edges, and the lengths of the 20 long nets are not matched to
+within 10% of the longest, which is the target, but differ by up to 43% (route-17). Their wire delays lie within 28 ps of each
+other at both corners, under one fine bin of 32.5 ps.
 
 In test mode ``disc[0]`` to ``disc[8]`` also feed scan-in and scan enable. These
 pads lie beside the corner block's keep-out, so the scan buffers sit above it and
