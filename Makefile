@@ -71,10 +71,12 @@ floorcheck: $(PLACED_DB)
 	@test -n "$(PLACED_DEF)" || { echo "floorcheck: the flow names no PLACED_DEF"; exit 1; }
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(SCAN_CHAINS)
 
-# Whole sign-off, outside CI. The flow ends at placement for now, so this runs what exists and
-# then every check, which fails where routing and the GDS are still missing.
+# Everything from a clean checkout: placement and its checks, the routed chip and its GDS, the
+# project's own checks on the routed netlist, the measurements of the routed chip with their bad
+# cases, the power of both heavy loads, and the whole sign-off run
 signoff:
-	@bash .ci/steps place place-check equiv-place floorcheck route final-checks signoff-run
+	@bash .ci/steps place place-check equiv-place floorcheck route final-checks \
+		measure-dr8 measure-dr9 measure-utilization measure-cases power-loads signoff-run
 
 # Clock tree, routing and the GDS with seal ring and fill, from the placed database
 route: $(PLACED_DB)
