@@ -146,8 +146,11 @@ class Grid:
         for row in range(bottom, top):
             rows.insert(db.Box(left * pitch, row * pitch, right * pitch, row * pitch + side))
         # Opening a polygon with slanted edges can grow past it, so squares that meet one are dropped
-        pieces = (area & cells & rows).rectilinear()
-        return pieces.sized(-half).sized(half)
+        pieces = (area & cells & rows).rectilinear().sized(-half).sized(half)
+
+        # Opening leaves a neck or a notch where two squares only just meet, so such pieces are dropped
+        faults = pieces.width_check(2 * half).polygons(1) + pieces.space_check(space).polygons(1)
+        return pieces.not_interacting(faults)
 
 
 def metal_fill(grid, area, layer, sizes, patched, frame):
