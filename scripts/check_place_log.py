@@ -14,6 +14,7 @@ def judge(lines):
     done = False
     section = ""
     clock_ports = set()
+    scan_heads = set()
     endpoints = None
     for number, line in enumerate(lines, 1):
         line = line.rstrip("\n")
@@ -21,13 +22,22 @@ def judge(lines):
         if clock_port:
             clock_ports.add(clock_port.group(1))
 
+        scan_head = re.match(r"place_checks: scan-in false path endpoint (\S+)", line)
+        if scan_head:
+            scan_heads.add(scan_head.group(1).replace("\\", ""))
+
         # Endpoints listed under the unconstrained count. A port that a clock is defined on
         # (the forwarded readout clock) is the clock itself and is not counted.
         if endpoints is not None:
             if line.startswith("  "):
-                if line.strip() not in clock_ports:
+                name = line.strip().replace("\\", "")
+                if name in scan_heads:
+                    skipped_heads += 1
+                elif name not in clock_ports:
                     endpoints.append(line.strip())
                 continue
+            if skipped_heads:
+                notes.append("%d chain-head scan inputs behind the scan-in false path are not counted" % skipped_heads)
             if endpoints:
                 faults["unconstrained"].append("%d unconstrained endpoints, such as %s"
                                                % (len(endpoints), ", ".join(endpoints[:3])))
@@ -46,6 +56,7 @@ def judge(lines):
         # check_setup
         if re.match(r"Warning: There (?:is|are) \d+ unconstrained endpoints?", line):
             endpoints = []
+            skipped_heads = 0
         elif re.match(r"Warning: There (?:is|are) \d+ unclocked register/latch pins?", line):
             faults["unconstrained"].append(line)
         elif re.match(r"Warning: There (?:is|are) \d+ ", line):

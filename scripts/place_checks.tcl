@@ -22,6 +22,30 @@ foreach clock [all_clocks] {
     }
   }
 }
+# Chain heads behind the scan-in buffers and their hold delay cells. The constraints take these
+# paths out of timing outside shift, so check_setup lists their scan inputs as unconstrained.
+foreach inst [$block getInsts] {
+  if {![string match u_scan_in_buf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  for {set hop 0} {$net ne "NULL" && $hop < 20} {incr hop} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match sg13g2_dlygate* [[$load getMaster] getName]]} {
+        set next [[$load findITerm X] getNet]
+      } else {
+        puts "place_checks: scan-in false path endpoint [$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set net $next
+  }
+}
+
 puts "place_checks: check_setup"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 
