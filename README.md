@@ -8,9 +8,9 @@ edges, queue them in SRAM, pair leading with trailing edges and merge the three
 thresholds into clusters. A merge tree orders the records of all slices by
 leading time, and a formatter sends them as 16-bit words on a forwarded-clock
 port. A register ring configures the chip and an IEEE 1149.1 TAP runs the memory
-self-test. The chip has about 44,000 cells, 12 SRAMs and 84 pads.
+self-test. The chip has about 58,000 cells after routing, 12 SRAMs and 84 pads.
 
-![Routed layout](doc/images/routed.png)
+![Routed layout of route-17, made by `make flow-route-picture` and scaled to 800 pixels](doc/images/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), integration notes
@@ -19,43 +19,46 @@ are in [doc/integration.rst](doc/integration.rst) and the review table is in
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench with its reference model,
-the specification, constraints by mode and a placed layout with scan pass CI. The
-whole chip has been routed and streamed to a GDS with seal ring and fill, and the
-first whole sign-off run (runs/signoff-01.rst, commit 9233c41) passes 22 checks and
-fails 8, each listed in `signoff/pending` with its figure. Layout figures come from
-runs place-13, route-06 and signoff-01 (runs/), bench figures from commit 9a43e65.
+The design is **not signed off**. The RTL is frozen at commit b456112
+(runs/rtl-freeze.rst); a later RTL change must name the report, review row or
+failing test that asks for it. The whole chip is routed, repaired on extracted
+wires and streamed to a GDS with seal ring and fill. The second whole sign-off run
+(runs/signoff-02.rst) is on route-17, the routed chip of commit 86cc98a. Layout
+figures come from route-17 and signoff-02, the measurements from `make measure`
+on route-17 (runs/measure-02.rst), bench figures from signoff-02.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| testbench on the RTL | every run passes | 11 of 11 runs pass | signoff-01 |
-| testbench on both netlists | every run passes | 22 of 22 (gatesim) | signoff-01 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-01 |
-| RTL coverage | 90% of lines and branches | passes | signoff-01 |
+| testbench on the RTL | every run passes | 11 of 11 runs pass | signoff-02 |
+| testbench on both netlists | every run passes | 22 of 22 (gatesim) | signoff-02 |
+| mutants caught | 26 of 30, 14 of 20 in control | passes | signoff-02 |
+| RTL coverage | 90% of lines and branches | passes, and runs in CI | signoff-02 |
 | slice throughput | 100 edges in 100 cycles | 100 | workload run |
 | readout throughput | 100 records in 600 cycles | 100 | workload run |
-| core clock, setup after placement, slow corner | slack >= -0.42 ns at placement | +0.78 ns (func and bist) | place-13 |
-| setup after routing, slow corner | >= 0 | -0.660 ns on `tdo` only, the known conflict DR-1; worst core path +0.605 ns | route-06, signoff-01 |
-| hold after routing | >= 0 | +0.051 ns (fast corner) | route-06, signoff-01 |
-| readout data and valid against `ro_clk` | within 1.2 ns at the pads | met at every corner | route-06, signoff-01 |
-| skew of the 18 readout registers | 0.15 ns | 0.117 ns slow, 0.050 ns fast (router's extraction) | route-06 |
-| cells | about 32,000 planned, 64,000 ceiling | 44,288 at synthesis, 57,012 after routing | place-10, route-06 |
-| scan chains | 8, lengths within 2% | 8 of 1,157 to 1,158 flops (0.09%), 2 lockup latches | place-13 |
-| utilization | 52% | 48% at placement, routed figure not measured | place-10 |
-| corner block keep-out | southwest 12% of the core | 12.0% | place-10 |
-| equivalence and register match, final netlist | proved | pass | signoff-01 |
-| March C- on 12 macros through the TAP | passes on the final netlist | passes on the routed netlist, and a fault in one macro is reported with its address | signoff-01 |
-| scan shift through every chain | passes on the final netlist | 8 chains pass on the routed netlist | signoff-01 |
-| no control output unknown after reset | four-state simulation | passes on the routed netlist | signoff-01 |
-| static IR drop | 1.6% at the heavier load | 0.90% VDD, 0.81% VSS at the saturating burst (estimate, BIST load not compared) | signoff-01 |
-| LVS, antennas, grid | clean | pass | signoff-01 |
-| DRC | clean | 11 rules fail, nearly all on our fill (off-grid shapes, fill spacing, window coverage) | signoff-01 |
-| power at the saturating burst | recorded | 95.2 mW (estimate: corner block assumed, no glitches) | signoff-01 |
-| electrical | within limits | two SRAM address pins over slew, one SRAM output and the `tdo` pad over capacitance | signoff-01 |
-| clock-domain crossings | every crossing listed | all listed; 14 of 15 items pass, the reset structure at the slice run registers fails | signoff-01 (crossings alone) |
+| setup after routing, slow corner, every mode | >= 0 | -1.92 ns on `tdo` only, the known conflict DR-1; every other path met | route-17, signoff-02 |
+| power at the heavier load | recorded | 172.0 mW over the burst window (estimate: corner block assumed, no glitches) | signoff-02 |
+| hold, recovery, removal, pulse width | >= 0 | met in every mode and corner (hold +0.027 ns, shift, fast) | signoff-02 |
+| readout data and valid against `ro_clk` | within 1.2 ns at the pads | met at every corner | signoff-02 |
+| skew of the 18 readout registers | 0.15 ns | 0.017 ns slow, 0.017 ns fast (flow's extraction) | measure-02 |
+| port budgets, constraints, crossings, clocks | as specified | pass | signoff-02 |
+| electrical | within limits | only the `tdo` pad at 10.35 pF against its 10 pF table (DR-1) | signoff-02 |
+| cells | about 32,000 planned, 64,000 ceiling | 44,857 at synthesis, 57,895 after routing | route-17 |
+| scan chains | 8, lengths within 2% | 8 of 1,157 to 1,158 flops (0.09%), 2 lockup latches | route-17 |
+| utilization | 52% ± 1 | 51.57% | measure-02 |
+| core and die | square core at 52% | core 1,986 x 1,988 µm, die 2,726 x 2,729 µm | rtl-freeze |
+| discriminator nets (DR-9) | double spacing, lengths within 10% | spacing met; lengths 43% apart; delay spread 28 ps | measure-02 |
+| equivalence and register match, final netlist | proved | pass | signoff-02 |
+| March C- on 12 macros through the TAP | passes on the final netlist | passes, and a fault in one macro is reported with its address | route-17 |
+| scan shift through every chain | passes on the final netlist | 8 chains pass | route-17 |
+| no control output unknown after reset | four-state simulation | passes on the routed netlist | route-17 |
+| power of the two heavy loads | heavier named as workload | burst 172.0 mW, parallel March 109.5 mW (estimates) | measure-02 |
+| static IR drop | 1.6% at the heavier load | 1.01% at the saturating burst (estimate: corner block assumed) | signoff-02 |
+| LVS, antennas, grid, placement, macros | clean | pass | signoff-02 |
+| routing | clean, signals on Metal1 to Metal5 | no violation, open or short; 66 port nets on TopMetal2 at their bond pads | signoff-02 |
+| DRC | clean | 8 rules fail: Activ coverage over the corner block, which has no layout yet; 22 pSD areas at a lone filler column; filler width and space on Metal2 to Metal4, which a later fill change removes (not yet read by sign-off) | signoff-02, gds-02 |
 
 Open items are listed with their figures in `signoff/pending`. Run records are in
-`runs/`.
+`runs/`, with one table of all runs in `runs/runs.csv`.
 
 ## Test
 
@@ -63,11 +66,20 @@ CI runs one command on a clean clone:
 
     make ci
 
-It runs the sign-off command's RTL checks (lock, design, testbench), the unit
-testbenches, the layout flow through global placement with scan, the checks of
-the placed design, equivalence of the placed netlist with the RTL, the early
-sign-off of the constraints, and the floorplan check. `make signoff` runs the
-whole sign-off.
+It runs the sign-off command's RTL checks (lock, design, testbench, coverage,
+mutants), the unit testbenches, the layout flow through global placement with
+scan, the checks of the placed design with their bad case, equivalence of the
+placed netlist with the RTL, the early sign-off of the constraints, the floorplan
+check, and March C-, the fault case and the four-state reset check on the placed
+netlist.
+
+`make signoff` rebuilds everything from a clean checkout: placement, the clock tree,
+routing, the repair on extracted wires and the GDS with seal ring and fill, then the
+scan shift, BIST and reset checks on the routed netlist, the measurements of the
+routed chip (`make measure-dr8 measure-dr9 measure-utilization`, each with a bad
+case in `make measure-cases`), the power of both heavy loads (`make power-loads`)
+and the whole sign-off run. The layout runs at five threads, at which it repeats
+exactly; the whole run takes about an hour and a half on eight cores.
 
 ## Tools
 
