@@ -69,8 +69,9 @@ set_input_delay {*}$outside -min 0.0 $scan_in_pads
 set scan_in_buffers [get_pins -quiet {u_scan_in_buf_*/X}]
 if {[llength $scan_in_buffers] > 0} {
     # The scan-in paths carry nothing outside shift: test_mode is held low, so scan enable (test_mode
-    # and disc[8]) keeps every scan flop on its functional input. Timed, they drew repair buffers onto
-    # the discriminator nets ahead of the corner block.
+    # and disc[8]) keeps every scan flop on its functional input, and the equivalence checks with
+    # test_mode held low prove the netlist equal to the RTL, which has no scan path. Timed, these
+    # paths drew repair buffers onto the discriminator nets ahead of the corner block.
     set_false_path -from $scan_in_pads -through $scan_in_buffers
 }
 
@@ -78,7 +79,8 @@ if {[llength $scan_in_buffers] > 0} {
 set readout [get_ports {ro_data[*] ro_valid}]
 set_output_delay -clock ro_clk -max -1.2 $readout
 set_output_delay -clock ro_clk -min 1.2 $readout
-# Data launches on the clk edge at which ro_clk rises, so setup is checked on that same edge.
+# Data launches on the clk edge at which ro_clk rises, so setup is checked on that same edge. The
+# testbench takes every word on the falling edge of ro_clk, half a cycle later, and checks it.
 set_multicycle_path 0 -setup -start -from [get_clocks clk] -to $readout
 # Hold is checked on the same edge as setup, which keeps data from moving before the window opens.
 set_multicycle_path -1 -hold -start -from [get_clocks clk] -to $readout

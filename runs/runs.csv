@@ -32,3 +32,4 @@ route-15,2026-12-24,01804d0,route,-1.923,-,-,-,-,1026303,56107,slots of 18 um; o
 route-16,2026-12-24,957627f,route,-1.921,-,-,-,-,1038691,57545,scan-in paths false outside shift; discriminator nets do-not-touch; one SRAM output at 79.85 fF
 route-17,2026-12-24,86cc98a,route,-1.916,-1.916,-,-,-,1044583,57895,buffers beside SRAM outputs with loads beyond 80 um; only tdo (DR-1) and its pad load miss; readout skew 0.017 ns; utilization 51.57%; the routed chip
 signoff-02,2026-12-24,86cc98a,signoff,-1.916,-1.916,0.027,0,3420,1044583,57895,whole sign-off of route-17 with --record: 25 pass; open slack and electrical (tdo DR-1), routing top_layer, drc 8 rules; power 172.0 mW at the burst; ir 1.01%
+route-18,2026-12-24,4ce52fa+,route,-2.030,-,-,-,-,-,-,slice 0 halo snapped into the keep-out to close the one-site filler gap (pSD.k); one SRAM address pin 3% over slew and a slice 4 path -0.037 ns; dropped
