@@ -25,7 +25,8 @@ failing test that asks for it. The whole chip is routed, repaired on extracted
 wires and streamed to a GDS with seal ring and fill. The second whole sign-off run
 (runs/signoff-02.rst) is on route-17, the routed chip of commit 86cc98a. Layout
 figures come from route-17 and signoff-02, the measurements from `make measure`
-on route-17 (runs/measure-02.rst), bench figures from signoff-02.
+on route-17 (runs/measure-02.rst), bench figures from signoff-02. The DRC figure is
+from drc-03, the DRC check alone on route-17 with the fill of commit 7b25c8d.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,7 +56,7 @@ on route-17 (runs/measure-02.rst), bench figures from signoff-02.
 | static IR drop | 1.6% at the heavier load | 1.01% at the saturating burst (estimate: corner block assumed) | signoff-02 |
 | LVS, antennas, grid, placement, macros | clean | pass | signoff-02 |
 | routing | clean, signals on Metal1 to Metal5 | no violation, open or short; 66 port nets on TopMetal2 at their bond pads | signoff-02 |
-| DRC | clean | 8 rules fail: Activ coverage over the corner block, which has no layout yet; 22 pSD areas at a lone filler column; filler width and space on Metal2 to Metal4, which a later fill change removes (not yet read by sign-off) | signoff-02, gds-02 |
+| DRC | clean | 2 rules fail: Activ coverage 17% in the window over the corner block, which has no layout yet; 22 pSD areas at a lone filler column beside slice 0 | drc-03 |
 
 Open items are listed with their figures in `signoff/pending`. Run records are in
 `runs/`, with one table of all runs in `runs/runs.csv`.
