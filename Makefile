@@ -98,6 +98,9 @@ $(FINAL_ODB): $(FINAL_DEF) scripts/def_to_odb.tcl
 	mkdir -p $(dir $@)
 	SIGNOFF_DEF=$(FINAL_DEF) SIGNOFF_ODB=$@ openroad -exit -no_init -threads 4 scripts/def_to_odb.tcl
 
+# Sign-off's power check in power-loads reads the same database
+power-loads: $(FINAL_ODB)
+
 signoff-run: $(FINAL_ODB)
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/katydid
 
