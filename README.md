@@ -80,7 +80,11 @@ scan shift, BIST and reset checks on the routed netlist, the measurements of the
 routed chip (`make measure-dr8 measure-dr9 measure-utilization`, each with a bad
 case in `make measure-cases`), the power of both heavy loads (`make power-loads`)
 and the whole sign-off run. The layout runs at five threads, at which it repeats
-exactly; the whole run takes about an hour and a half on eight cores.
+exactly. On a clone of commit 4ce52fa, after CI's placement, `make signoff` took 74
+minutes with four sign-off jobs and gave route-17's measurements again, and sign-off's
+figures matched `runs/signoff.csv` (26 checks pass, the four pending ones open). Its
+power step failed there because it ran before the database that it reads was made,
+which the next commit mends; that step was then run alone on the clone.
 
 ## Tools
 
