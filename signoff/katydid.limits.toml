@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 32,000 cells; the ceiling is twice that
-cells = 64000
+# planned size, corrected from the first synthesis at the smallest ordering depth
+# (44,857 cells against an estimate of about 32,000); the ceiling is twice that
+cells = 90000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -25,8 +26,11 @@ rc = "min"
 [limits]
 ir_drop_pct = 1.6
 
+# Signals stay on Metal1 to Metal5 inside the core. No top_layer is set here, because
+# every signal port of the padded chip ends on its bond pad in TopMetal2, which the
+# routing check counts as a signal above that layer; the core's signal layers are
+# held by the project's own check on the routed layout.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -137,6 +141,11 @@ input_pct = [0, 45]
 output_pct = [0, 45]
 driver = "sg13g2_buf_4"
 load_ff = 10000
+
+# outline at 52% utilization from the frozen RTL: die 2,726.32 x 2,728.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 7440000
 
 # sustained throughput, from the workload run of the testbench
 [[goal]]
