@@ -14,10 +14,10 @@ include scripts/measure.mk
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff
 
-.PHONY: FORCE route final-checks ci bench unit place early floorcheck signoff signoff-run lock clean
+.PHONY: FORCE route final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
 
 # Every landing, on a clean clone. Each step runs and is timed even when an earlier one failed.
-CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck bist-sim bist-sim-fault xcheck
+CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck floorcheck-case bist-sim bist-sim-fault xcheck
 
 ci:
 	@bash .ci/steps $(CI_STEPS)
@@ -71,12 +71,27 @@ floorcheck: $(PLACED_DB)
 	@test -n "$(PLACED_DEF)" || { echo "floorcheck: the flow names no PLACED_DEF"; exit 1; }
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(SCAN_CHAINS)
 
+# Bad case: the keep-out pulled back by one site leaves a one-site stretch in the rows beside it,
+# and the check passes here only when it fails on that
+FLOORCHECK_CASE = build/floorcheck-case
+
+floorcheck-case: $(PLACED_DB)
+	@mkdir -p $(FLOORCHECK_CASE)
+	awk 'NR == FNR { if (/PLACEMENT RECT/ && ($$9 - $$5) * ($$10 - $$6) > best) { best = ($$9 - $$5) * ($$10 - $$6); line = FNR }; next } \
+		FNR == line { $$9 -= 480 } { print }' $(PLACED_DEF) $(PLACED_DEF) > $(FLOORCHECK_CASE)/narrow.def
+	@! cmp -s $(PLACED_DEF) $(FLOORCHECK_CASE)/narrow.def || { echo "floorcheck-case: the keep-out was not moved"; exit 1; }
+	python3 scripts/check_floorplan.py --def $(FLOORCHECK_CASE)/narrow.def --config flow/config.mk \
+		> $(FLOORCHECK_CASE)/narrow.txt; test $$? -eq 1
+	grep -q '^FAIL row stretches' $(FLOORCHECK_CASE)/narrow.txt
+	@echo "floorcheck-case: the check fails on a one-site stretch beside the keep-out, as it should"
+
 # Everything from a clean checkout: placement and its checks, the routed chip and its GDS, the
 # project's own checks on the routed netlist, the measurements of the routed chip with their bad
 # cases, the power of both heavy loads, and the whole sign-off run
 signoff:
-	@bash .ci/steps place place-check equiv-place floorcheck route final-checks \
-		measure-dr8 measure-dr9 measure-utilization measure-cases power-loads signoff-run
+	@bash .ci/steps place place-check equiv-place floorcheck floorcheck-case route final-checks \
+		measure-dr8 measure-dr9 measure-utilization check-signal-layers measure-cases power-loads signoff-run \
+		measure-margins
 
 # Clock tree, routing and the GDS with seal ring and fill, from the placed database
 route: $(PLACED_DB)

@@ -15,6 +15,9 @@ UTILIZATION_TOLERANCE = 1.0
 CORNER_SHARE = 12.0
 CORNER_TOLERANCE = 1.0
 ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
+# A lone one-site filler breaks the minimum pSD area, so a free stretch of row must hold two sites
+MIN_ROW_STRETCH = 2 * SITE_WIDTH
 CHAINS = 8
 CHAIN_SPREAD = 2.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -91,7 +94,7 @@ def read_def(path):
     section = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if section:
         for statement in section.group(1).split(";"):
-            if "PLACEMENT" not in statement:
+            if "PLACEMENT" not in statement or "SOFT" in statement or "PARTIAL" in statement:
                 continue
             for box in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
                 design["blockages"].append(tuple(int(value) / scale for value in box))
@@ -205,6 +208,24 @@ def check_geometry(design, masters, final, report):
         report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, detail)
     else:
         report.skip("utilization", detail + ", judged on the final layout only")
+
+
+def check_row_stretches(design, report):
+    """Rows are cut at halos and run under placement blockages; what a blockage leaves free must take a filler."""
+    narrow = []
+    for x, y, width, height in design["rows"]:
+        free = [(x, x + width)]
+        for bx0, by0, bx1, by1 in design["blockages"]:
+            if by0 >= y + height - 0.01 or by1 <= y + 0.01:
+                continue
+            free = [part for low, high in free
+                    for part in ((low, min(high, bx0)), (max(low, bx1), high)) if part[1] - part[0] > 0.001]
+        for low, high in free:
+            if high - low < MIN_ROW_STRETCH - 0.001:
+                narrow.append(f"{high - low:.2f} um at ({low:.2f}, {y:.2f})")
+    detail = f"{len(narrow)} free stretches under {MIN_ROW_STRETCH:.2f} um" + (f": {'; '.join(narrow[:4])}" if narrow else "")
+    report.item("row stretches", not narrow, detail if narrow else
+                f"every free stretch of {len(design['rows'])} rows holds at least {MIN_ROW_STRETCH:.2f} um")
 
 
 def check_pads(design, masters, report):
@@ -358,6 +379,7 @@ def main():
         return 1
 
     check_geometry(design, masters, args.final, report)
+    check_row_stretches(design, report)
     check_pads(design, masters, report)
     check_macros(design, report)
     check_layers(design, settings, report)

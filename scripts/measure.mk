@@ -17,6 +17,7 @@ READOUT_SKEW_NS = 0.15
 UTILIZATION_PCT = 52
 UTILIZATION_TOLERANCE_PCT = 1
 CORRIDOR_LENGTH_MATCH_PCT = 10
+SIGNAL_TOP_LAYER = Metal5
 
 measure_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
 measure_sram = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -37,8 +38,8 @@ measure_timing = MEASURE_LAYOUT=$(3) MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_CORN
 	MEASURE_LIBS="$(MEASURE_LIBS_$(2))" MEASURE_SDC=$(4) MEASURE_SPEF=$(5) MEASURE_WORK=$(6) \
 	MEASURE_SKEW_LIMIT_NS=$(READOUT_SKEW_NS) openroad -exit -no_init -threads 1 $(1)
 
-.PHONY: measure measure-dr8 measure-dr9 measure-utilization power-loads
-.PHONY: measure-cases measure-dr8-case measure-dr9-case measure-utilization-case
+.PHONY: measure measure-dr8 measure-dr9 measure-utilization check-signal-layers power-loads
+.PHONY: measure-cases measure-dr8-case measure-dr9-case measure-utilization-case measure-margins-case signal-layers-case
 
 measure: measure-dr8 measure-dr9 measure-utilization
 
@@ -63,11 +64,35 @@ measure-dr9:
 		--delays slow=$(MEASURE_DIR)/dr9/delay_slow.log --delays fast=$(MEASURE_DIR)/dr9/delay_fast.log \
 		--length-match $(CORRIDOR_LENGTH_MATCH_PCT) | tee $(MEASURE_DIR)/dr9/nets.txt; exit $${PIPESTATUS[0]}
 
+# Margins at the slow corner on sign-off's own extraction, in func and bist: core-clock setup, and
+# slew and load as a share of their limits. The output pads' board load is held by sign-off.
+MARGIN_SETUP_NS = 0.05
+MARGIN_LIMIT_PCT = 10
+MARGIN_SPEF ?= build/signoff/katydid/parasitics/slow_1p08V_125C.spef
+MARGIN_EXCLUDED = u_pad_ro_* u_pad_ring_out u_pad_tdo
+measure_margins = MEASURE_BARE_PORTS=1 MEASURE_MODE=$(2) MEASURE_SETUP_MARGIN_NS=$(MARGIN_SETUP_NS) \
+	MEASURE_LIMIT_MARGIN_PCT=$(MARGIN_LIMIT_PCT) MEASURE_EXCLUDED_CELLS="$(MARGIN_EXCLUDED)" \
+	$(call measure_timing,scripts/measure_margins.tcl,slow,$(1),$(3),$(4),$(5))
+
+measure-margins:
+	mkdir -p $(MEASURE_DIR)/margins
+	@status=0; for mode in func bist; do \
+		$(call measure_margins,$(FINAL_ODB),$$mode,constraints/$$mode.sdc,$(MARGIN_SPEF),$(MEASURE_DIR)/margins) \
+			> $(MEASURE_DIR)/margins/$$mode.log 2>&1 || status=1; \
+		grep -h '^measure_margins: ' $(MEASURE_DIR)/margins/$$mode.log | grep -v parasitics; \
+	done; exit $$status
+
 measure-utilization:
 	mkdir -p $(MEASURE_DIR)
 	python3 scripts/measure_utilization.py --def $(FINAL_DEF) $(addprefix --lef ,$(MEASURE_LEFS)) \
 		--target $(UTILIZATION_PCT) --tolerance $(UTILIZATION_TOLERANCE_PCT) | tee $(MEASURE_DIR)/utilization.txt; \
 		exit $${PIPESTATUS[0]}
+
+# Signal wires, vias and ports above Metal5 only between pad cells and bond pads in the pad ring
+check-signal-layers:
+	mkdir -p $(MEASURE_DIR)
+	python3 scripts/check_signal_layers.py --def $(FINAL_DEF) $(addprefix --lef ,$(MEASURE_LEFS)) \
+		--top-layer $(SIGNAL_TOP_LAYER) | tee $(MEASURE_DIR)/signal_layers.txt; exit $${PIPESTATUS[0]}
 
 # Power of the saturating burst and of the parallel March C-, each over its window in its bench
 # run, through sign-off's own power check on copies of the configuration
@@ -92,7 +117,17 @@ power-loads:
 
 # Bad case: a late-clocked readout register, a wire at single spacing beside disc[12], unmatched
 # corridor lengths and a nearly empty core. Each target passes only when its check fails as it should.
-measure-cases: measure-dr8-case measure-dr9-case measure-utilization-case
+measure-cases: measure-dr8-case measure-dr9-case measure-utilization-case signal-layers-case measure-margins-case
+
+# The bad case's wires against a load limit that no pin meets
+measure-margins-case:
+	mkdir -p $(MEASURE_DIR)/case
+	cat $(MEASURE_CASE)/layout.sdc > $(MEASURE_DIR)/case/margins.sdc
+	echo 'set_max_capacitance 0.0001 [current_design]' >> $(MEASURE_DIR)/case/margins.sdc
+	$(call measure_margins,$(MEASURE_CASE)/layout.def,func,$(MEASURE_DIR)/case/margins.sdc,$(MEASURE_CASE)/layout.spef,$(MEASURE_DIR)/case) \
+		> $(MEASURE_DIR)/case/margins.log 2>&1; \
+		status=$$?; grep '^measure_margins: ' $(MEASURE_DIR)/case/margins.log; \
+		test $$status -ne 0 && grep -q '^measure_margins: FAIL .*max_capacitance' $(MEASURE_DIR)/case/margins.log
 
 measure-dr8-case:
 	mkdir -p $(MEASURE_DIR)/case
@@ -118,3 +153,38 @@ measure-utilization-case:
 		--target $(UTILIZATION_PCT) --tolerance $(UTILIZATION_TOLERANCE_PCT) > $(MEASURE_DIR)/case/utilization.txt; \
 		status=$$?; grep 'FAIL' $(MEASURE_DIR)/case/utilization.txt; \
 		test $$status -ne 0 && grep -q 'FAIL utilization' $(MEASURE_DIR)/case/utilization.txt
+
+# Two copies of the routed DEF, each with one fault inside the core: a core net that climbs from
+# Metal5 to TopMetal1 and runs 20 um there, and a pad net given a TopMetal2 wire of 50 um.
+# The net is the first that fits, so its name is kept for the expected message.
+signal_core_fault = /^DIEAREA/ { width = $$7; height = $$8 } /^NETS / { inside = 1 } /^END NETS/ { inside = 0 } \
+	inside && $$1 == "-" { net = $$2 } \
+	inside && !done && $$1 == "NEW" && $$2 == "Metal5" && $$3 == "(" && $$NF != ";" && $$4 > width / 4 && $$4 < 3 * width / 4 \
+		&& $$5 > height / 4 && $$5 < 3 * height / 4 { \
+		print; print "      NEW Metal5 ( " $$4 " " $$5 " ) TopVia1EWNS"; \
+		print "      NEW TopMetal1 ( " $$4 " " $$5 " ) ( " $$4 + 20000 " * )"; \
+		print net > net_file; done = 1; next } { print }
+signal_pad_fault = /^DIEAREA/ { x = int($$7 / 2); y = int($$8 / 2) } /^SPECIALNETS / { inside = 1 } \
+	/^END SPECIALNETS/ { inside = 0 } \
+	inside && !done && $$1 == "-" && /\( PIN / && / \+ USE (SIGNAL|CLOCK) ;$$/ { \
+		sub(/ \+ USE /, " + ROUTED TopMetal2 2000 ( " x " " y " ) ( " x + 50000 " * ) + USE "); \
+		print $$2 > net_file; done = 1 } { print }
+
+signal-layers-case:
+	mkdir -p $(MEASURE_DIR)/case
+	@status=0; \
+	for fault in core pad; do \
+		case $$fault in core) program='$(signal_core_fault)';; pad) program='$(signal_pad_fault)';; esac; \
+		rm -f $(MEASURE_DIR)/case/$${fault}_net.txt; \
+		awk -v net_file=$(MEASURE_DIR)/case/$${fault}_net.txt "$$program" $(FINAL_DEF) \
+			> $(MEASURE_DIR)/case/signal_layers_$$fault.def || exit 1; \
+		python3 scripts/check_signal_layers.py --def $(MEASURE_DIR)/case/signal_layers_$$fault.def \
+			$(addprefix --lef ,$(MEASURE_LEFS)) --top-layer $(SIGNAL_TOP_LAYER) \
+			> $(MEASURE_DIR)/case/signal_layers_$$fault.txt; \
+		checked=$$?; net=$$(cat $(MEASURE_DIR)/case/$${fault}_net.txt); \
+		grep '^FAIL\|^check_signal_layers:' $(MEASURE_DIR)/case/signal_layers_$$fault.txt; \
+		case $$fault in core) expected=2;; pad) expected=1;; esac; \
+		found=$$(grep -F "FAIL $$net " $(MEASURE_DIR)/case/signal_layers_$$fault.txt | grep -c 'inside the core'); \
+		test $$checked -ne 0 -a "$$found" -eq $$expected || { echo "signal-layers-case: $$fault fault not caught"; status=1; }; \
+	done; \
+	exit $$status

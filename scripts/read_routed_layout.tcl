@@ -64,6 +64,10 @@ with_output_to_variable text {
 if {![regexp {Found (\d+) unannotated drivers} $text]} {
   measure_fail $measure_script "no parasitic annotation report"
 }
+# Sign-off's extraction leaves out the port nets, which run from the bond pads to the pad cells
+# only; with MEASURE_BARE_PORTS set, these are counted and passed over.
+set bare_ports [expr {[info exists ::env(MEASURE_BARE_PORTS)] && $::env(MEASURE_BARE_PORTS) ne ""}]
+set bare_count 0
 set block [ord::get_db_block]
 set unannotated {}
 foreach line [split $text "\n"] {
@@ -82,6 +86,10 @@ foreach line [split $text "\n"] {
     measure_fail $measure_script "annotation report names $name, which the layout does not have"
   }
   set net [$terminal getNet]
+  if {$bare_ports && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    incr bare_count
+    continue
+  }
   if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unannotated $name
   }
@@ -89,4 +97,7 @@ foreach line [split $text "\n"] {
 if {[llength $unannotated] > 0} {
   measure_fail $measure_script "[llength $unannotated] connected drivers without parasitics: [lrange $unannotated 0 9]"
 }
-puts "$measure_script: every connected driver has parasitics, at the $corner corner"
+if {$bare_count > 0} {
+  puts "$measure_script: $bare_count port nets without parasitics, as sign-off's extraction leaves them"
+}
+puts "$measure_script: every other connected driver has parasitics, at the $corner corner"
