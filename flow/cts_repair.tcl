@@ -12,6 +12,62 @@ estimate_parasitics -placement
 # earlier here, for the flow alone, so that its hold also stands in shift.
 set_input_delay -clock ring_clk -min -0.15 [get_ports ring_in]
 
+# TDO flops on a branch of their own from the TCK pad
+#
+# TDO is launched on the falling edge of TCK and its budget counts from the TCK pad (DR-1). Through
+# the balanced TAP tree the two flops see the edge about 0.7 ns after the pad, so one inverter
+# beside the TCK pad's core pin clocks both of them, and the inverters that the tree fed are removed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tck_pin [[$block findInst u_pad_tck] findITerm p2c]
+set tdo_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core[./]u_tap_ctrl[./]tdo(_en)?\$} [$inst getName]]} {
+    lappend tdo_flops $inst
+  }
+}
+if {[llength $tdo_flops] != 2} {
+  utl::error FLW 730 "cts_repair: found [llength $tdo_flops] TDO flops, expected 2"
+}
+set tdo_inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] u_tdo_clock_inv]
+set tdo_clock [odb::dbNet_create $block tdo_clock]
+$tdo_clock setSigType CLOCK
+[$tdo_inverter findITerm A] connect [$tck_pin getNet]
+[$tdo_inverter findITerm Y] connect $tdo_clock
+foreach flop $tdo_flops {
+  set old_net [[$flop findITerm CLK] getNet]
+  set old_driver [[$old_net getFirstOutput] getInst]
+  if {[[$old_driver getMaster] getName] ni {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4}} {
+    utl::error FLW 731 "cts_repair: [$flop getName] is clocked by [[$old_driver getMaster] getName], not an inverter"
+  }
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect $tdo_clock
+  # Drop the inverter and any tree buffers left without loads above it
+  while {[llength [$old_net getITerms]] == 1 && [$old_net getBTerms] eq ""} {
+    set input [$old_driver findITerm A]
+    set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $old_driver
+    odb::dbNet_destroy $old_net
+    if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} {
+      break
+    }
+    set old_net $upper
+    set old_driver [[$old_net getFirstOutput] getInst]
+    if {![string match clkbuf* [$old_driver getName]]} {
+      break
+    }
+  }
+}
+lassign [$tck_pin getAvgXY] ok pin_x pin_y
+set core [$block getCoreArea]
+set margin [expr {5 * $dbu}]
+$tdo_inverter setLocation [expr {min(max($pin_x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
+    [expr {min(max($pin_y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+$tdo_inverter setPlacementStatus PLACED
+set_dont_touch [get_cells u_tdo_clock_inv]
+puts "cts_repair: u_tdo_clock_inv at the TCK pad clocks [llength $tdo_flops] TDO flops"
+estimate_parasitics -placement
+
 # Hold into the SRAMs is kept 0.1 ns in hand beyond the flow's margin, because their read and write
 # pins sit at the end of long channels whose extracted wires come out faster than the estimate.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \

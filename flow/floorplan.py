@@ -166,8 +166,11 @@ def main():
         regions[s] = (0.0, bottom, column_x, top)
     east_column = (column_x, keepout_h, core_w, core_h)
 
+    # Rows stop at the first whole site outside a halo. Slice 0's calibration macro is placed so
+    # that its halo reaches into the keep-out: a halo ending just past the keep-out left one free
+    # site in each row beside it, and lone one-site fillers there broke the minimum pSD area.
     macros = {}
-    cal_x = snap_up(keepout_w + HALO, SITE_X)
+    cal_x = snap_down(keepout_w + HALO, SITE_X)
     macros[0] = {"cal": (cal_x, 0.0, "MX"),
                  "queue": (snap_up(cal_x + cal_w + HALO, SITE_X), 0.0, "MX")}
     queue_end = macros[0]["queue"][0] + queue_w
@@ -259,9 +262,10 @@ def pad_names():
     readout = [f"u_pad_ro_data_{b}" for b in range(8)] + ["u_pad_ro_valid", "u_pad_ro_clk",
                                                            "u_pad_iovdd_2", "u_pad_iovss_2"] + \
               [f"u_pad_ro_data_{b}" for b in range(8, 16)]
+    # TCK beside TDO, so that the TDO flops' own clock branch from the TCK pad stays short (DR-1)
     north = ["u_pad_vdd_3", "u_pad_vss_3", "u_pad_test_mode", "u_pad_rst_n", "u_pad_bunch_rst",
              "u_pad_ring_clk", "u_pad_ring_in", "u_pad_ring_out", "u_pad_clk", "u_pad_iovdd_3", "u_pad_iovss_3",
-             "u_pad_tck", "u_pad_tms", "u_pad_tdi", "u_pad_tdo", "u_pad_trst_n", "u_pad_vdd_4", "u_pad_vss_4"]
+             "u_pad_tms", "u_pad_tdi", "u_pad_tck", "u_pad_tdo", "u_pad_trst_n", "u_pad_vdd_4", "u_pad_vss_4"]
     return {
         "west": disc[:8] + ["u_pad_vdd_0", "u_pad_vss_0"] + disc[8:18] + ["u_pad_iovdd_0", "u_pad_iovss_0"],
         "south": disc[18:26] + ["u_pad_vdd_1", "u_pad_vss_1"] + disc[26:] + ["u_pad_iovdd_1", "u_pad_iovss_1"],
