@@ -82,9 +82,15 @@ flow-grt:
 
 # The routed database is repaired once more on extracted wires, as a stage of its own that reads
 # 5_3_fillcell.odb and writes 5_route.odb in place of the flow's plain copy.
+RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RC_RULES_DIR = $(FLOW_BUILD)/rules
+
 flow-route:
 	cd $(PROJECT_DIR) && $(ORFS) do-5_2_route do-5_3_fillcell
-	cd $(PROJECT_DIR) && $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/tools/laypnr_route_eco.tcl \
+	python3 $(PROJECT_DIR)/flow/rc_rules.py --rules $(RC_RULES) --factor 1.12 --output $(RC_RULES_DIR)/max.rules
+	python3 $(PROJECT_DIR)/flow/rc_rules.py --rules $(RC_RULES) --factor 0.88 --output $(RC_RULES_DIR)/min.rules
+	cd $(PROJECT_DIR) && RCX_RULES_MAX=$(RC_RULES_DIR)/max.rules RCX_RULES_MIN=$(RC_RULES_DIR)/min.rules \
+		$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/tools/laypnr_route_eco.tcl \
 		> $(FLOW_BUILD)/route_eco.log 2>&1 || (tail -30 $(FLOW_BUILD)/route_eco.log; exit 1)
 	cd $(PROJECT_DIR) && $(ORFS) do-5_route.sdc
 
