@@ -107,14 +107,17 @@ IHP_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 .PHONY: flow-gds
 
+# The kit's seal ring script hands its width to the ring cell's Y size and its height to the X size,
+# so the die's sizes go in crossed; straight, the ring stood 2.4 um past the die's east edge.
 flow-gds:
 	cd $(PROJECT_DIR) && $(ORFS) do-gds
 	mkdir -p $(GDS_DIR)
 	read width height < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(FINAL_DEF)) && \
 		PDK=ihp-sg13g2 KLAYOUT_PATH=$(IHP_KLAYOUT) klayout -n sg13g2 -zz \
-		-r $(IHP_KLAYOUT)/tech/scripts/sealring.py -rd width=$$width -rd height=$$height \
+		-r $(IHP_KLAYOUT)/tech/scripts/sealring.py -rd width=$$height -rd height=$$width \
 		-rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(GDS_DIR)/katydid_sealed.gds
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/fill.py --input $(GDS_DIR)/katydid_sealed.gds --output $(FINAL_GDS) \
+		--keep-out-def $(FINAL_DEF) \
 		> $(GDS_DIR)/fill.log
 
 ROUTED_PICTURE = $(FLOW_BUILD)/route/katydid_routed.png
