@@ -53,6 +53,38 @@ figure, together with their own LEF, Liberty and internal IR-drop result. The
 block's internal drop is not part of the chip's 1.6% budget.
 
 
+Activ inside the corner block
+=============================
+
+The kit's rule AFil.g2 asks for at least 25% Activ in every 800 × 800 µm window,
+stepped by 400 µm from the die's lower left corner. The keep-out from (370.08, 370.44)
+to (1058.88, 1062.18) µm is reserved for the corner block, so our fill puts no Activ
+or GatPoly in it, the ring around the block's outline included. Outside the keep-out,
+every window under 28% Activ is filled as densely as the filler rules allow.
+
+One window, from (400, 400) to (1200, 1200) µm, is 68% keep-out. The layout outside
+the keep-out gives it 13.8%, and even Activ over every free square micron there would
+give only 14.3% (runs/afil-01.rst). The rest must come from the block's own layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (µm)
+     - Block area in the window
+     - Activ the block must bring
+   * - (400, 400) to (1200, 1200)
+     - 343,970 µm² (586.4 × 586.6 µm)
+     - 71,600 µm², which is 20.8% of that area
+
+We therefore ask for at least 21% of the block's area as Activ, counting drawn
+Activ and the block's own Activ filler. It must not sit mainly in the 30 µm strips
+along the block's west and south edges, which lie outside that window. Every other
+window that overlaps the keep-out reaches 29.8% or more without the block, and the upper
+limits (65% per window, 55% over the die) leave plenty of room above 21%. The
+figures hold for route-17. After a new layout, ``scripts/activ_coverage.py`` on the
+filled GDS and the routed DEF gives them again.
+
+
 Pads
 ====
 

@@ -43,6 +43,14 @@ ACTIV, NSD, GATPOLY, CONT, PSD, TRANS, SALBLOCK, NWELL, EDGESEAL, PWELL = 1, 7, 
 NO_METAL_FILLER = 160
 DEVICE_LAYERS = (ACTIV, GATPOLY, CONT, NSD, PSD, NWELL, PWELL)
 
+# Activ windows under the target get bars at the deck's widest Activ:filler (AFil.a) and closest space
+# (AFil.b), without GatPoly, in place of the crossed squares. The target leaves room above AFil.g2's 25%.
+ACTIV_TARGET = 0.28
+ACTIV_BAR = (40.0, 5.0)
+ACTIV_FILL_WIDTH = 1.0
+ACTIV_FILL_SPACE = 0.42
+ACTIV_DENSE_KEEP_OFF = 1.1
+
 # Fill stays this far inside the seal ring
 SEAL_KEEP_OFF = 10.0
 
@@ -57,8 +65,37 @@ def um(value, dbu):
     return round(value / dbu)
 
 
-def read(top, layer, datatype=0):
-    return db.Region(top.begin_shapes_rec(top.layout().layer(layer, datatype)))
+def read(top, layer, datatype=0, box=None):
+    index = top.layout().layer(layer, datatype)
+    if box is None:
+        return db.Region(top.begin_shapes_rec(index))
+    return db.Region(top.begin_shapes_rec_touching(index, box))
+
+
+def placement_keep_out(def_path, dbu):
+    """Placement blockages of the routed DEF, which reserve the corner for the corner block."""
+    path = Path(def_path)
+    if not path.is_file():
+        raise SystemExit(f"no DEF at {path} for the corner keep-out")
+    keep_out = db.Region()
+    scale = None
+    inside = False
+    with path.open() as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = 1.0 / float(line.split()[3]) / dbu
+            elif line.startswith("BLOCKAGES"):
+                inside = True
+            elif line.startswith("END BLOCKAGES"):
+                break
+            elif inside and "PLACEMENT" in line and "PARTIAL" not in line:
+                corners = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line.split("RECT", 1)[-1])]
+                if len(corners) != 4 or scale is None:
+                    raise SystemExit(f"{path}: cannot read the placement blockage {line.strip()!r}")
+                keep_out.insert(db.Box(*(round(value * scale) for value in corners)))
+    if keep_out.is_empty():
+        raise SystemExit(f"{path} has no placement blockage for the corner keep-out")
+    return keep_out.merged()
 
 
 def lef_outline(lef, name):
@@ -134,17 +171,19 @@ class Grid:
         return tiles, area
 
     def patches(self, area, side, width, space, frame):
-        """Cut the area into squares of the given side on a fixed pitch, then keep only what is at
-        least the minimum width everywhere."""
-        side, space, half = self.units(side), self.units(space), self.units(width) // 2
-        pitch = side + space
-        left, bottom, right, top = frame.left // pitch, frame.bottom // pitch, frame.right // pitch + 1, frame.top // pitch + 1
+        """Cut the area into squares (or rectangles, for a side given as x and y) on a fixed pitch, then
+        keep only what is at least the minimum width everywhere."""
+        side_x, side_y = side if isinstance(side, tuple) else (side, side)
+        side_x, side_y, space, half = self.units(side_x), self.units(side_y), self.units(space), self.units(width) // 2
+        pitch_x, pitch_y = side_x + space, side_y + space
+        left, right = frame.left // pitch_x, frame.right // pitch_x + 1
+        bottom, top = frame.bottom // pitch_y, frame.top // pitch_y + 1
         cells = db.Region()
         for column in range(left, right):
-            cells.insert(db.Box(column * pitch, bottom * pitch, column * pitch + side, top * pitch))
+            cells.insert(db.Box(column * pitch_x, bottom * pitch_y, column * pitch_x + side_x, top * pitch_y))
         rows = db.Region()
         for row in range(bottom, top):
-            rows.insert(db.Box(left * pitch, row * pitch, right * pitch, row * pitch + side))
+            rows.insert(db.Box(left * pitch_x, row * pitch_y, right * pitch_x, row * pitch_y + side_y))
         # Opening a polygon with slanted edges can grow past it, so squares that meet one are dropped
         pieces = (area & cells & rows).rectilinear().sized(-half).sized(half)
 
@@ -199,35 +238,62 @@ def fill_metal(name):
     return {(layer, FILLER): found}, {name: covered.area()}, note
 
 
+def device_keep_off(top, outlines, box=None):
+    """Where Activ and GatPoly fill may not go: cells with devices and drawn device layers, each with
+    its keep-off, and the well edges. With a box, only shapes that touch it are read."""
+    dbu = top.layout().dbu
+    sized = um(1.1, dbu)
+    nwell = read(top, NWELL, 0, box)
+    drawn = (read(top, ACTIV, 0, box) + read(top, ACTIV, 2, box) + read(top, ACTIV, 20, box) + read(top, GATPOLY, 0, box)
+             + read(top, CONT, 0, box) + read(top, PSD, 0, box) + read(top, NSD, 21, box) + read(top, SALBLOCK, 0, box)
+             + read(top, TRANS, 0, box))
+    return ((outlines + drawn).sized(sized)
+            + (nwell.sized(sized) - nwell.sized(-sized)) + read(top, PWELL, 21, box).sized(um(1.5, dbu))
+            + read(top, ACTIV, NOFILL, box) + read(top, GATPOLY, NOFILL, box))
+
+
+def dense_activ(grid, area, frame):
+    """Activ bars in the area, in grid units, as dense as the deck allows."""
+    return grid.patches(area, ACTIV_BAR, ACTIV_FILL_WIDTH, ACTIV_FILL_SPACE, frame)
+
+
 def fill_devices():
-    """Activ squares, each crossed by a GatPoly bar with end caps, outside every cell; then GatPoly
-    bars alone where no square fits."""
+    """Activ squares, each crossed by a GatPoly bar with end caps, outside every cell and the corner
+    keep-out; then GatPoly bars alone where no square fits. Sparse Activ windows get dense bars."""
     chip = CHIP
     top, dbu, grid = chip.top, chip.dbu, Grid(chip.dbu)
-    sized = um(1.1, dbu)
-    nwell = read(top, NWELL)
-    blocked = ((chip.outlines + read(top, ACTIV) + read(top, ACTIV, 2) + read(top, ACTIV, 20) + read(top, GATPOLY)
-                + read(top, CONT) + read(top, PSD) + read(top, NSD, 21) + read(top, SALBLOCK) + chip.trans
-                ).sized(sized)
-               + (nwell.sized(sized) - nwell.sized(-sized)) + read(top, PWELL, 21).sized(um(1.5, dbu))
-               + read(top, ACTIV, NOFILL) + read(top, GATPOLY, NOFILL))
+    area = chip.area - device_keep_off(top, chip.outlines) - chip.keep_out
     crossed = grid.tile("FILL_ACTIV", [((ACTIV, FILLER), (0, 0, 3.4, 3.4)),
                                        ((GATPOLY, FILLER), (-0.3, 0.6, 3.7, 2.8))])
     long_bar = grid.tile("FILL_GATPOLY_LONG", [((GATPOLY, FILLER), (0, 0, 4.0, 1.6))])
     bar = grid.tile("FILL_GATPOLY", [((GATPOLY, FILLER), (0, 0, 2.0, 0.7))])
-    tiles, _ = grid.fill(grid.take(chip.area - blocked),
+    tiles, _ = grid.fill(grid.take(area),
                          [(crossed, (-0.8, -0.8, 4.2, 4.2)),
                           (long_bar, (-0.45, -0.45, 4.45, 2.05)),
                           (bar, (-0.45, -0.45, 2.45, 1.15))])
+    found = {layer: grid.give(tiles.get((layer, FILLER), db.Region())) for layer in (ACTIV, GATPOLY)}
+    drawn = {ACTIV: (read(top, ACTIV) + read(top, ACTIV, 2) + read(top, ACTIV, 20)).merged(),
+             GATPOLY: read(top, GATPOLY).merged()}
+    note = ""
+
+    # Sparse windows: their squares and bars give way to dense Activ bars
+    covered = drawn[ACTIV] + found[ACTIV]
+    sparse = db.Region()
+    for window in chip.windows:
+        if covered.area(window) < ACTIV_TARGET * window.area():
+            sparse.insert(window)
+    if not sparse.is_empty():
+        for layer in (ACTIV, GATPOLY):
+            found[layer] = found[layer].outside(sparse)
+        dense_area = (area & sparse) - (found[ACTIV] + found[GATPOLY]).sized(um(ACTIV_DENSE_KEEP_OFF, dbu))
+        found[ACTIV] += grid.give(dense_activ(grid, grid.take(dense_area), chip.frame))
+        note = f", dense in {sparse.count()} of {len(chip.windows)} windows"
+
     shapes, areas = {}, {}
-    for name, layer, drawn_types in (("Activ", ACTIV, (0, 2, 20)), ("GatPoly", GATPOLY, (0,))):
-        found = grid.give(tiles.get((layer, FILLER), db.Region()))
-        shapes[(layer, FILLER)] = found
-        drawn = db.Region()
-        for datatype in drawn_types:
-            drawn += read(top, layer, datatype)
-        areas[name] = ((drawn.merged() + found) & chip.inside_seal).area()
-    return shapes, areas, ""
+    for name, layer in (("Activ", ACTIV), ("GatPoly", GATPOLY)):
+        shapes[(layer, FILLER)] = found[layer]
+        areas[name] = ((drawn[layer] + found[layer]) & chip.inside_seal).area()
+    return shapes, areas, note
 
 
 def run_job(name):
@@ -253,6 +319,11 @@ def main():
                         help="cells whose outline gets no fill on any layer, since their layout comes later")
     parser.add_argument("--black-box-lef", default=str(REPOSITORY / "corner" / "tdc_corner.lef"),
                         help="LEF that gives the outline of a black box whose cell is still empty")
+    parser.add_argument("--keep-out-def",
+                        default=str(REPOSITORY / "build" / "flow" / "orfs" / "results" / "ihp-sg13g2" / "katydid"
+                                    / "base" / "6_final.def"),
+                        help="routed DEF whose placement blockage is the corner keep-out, which gets no Activ or "
+                             "GatPoly fill")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
@@ -289,6 +360,7 @@ def main():
 
     CHIP = SimpleNamespace(top=top, dbu=dbu, inside_seal=inside_seal, area=area, outlines=outlines,
                            black_boxes=black_boxes, trans=read(top, TRANS),
+                           keep_out=placement_keep_out(args.keep_out_def, dbu),
                            frame=Grid(dbu).take(area).bbox(), windows=density_windows(top.bbox(), dbu))
 
     with tempfile.TemporaryDirectory(dir=Path(args.output).resolve().parent) as scratch:
