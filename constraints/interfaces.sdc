@@ -59,21 +59,13 @@ if {$mode eq "shift"} {
     return
 }
 
-# Scan-in pads outside shift
-# disc[7:0] also feed the heads of the scan chains, through the hold delay that shift needs.
+# Scan pads outside shift
+# disc[16:9] also feed the heads of the scan chains and disc[17] the scan enable, each through a
+# gate that test_mode opens, so case analysis holds those paths off here.
 set outside [list -clock clk]
-set scan_in_pads [get_ports {disc[0] disc[1] disc[2] disc[3] disc[4] disc[5] disc[6] disc[7]}]
-set_input_delay {*}$outside -max [expr {0.45 * $core_period}] $scan_in_pads
-set_input_delay {*}$outside -min 0.0 $scan_in_pads
-# The scan-in buffers exist once the chains are stitched, after synthesis and the floorplan.
-set scan_in_buffers [get_pins -quiet {u_scan_in_buf_*/X}]
-if {[llength $scan_in_buffers] > 0} {
-    # The scan-in paths carry nothing outside shift: test_mode is held low, so scan enable (test_mode
-    # and disc[8]) keeps every scan flop on its functional input, and the equivalence checks with
-    # test_mode held low prove the netlist equal to the RTL, which has no scan path. Timed, these
-    # paths drew repair buffers onto the discriminator nets ahead of the corner block.
-    set_false_path -from $scan_in_pads -through $scan_in_buffers
-}
+set scan_pads [get_ports {disc[9] disc[10] disc[11] disc[12] disc[13] disc[14] disc[15] disc[16] disc[17]}]
+set_input_delay {*}$outside -max [expr {0.45 * $core_period}] $scan_pads
+set_input_delay {*}$outside -min 0.0 $scan_pads
 
 # Readout, data and valid within 1.2 ns of the forwarded clock's rising edge at the pads
 set readout [get_ports {ro_data[*] ro_valid}]

@@ -228,16 +228,28 @@ foreach unit $units {
   incr taken [llength [lindex $unit 2]]
 }
 
-# Order inside a band: columns from west to east, up and down in turn. Flops of a
-# minor clock tree form one block, put in after the major tree's flop nearest it,
-# so that a chain changes tree at most twice for each minor tree.
+# Scan pads: scan-in k comes from disc[9 + k] and scan enable from disc[17]. These pads
+# lie on the west edge above the corner block's keep-out, so each scan branch leaves
+# beside its own pad and no branch runs along the discriminator corridor.
+set scan_in_first_disc 9
+set scan_enable_disc 17
+proc scan_pad_pin {disc} {
+  set pin [[[ord::get_db_block] findInst u_pad_disc_$disc] findITerm p2c]
+  lassign [$pin getAvgXY] ok x y
+  return [list $pin $x $y]
+}
+
+# Order inside a band: columns from west to east, up and down in turn, with the first
+# column run towards the end nearer the scan-in pad. Flops of a minor clock tree form
+# one block, put in after the major tree's flop nearest it, so that a chain changes
+# tree at most twice for each minor tree.
 set column_width [expr {50 * $dbu}]
-proc scan_snake {units x0 width} {
+proc scan_snake {units x0 width {down 0}} {
   set keyed {}
   foreach unit $units {
     lassign $unit x y
     set column [expr {($x - $x0) / $width}]
-    set key [expr {$column * 100000000 + ($column % 2 ? 99999999 - $y : $y)}]
+    set key [expr {$column * 100000000 + (($column + $down) % 2 ? 99999999 - $y : $y)}]
     lappend keyed [list $key $unit]
   }
   return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
@@ -255,7 +267,18 @@ for {set band 0} {$band < $chain_count} {incr band} {
       set major $name
     }
   }
-  set sequence [scan_snake [dict get $by_tree $major] [$core xMin] $column_width]
+  lassign [scan_pad_pin [expr {$scan_in_first_disc + [lindex $out_order $band]}]] pin pad_x pad_y
+  set sequence {}
+  set best -1
+  foreach down {0 1} {
+    set candidate [scan_snake [dict get $by_tree $major] [$core xMin] $column_width $down]
+    lassign [lindex $candidate 0] head_x head_y
+    set distance [expr {abs($head_x - $pad_x) + abs($head_y - $pad_y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set sequence $candidate
+    }
+  }
   dict for {name members} $by_tree {
     if {$name eq $major} {
       continue
@@ -306,13 +329,30 @@ set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 set tie_high_master [$db findMaster sg13g2_tiehi]
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set mux_master [$db findMaster sg13g2_mux2_2]
-set buffer_master [$db findMaster sg13g2_buf_2]
+set gate_master [$db findMaster sg13g2_and2_1]
 
 # Shift budgets count from the clk edge at its pad, and the chain heads and scan enable pins see it
 # after the clock tree (about 1.5 ns at the fast corner). Timing repair works in the functional mode,
 # where these paths are off, so the scan-in and scan enable paths carry their hold delay from here:
 # six delay cells give about 1.8 ns at the fast corner and cost 5 ns of the 27 ns setup room in shift.
 set scan_hold_cells 6
+
+# The scan pads' gates, their hold delay cells and the flop nearest them share a placement region,
+# so that legalization keeps the gate beside the pad instead of pushing it into a slot between
+# region pieces, which lengthens the discriminator net's branch by up to 80 um.
+proc scan_nearest_flop {x y} {
+  upvar 1 flops flops flop_x flop_x flop_y flop_y
+  set best -1
+  set nearest ""
+  foreach inst $flops {
+    set distance [expr {abs($flop_x($inst) - $x) + abs($flop_y($inst) - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  return $nearest
+}
 
 # Chains
 set chain_file [expr {[info exists ::env(RESULTS_DIR)] ? "$::env(RESULTS_DIR)/scan_chains.tsv" : "scan_chains.tsv"}]
@@ -324,16 +364,22 @@ set lengths {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set elements [lindex $chains $k]
 
-  # Scan-in from the discriminator pad, through a buffer beside it
-  set in_pad [$block findInst u_pad_disc_$k]
-  set in_pin [$in_pad findITerm p2c]
-  lassign [$in_pin getAvgXY] ok pin_x pin_y
-  set in_buffer [odb::dbInst_create $block $buffer_master u_scan_in_buf_$k]
-  [$in_buffer findITerm A] connect [$in_pin getNet]
-  set buffer_net [odb::dbNet_create $block scan_in_$k]
-  [$in_buffer findITerm X] connect $buffer_net
-  scan_place $in_buffer $pin_x $pin_y
-  set previous_net [scan_delay_chain $buffer_net u_scan_in_delay_$k $scan_hold_cells $pin_x $pin_y]
+  # Scan-in from the discriminator pad, through a gate beside it that test_mode opens. Outside
+  # test mode the branch stays low, so it never switches beside the discriminator nets.
+  lassign [scan_pad_pin [expr {$scan_in_first_disc + $k}]] in_pin pin_x pin_y
+  set in_pad [$in_pin getInst]
+  set in_gate [odb::dbInst_create $block $gate_master u_scan_in_gate_$k]
+  [$in_gate findITerm A] connect $test_mode_net
+  [$in_gate findITerm B] connect [$in_pin getNet]
+  set gate_net [odb::dbNet_create $block scan_in_$k]
+  [$in_gate findITerm X] connect $gate_net
+  scan_place $in_gate $pin_x $pin_y
+  set previous_net [scan_delay_chain $gate_net u_scan_in_delay_$k $scan_hold_cells $pin_x $pin_y]
+  set beside [scan_nearest_flop $pin_x $pin_y]
+  scan_join_group $in_gate [list $beside]
+  for {set i 0} {$i < $scan_hold_cells} {incr i} {
+    scan_join_group [$block findInst u_scan_in_delay_${k}_$i] [list $beside]
+  }
   puts $report "$k\t0\tscan_in\t[$in_pad getName]\t-"
 
   set previous ""
@@ -399,12 +445,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
   puts [format "scan_stitch: chain %d  %5d flops  in %-14s out %-17s  %6d um" \
     $k [llength $elements] [$in_pad getName] [$out_pad getName] $wire]
 }
+puts $report "-\t0\tscan_enable\tu_pad_disc_$scan_enable_disc\t-"
 close $report
 
-# Scan enable: test_mode and the ninth discriminator pad, through a buffer tree
-set enable_pad [$block findInst u_pad_disc_8]
-set enable_pin [$enable_pad findITerm p2c]
-lassign [$enable_pin getAvgXY] ok pin_x pin_y
+# Scan enable: test_mode and the scan enable pad, through a buffer tree
+lassign [scan_pad_pin $scan_enable_disc] enable_pin pin_x pin_y
 set enable_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] u_scan_enable_and]
 [$enable_gate findITerm A] connect $test_mode_net
 [$enable_gate findITerm B] connect [$enable_pin getNet]
@@ -412,6 +457,11 @@ set gate_net [odb::dbNet_create $block scan_enable_gate]
 [$enable_gate findITerm X] connect $gate_net
 scan_place $enable_gate $pin_x $pin_y
 set enable_net [scan_delay_chain $gate_net u_scan_enable_delay $scan_hold_cells $pin_x $pin_y]
+set beside [scan_nearest_flop $pin_x $pin_y]
+scan_join_group $enable_gate [list $beside]
+for {set i 0} {$i < $scan_hold_cells} {incr i} {
+  scan_join_group [$block findInst u_scan_enable_delay_$i] [list $beside]
+}
 
 set enable_loads {}
 foreach inst $flops {

@@ -283,7 +283,7 @@ def scan_steps(net, chain, design, loads, drivers, inverted=False):
 
 
 def trace_chains(design):
-    """Follow each chain in the netlist from its scan-in buffer to its scan-out mux."""
+    """Follow each chain in the netlist from its scan-in gate to its scan-out mux."""
     loads = {}
     drivers = {}
     for net, data in design["nets"].items():
@@ -292,7 +292,7 @@ def trace_chains(design):
             drivers[(instance, pin)] = net
     lengths = []
     for chain in range(CHAINS):
-        net = drivers.get((f"u_scan_in_buf_{chain}", "X"))
+        net = drivers.get((f"u_scan_in_gate_{chain}", "X"))
         flops = 0
         seen = set()
         while True:
@@ -315,7 +315,7 @@ def trace_chains(design):
 
 
 def check_chains(design, table, report):
-    if not any(name.startswith("u_scan_in_buf_") for name in design["components"]):
+    if not any(name.startswith("u_scan_in_gate_") for name in design["components"]):
         if table:
             report.item("scan chains", False, "the DEF holds no stitched chains")
         else:

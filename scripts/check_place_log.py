@@ -22,7 +22,7 @@ def judge(lines):
         if clock_port:
             clock_ports.add(clock_port.group(1))
 
-        scan_head = re.match(r"place_checks: scan-in false path endpoint (\S+)", line)
+        scan_head = re.match(r"place_checks: scan-in chain head (\S+)", line)
         if scan_head:
             scan_heads.add(scan_head.group(1).replace("\\", ""))
 
@@ -37,7 +37,7 @@ def judge(lines):
                     endpoints.append(line.strip())
                 continue
             if skipped_heads:
-                notes.append("%d chain-head scan inputs behind the scan-in false path are not counted" % skipped_heads)
+                notes.append("%d chain-head scan inputs behind the closed scan-in gates are not counted" % skipped_heads)
             if endpoints:
                 faults["unconstrained"].append("%d unconstrained endpoints, such as %s"
                                                % (len(endpoints), ", ".join(endpoints[:3])))

@@ -22,10 +22,10 @@ foreach clock [all_clocks] {
     }
   }
 }
-# Chain heads behind the scan-in buffers and their hold delay cells. The constraints take these
-# paths out of timing outside shift, so check_setup lists their scan inputs as unconstrained.
+# Chain heads behind the scan-in gates and their hold delay cells. Outside shift test_mode holds
+# the gates closed, so check_setup lists their scan inputs as unconstrained.
 foreach inst [$block getInsts] {
-  if {![string match u_scan_in_buf_* [$inst getName]]} {
+  if {![string match u_scan_in_gate_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm X] getNet]
@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
       if {[string match sg13g2_dlygate* [[$load getMaster] getName]]} {
         set next [[$load findITerm X] getNet]
       } else {
-        puts "place_checks: scan-in false path endpoint [$load getName]/[[$iterm getMTerm] getName]"
+        puts "place_checks: scan-in chain head [$load getName]/[[$iterm getMTerm] getName]"
       }
     }
     set net $next

@@ -12,8 +12,11 @@ CHAINS = 8
 BENCH = pathlib.Path(__file__).resolve().parent.parent / "tests" / "scan"
 
 
-def chain_lengths(table):
+def read_chains(table):
+    """Flop count and scan-in discriminator pad of each chain, and the scan enable pad."""
     lengths = collections.Counter()
+    scan_in = {}
+    scan_enable = None
     with open(table) as lines:
         header = next(lines).rstrip("\n").split("\t")
         if header[:3] != ["chain", "position", "kind"]:
@@ -22,11 +25,21 @@ def chain_lengths(table):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 5:
                 raise SystemExit(f"{table}:{number}: cannot read '{line.strip()}'")
+            pad = re.fullmatch(r"u_pad_disc_(\d+)", fields[3])
             if fields[2] == "flop":
                 lengths[int(fields[0])] += 1
+            elif fields[2] in ("scan_in", "scan_enable"):
+                if not pad:
+                    raise SystemExit(f"{table}:{number}: {fields[2]} on {fields[3]}, not a discriminator pad")
+                if fields[2] == "scan_in":
+                    scan_in[int(fields[0])] = int(pad.group(1))
+                else:
+                    scan_enable = int(pad.group(1))
     if sorted(lengths) != list(range(CHAINS)):
         raise SystemExit(f"{table}: chains {sorted(lengths)}, expected 0 to {CHAINS - 1}")
-    return [lengths[k] for k in range(CHAINS)]
+    if sorted(scan_in) != list(range(CHAINS)) or scan_enable is None:
+        raise SystemExit(f"{table}: scan-in pads for chains {sorted(scan_in)} and scan enable pad {scan_enable}")
+    return [lengths[k] for k in range(CHAINS)], [scan_in[k] for k in range(CHAINS)], scan_enable
 
 
 def defined_modules(files):
@@ -102,7 +115,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
-    lengths = chain_lengths(args.chains)
+    lengths, scan_in, scan_enable = read_chains(args.chains)
     build = pathlib.Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
     stubs = build / "macro_stubs.sv"
@@ -125,6 +138,8 @@ def main():
         return 1
 
     plusargs = [f"+length_{k}={length}" for k, length in enumerate(lengths)]
+    plusargs += [f"+scan_in_{k}={disc}" for k, disc in enumerate(scan_in)]
+    plusargs.append(f"+scan_enable={scan_enable}")
     run_command = [str(build / "obj" / "Vscan_shift_tb"), *plusargs,
                    "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
     result = subprocess.run(run_command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)

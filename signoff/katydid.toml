@@ -70,21 +70,21 @@ reason = "the specification's board load of 10 pF is above the output pads' Libe
 
 # discriminator inputs that reach only the corner block's delay lines
 [[timing.analog_port]]
-name = ["disc[9]", "disc[10]", "disc[11]", "disc[12]", "disc[13]", "disc[14]", "disc[15]", "disc[16]", "disc[17]", "disc[18]", "disc[19]", "disc[20]", "disc[21]", "disc[22]", "disc[23]", "disc[24]", "disc[25]", "disc[26]", "disc[27]", "disc[28]", "disc[29]", "disc[30]", "disc[31]", "disc[32]", "disc[33]", "disc[34]", "disc[35]"]
+name = ["disc[0]", "disc[1]", "disc[2]", "disc[3]", "disc[4]", "disc[5]", "disc[6]", "disc[7]", "disc[8]", "disc[18]", "disc[19]", "disc[20]", "disc[21]", "disc[22]", "disc[23]", "disc[24]", "disc[25]", "disc[26]", "disc[27]", "disc[28]", "disc[29]", "disc[30]", "disc[31]", "disc[32]", "disc[33]", "disc[34]", "disc[35]"]
 reason = "discriminator edges are asynchronous analog events that the corner block's delay lines time to the clock; they meet no register of the core, so they carry no input delay"
 
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
 from = ["bunch_rst"]
-gated_by = ["disc[8]", "test_mode"]
-reason = "an outside pin, synchronized and edge-detected in clk; the scan mux ahead of stage 2 is held by scan enable (disc[8] in test mode)"
+gated_by = ["disc[17]", "test_mode"]
+reason = "an outside pin, synchronized and edge-detected in clk; the scan mux ahead of stage 2 is held by scan enable (disc[17] in test mode)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_ring_bridge.req", "u_core.u_ring_bridge.ack", "u_core.u_ring_regs.run", "u_core.u_tap_regs.bist_start", "u_core.u_mbist_ctrl.start_ack", "u_core.u_mbist_ctrl.busy", "u_core.u_mbist_ctrl.done", "u_core.u_mbist_ctrl.refused"]
-gated_by = ["disc[8]", "test_mode"]
-reason = "handshake levels of the ring bridge and the BIST start, and the slices' run requests, each through two flops; the scan mux ahead of stage 2 is held by scan enable (disc[8] in test mode)"
+gated_by = ["disc[17]", "test_mode"]
+reason = "handshake levels of the ring bridge and the BIST start, and the slices' run requests, each through two flops; the scan mux ahead of stage 2 is held by scan enable (disc[17] in test mode)"
 
 [[crossing]]
 scheme = "reset"

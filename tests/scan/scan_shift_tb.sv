@@ -60,6 +60,8 @@ module scan_shift_tb;
   );
 
   int length [CHAINS];
+  int scan_in [CHAINS];
+  int scan_enable;
   int longest;
   int cycles;
   bit sent [CHAINS][$];
@@ -105,14 +107,20 @@ module scan_shift_tb;
       if (!$value$plusargs($sformatf("length_%0d=%%d", k), length[k])) begin
         $fatal(1, "no +length_%0d given", k);
       end
+      if (!$value$plusargs($sformatf("scan_in_%0d=%%d", k), scan_in[k])) begin
+        $fatal(1, "no +scan_in_%0d given", k);
+      end
       longest = (length[k] > longest) ? length[k] : longest;
       checked[k] = 0;
       wrong[k] = 0;
     end
+    if (!$value$plusargs("scan_enable=%d", scan_enable)) begin
+      $fatal(1, "no +scan_enable given");
+    end
     cycles = 4 * longest;
 
-    // Reset in test mode with scan enable (disc[8]) high
-    disc_drive[8] = 1'b1;
+    // Reset in test mode with scan enable high
+    disc_drive[scan_enable] = 1'b1;
     repeat (4) begin
       #(PERIOD / 2) clk_drive = 1'b1;
       #(PERIOD / 2) clk_drive = 1'b0;
@@ -129,7 +137,7 @@ module scan_shift_tb;
         bit value;
         value = pattern(cycle);
         sent[k].push_back(value);
-        disc_drive[k] = value;
+        disc_drive[scan_in[k]] = value;
       end
       #(PERIOD / 4) clk_drive = 1'b1;
       #(PERIOD / 2) clk_drive = 1'b0;
