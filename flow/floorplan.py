@@ -42,6 +42,13 @@ PAD_HEIGHT = 180.0
 PAD_WIDTH = 80.0
 CORE_GAP = 50.0
 
+# Discriminator corridor: the 20 long discriminator nets run from their pads to the corner block
+# through the gap between the pad ring and the core. A strip of the core along that gap holds no
+# cells, so no cell's local wiring runs beside them. At twice the minimum spacing ten nets take
+# 6.2 um of one layer; the rest of the strip is distance to the nearest cell.
+CORRIDOR_WIDTH = 20.0
+CORRIDOR_PADS = {"west": "u_pad_disc_17", "south": "u_pad_disc_35"}
+
 CAL_MACRO = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 QUEUE_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 CORNER_BLOCK = "tdc_corner"
@@ -251,6 +258,8 @@ def main():
     strips = {s: pin_strips(macros[s], sizes_by_kind) for s in range(SLICES)}
     write_macro_place(args.out / "macro_place.tcl", core_x, core_y, keepout_w, keepout_h,
                       regions, east_column, control, macros, strips)
+    with open(args.out / "macro_place.tcl", "a") as macro_place:
+        macro_place.write(corridor_blockages(core_x, core_y, keepout_w, keepout_h))
 
 
 def pad_names():
@@ -344,6 +353,23 @@ def pin_strips(placed, sizes_by_kind):
         else:
             strips.append((mx, my + h, mx + w, my + h + PIN_STRIP))
     return strips
+
+
+def corridor_blockages(core_x, core_y, keepout_w, keepout_h):
+    """Placement blockages along the core's west and south edges, from the keep-out to the far
+    edge of the last discriminator pad whose net runs past it."""
+    pitch = PAD_WIDTH + 1.0
+    ends = {}
+    for edge, pad in CORRIDOR_PADS.items():
+        index = pad_names()[edge].index(pad)
+        ends[edge] = IO_OFFSET + PAD_HEIGHT + 1.0 + pitch * index + PAD_WIDTH
+    west = (core_x, core_y + keepout_h, core_x + CORRIDOR_WIDTH, ends["west"])
+    south = (core_x + keepout_w, core_y, ends["south"], core_y + CORRIDOR_WIDTH)
+    lines = ["", "# Discriminator corridor along the west and south edges of the core"]
+    for x0, y0, x1, y1 in (west, south):
+        lines.append(f"odb::dbBlockage_create $block [expr {{round({x0:.2f} * $dbu)}}] [expr {{round({y0:.2f} * $dbu)}}] "
+                     f"[expr {{round({x1:.2f} * $dbu)}}] [expr {{round({y1:.2f} * $dbu)}}]")
+    return "\n".join(lines) + "\n"
 
 
 def write_macro_place(path, core_x, core_y, keepout_w, keepout_h, regions, east_column, control, macros,
