@@ -12,11 +12,13 @@ MEASURE_DIR ?= build/measure
 MEASURE_CASE = tests/cases/measure_bad
 POWER_CONFIG ?= signoff/katydid.toml
 
-# Targets of the specification, and the proposed length match of the corridor nets
+# Targets of the specification
 READOUT_SKEW_NS = 0.15
 UTILIZATION_PCT = 52
 UTILIZATION_TOLERANCE_PCT = 1
-CORRIDOR_LENGTH_MATCH_PCT = 10
+DISC_COUPLING_PCT = 5
+DISC_SLEW_NS = 0.2
+DISC_DRIFT_NS = 0.0325
 
 measure_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
 measure_sram = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -38,7 +40,7 @@ measure_timing = MEASURE_LAYOUT=$(3) MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_CORN
 	MEASURE_SKEW_LIMIT_NS=$(READOUT_SKEW_NS) openroad -exit -no_init -threads 1 $(1)
 
 .PHONY: measure measure-dr8 measure-dr9 measure-utilization power-loads
-.PHONY: measure-cases measure-dr8-case measure-dr9-case measure-utilization-case
+.PHONY: measure-cases measure-dr8-case measure-dr9-case measure-dr9-coupling-case measure-dr9-case-run measure-utilization-case
 
 measure: measure-dr8 measure-dr9 measure-utilization
 
@@ -52,16 +54,24 @@ measure-dr8:
 	grep -h '^measure_readout_skew: ' $(MEASURE_DIR)/dr8/slow.log $(MEASURE_DIR)/dr8/fast.log; \
 	test $$slow -eq 0 -a $$fast -eq 0
 
-# DR-9: wire delays at both corners, then geometry and the verdict
+# DR-9: delays at both corners, the 36 nets extracted again with their small couplings, then
+# geometry, coupling and the verdict
+disc_limits = --coupling $(DISC_COUPLING_PCT) --slew $(DISC_SLEW_NS) --drift $(DISC_DRIFT_NS)
+DISC_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
 measure-dr9:
 	mkdir -p $(MEASURE_DIR)/dr9
+	MEASURE_LAYOUT=$(FINAL_DEF) MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_RCX_RULES=$(DISC_RCX_RULES) \
+		MEASURE_SPEF_OUT=$(MEASURE_DIR)/dr9/discriminators.spef openroad -exit -no_init -threads 4 \
+		scripts/extract_discriminator_nets.tcl > $(MEASURE_DIR)/dr9/extract.log 2>&1 \
+		|| { tail -3 $(MEASURE_DIR)/dr9/extract.log; exit 1; }
 	$(call measure_timing,scripts/measure_discriminator_delay.tcl,slow,$(MEASURE_LAYOUT),$(FINAL_SDC),$(FINAL_SPEF_SLOW),$(MEASURE_DIR)/dr9) \
 		> $(MEASURE_DIR)/dr9/delay_slow.log 2>&1 || { tail -3 $(MEASURE_DIR)/dr9/delay_slow.log; exit 1; }
 	$(call measure_timing,scripts/measure_discriminator_delay.tcl,fast,$(MEASURE_LAYOUT),$(FINAL_SDC),$(FINAL_SPEF_FAST),$(MEASURE_DIR)/dr9) \
 		> $(MEASURE_DIR)/dr9/delay_fast.log 2>&1 || { tail -3 $(MEASURE_DIR)/dr9/delay_fast.log; exit 1; }
 	python3 scripts/measure_discriminator_nets.py --def $(FINAL_DEF) --lef $(measure_platform)/lef/sg13g2_tech.lef \
 		--delays slow=$(MEASURE_DIR)/dr9/delay_slow.log --delays fast=$(MEASURE_DIR)/dr9/delay_fast.log \
-		--length-match $(CORRIDOR_LENGTH_MATCH_PCT) | tee $(MEASURE_DIR)/dr9/nets.txt; exit $${PIPESTATUS[0]}
+		--spef $(MEASURE_DIR)/dr9/discriminators.spef $(disc_limits) | tee $(MEASURE_DIR)/dr9/nets.txt; exit $${PIPESTATUS[0]}
 
 measure-utilization:
 	mkdir -p $(MEASURE_DIR)
@@ -90,9 +100,10 @@ power-loads:
 		|| status=1; \
 	exit $$status
 
-# Bad case: a late-clocked readout register, a wire at single spacing beside disc[12], unmatched
-# corridor lengths and a nearly empty core. Each target passes only when its check fails as it should.
-measure-cases: measure-dr8-case measure-dr9-case measure-utilization-case
+# Bad case: a late-clocked readout register, a wire at single spacing beside disc[12], a coupling
+# capacitance from disc[12] to that wire, pad loads of 10 to 80 fF and a nearly empty core. Each
+# target passes only when its check fails as it should.
+measure-cases: measure-dr8-case measure-dr9-case measure-dr9-coupling-case measure-utilization-case
 
 measure-dr8-case:
 	mkdir -p $(MEASURE_DIR)/case
@@ -101,16 +112,23 @@ measure-dr8-case:
 		status=$$?; grep '^measure_readout_skew: ' $(MEASURE_DIR)/case/dr8.log; \
 		test $$status -ne 0 && grep -q '^measure_readout_skew: FAIL skew' $(MEASURE_DIR)/case/dr8.log
 
-measure-dr9-case:
+measure-dr9-case-run:
 	mkdir -p $(MEASURE_DIR)/case
 	$(call measure_timing,scripts/measure_discriminator_delay.tcl,slow,$(MEASURE_CASE)/layout.def,$(MEASURE_CASE)/layout.sdc,$(MEASURE_CASE)/layout.spef,$(MEASURE_DIR)/case) \
 		> $(MEASURE_DIR)/case/delay_slow.log 2>&1
+	$(call measure_timing,scripts/measure_discriminator_delay.tcl,fast,$(MEASURE_CASE)/layout.def,$(MEASURE_CASE)/layout.sdc,$(MEASURE_CASE)/layout.spef,$(MEASURE_DIR)/case) \
+		> $(MEASURE_DIR)/case/delay_fast.log 2>&1
 	python3 scripts/measure_discriminator_nets.py --def $(MEASURE_CASE)/layout.def --lef $(measure_platform)/lef/sg13g2_tech.lef \
-		--delays slow=$(MEASURE_DIR)/case/delay_slow.log --length-match $(CORRIDOR_LENGTH_MATCH_PCT) \
-		> $(MEASURE_DIR)/case/dr9.txt; \
-		status=$$?; grep 'FAIL' $(MEASURE_DIR)/case/dr9.txt; \
-		test $$status -ne 0 && grep -q 'FAIL disc\[12\] lies 0.210 um from aggressor' $(MEASURE_DIR)/case/dr9.txt \
-			&& grep -q 'FAIL corridor lengths' $(MEASURE_DIR)/case/dr9.txt
+		--delays slow=$(MEASURE_DIR)/case/delay_slow.log --delays fast=$(MEASURE_DIR)/case/delay_fast.log \
+		--spef $(MEASURE_CASE)/layout.spef $(disc_limits) > $(MEASURE_DIR)/case/dr9.txt; \
+		status=$$?; grep 'FAIL' $(MEASURE_DIR)/case/dr9.txt; test $$status -ne 0
+
+measure-dr9-case: measure-dr9-case-run
+	grep -q 'FAIL disc\[12\] lies 0.210 um from aggressor' $(MEASURE_DIR)/case/dr9.txt \
+		&& grep -q 'FAIL the rise delays change' $(MEASURE_DIR)/case/dr9.txt
+
+measure-dr9-coupling-case: measure-dr9-case-run
+	grep -q 'FAIL disc\[12\] couples .* the largest aggressor' $(MEASURE_DIR)/case/dr9.txt
 
 measure-utilization-case:
 	mkdir -p $(MEASURE_DIR)/case

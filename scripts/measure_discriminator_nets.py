@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Length, spacing and delay spread of the 36 discriminator nets of a routed DEF (DR-9)."""
+"""Spacing, coupling and delay of the 36 discriminator nets of a routed layout (DR-9)."""
 
 import argparse
 import math
@@ -184,13 +184,85 @@ def cells_of(shape, margin):
 
 
 def read_delays(path):
+    """disc -> (pad to pin rise, fall, wire rise, fall, slew rise, fall) in ns."""
     delays = {}
     with open(path) as report:
         for line in report:
             words = line.split()
-            if words[:1] == ["delay"] and len(words) == 5:
-                delays[int(words[1])] = (float(words[3]), float(words[4]))
+            if words[:1] == ["delay"] and len(words) == 9:
+                delays[int(words[1])] = tuple(float(value) for value in words[3:9])
     return delays
+
+
+def read_spef(path):
+    """Total capacitance and coupling capacitance to each other net, in fF, of the nets driven by
+    the discriminator pads."""
+    names = {}
+    pin_net = {}
+    nets = {}
+    net = None
+    section = None
+    scale = None
+    in_map = False
+    with open(path) as spef:
+        for line in spef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "*C_UNIT":
+                scale = float(words[1]) * {"PF": 1000.0, "FF": 1.0}[words[2].upper()]
+            elif words[0] == "*NAME_MAP":
+                in_map = True
+            elif in_map and len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
+                names[words[0]] = words[1]
+            elif words[0] == "*D_NET":
+                in_map = False
+                net = words[1]
+                nets[net] = {"total": float(words[2]), "pins": [], "couplings": []}
+                section = None
+            elif words[0] in ("*CONN", "*CAP", "*RES"):
+                section = words[0]
+            elif words[0] == "*END":
+                net = None
+                section = None
+            elif net and section == "*CONN" and words[0] in ("*I", "*P"):
+                nets[net]["pins"].append(words[1])
+                pin_net[words[1]] = net
+            elif net and section == "*CAP" and len(words) == 4:
+                nets[net]["couplings"].append((words[1], words[2], float(words[3])))
+    if scale is None:
+        raise Unreadable(f"no *C_UNIT in {path}")
+
+    def name(key):
+        return names.get(key, key).replace("\\", "")
+
+    def owner(node):
+        return pin_net[node] if node in pin_net else node.split(":")[0]
+
+    result = {}
+    for key, data in nets.items():
+        for pin in data["pins"]:
+            instance, _, terminal = pin.rpartition(":")
+            match = re.fullmatch(r"u_pad_disc_(\d+)", name(instance))
+            if match and terminal == "p2c":
+                result[int(match.group(1))] = (key, data)
+    missing = [d for d in range(DISCRIMINATORS) if d not in result]
+    if missing:
+        raise Unreadable(f"no parasitics for the nets of disc{missing} in {path}")
+    own = {key: disc for disc, (key, _) in result.items()}
+    capacitance = {}
+    for disc, (key, data) in result.items():
+        others = {}
+        for first, second, value in data["couplings"]:
+            other = owner(second) if owner(first) == key else owner(first)
+            others[other] = others.get(other, 0.0) + value * scale
+        discriminators = {f"disc[{own[k]}]": v for k, v in others.items() if k in own}
+        switching = {name(k): v for k, v in others.items() if k not in own}
+        capacitance[disc] = {"total": data["total"] * scale, "discriminators": discriminators,
+                             "switching": switching}
+    if not any(c["discriminators"] or c["switching"] for c in capacitance.values()):
+        raise Unreadable(f"{path} holds no coupling capacitance on the 36 nets")
+    return capacitance
 
 
 def main():
@@ -199,19 +271,19 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--delays", action="append", required=True, metavar="CORNER=FILE",
                         help="delay report of measure_discriminator_delay.tcl at one corner")
-    parser.add_argument("--corridor", default="8-17,26-35",
-                        help="discriminators that run in the corridor, whose lengths are matched")
-    parser.add_argument("--length-match", type=float, required=True,
-                        help="largest difference of corridor net lengths, in percent of the longest")
+    parser.add_argument("--spef", required=True, help="parasitics of the routed layout, with coupling")
+    parser.add_argument("--coupling", type=float, required=True,
+                        help="largest coupling to other nets, in percent of a net's capacitance")
+    parser.add_argument("--slew", type=float, required=True,
+                        help="largest slew at the corner block's pins, in ns, for which the coupling limit holds")
+    parser.add_argument("--drift", type=float, required=True,
+                        help="largest spread over the 36 nets of the change of delay from the slow to the fast "
+                             "corner, and of the difference of fall and rise delay, in ns")
     parser.add_argument("--layers", default="Metal2,Metal3,Metal4,Metal5",
                         help="layers that the double spacing rule covers")
     parser.add_argument("--search", type=float, default=3.0, help="neighbour search radius in um")
     args = parser.parse_args()
 
-    corridor = set()
-    for part in args.corridor.split(","):
-        first, last = (int(v) for v in part.split("-"))
-        corridor.update(range(first, last + 1))
     spaced_layers = args.layers.split(",")
 
     try:
@@ -283,6 +355,9 @@ def main():
             absent = [d for d in range(DISCRIMINATORS) if d not in delays[corner]]
             if absent:
                 raise Unreadable(f"no {corner} delay for disc{absent} in {path}")
+        if sorted(delays) != ["fast", "slow"]:
+            raise Unreadable(f"delays at {sorted(delays)}, the slow and fast corners are needed")
+        coupling = read_spef(args.spef)
     except (OSError, ValueError, IndexError, KeyError, AttributeError, Unreadable) as error:
         print(f"measure_discriminator_nets: FAIL cannot read the layout or the delays: {error!r}")
         return 1
@@ -317,7 +392,7 @@ def main():
         line = (f"{disc:>4} {net['name']:10} {net['rule']:20} {net['length']:9.1f} "
                 f"{nearest[0]:8.3f} {nearest_taper[0]:8.3f}  {str(nearest[1]):10}")
         for corner in delays:
-            rise, fall = delays[corner][disc]
+            rise, fall = delays[corner][disc][0:2]
             line += f" {rise:9.4f} {fall:9.4f}"
         print(line)
 
@@ -341,23 +416,67 @@ def main():
     print(f"smallest spacing outside tapers: {nets[closest]['space'][0]:.3f} um (disc[{closest}]), "
           f"double spacing {doubled} um")
 
-    # Length match of the corridor nets
-    lengths = {d: nets[d]["length"] for d in sorted(corridor)}
-    shortest = min(lengths, key=lengths.get)
-    longest = max(lengths, key=lengths.get)
-    mismatch = 100.0 * (lengths[longest] - lengths[shortest]) / lengths[longest]
-    print(f"corridor lengths: {lengths[shortest]:.1f} um (disc[{shortest}]) to {lengths[longest]:.1f} um "
-          f"(disc[{longest}]), {mismatch:.1f}% of the longest apart, limit {args.length_match:g}%")
-    if mismatch > args.length_match:
-        failures.append(f"corridor lengths differ by {mismatch:.1f}%, more than {args.length_match:g}%")
+    # Lengths, reported only: calibration takes the fixed delay of each net
     all_lengths = [nets[d]["length"] for d in range(DISCRIMINATORS)]
-    print(f"all 36 lengths: {min(all_lengths):.1f} to {max(all_lengths):.1f} um")
+    print(f"lengths: {min(all_lengths):.1f} to {max(all_lengths):.1f} um")
 
-    # Delay spread, reported for calibration
+    # Coupling to every other signal net, against the net's own wire capacitance
+    print(f"{'disc':>4} {'wire fF':>8} {'to discriminators fF':>21} {'to other nets fF':>17} {'share':>7}  largest")
+    worst_share = (-1.0, None)
+    for disc in range(DISCRIMINATORS):
+        entry = coupling[disc]
+        to_disc = sum(entry["discriminators"].values())
+        to_other = sum(entry["switching"].values())
+        share = 100.0 * (to_disc + to_other) / entry["total"] if entry["total"] > 0 else math.inf
+        merged = {**entry["discriminators"], **entry["switching"]}
+        largest = max(merged, key=merged.get) if merged else "-"
+        largest_text = f"{largest} {merged[largest]:.3f} fF" if merged else "-"
+        print(f"{disc:>4} {entry['total']:8.2f} {to_disc:21.2f} {to_other:17.2f} {share:6.2f}%  {largest_text}")
+        if share > worst_share[0]:
+            worst_share = (share, disc)
+        if share > args.coupling:
+            failures.append(f"disc[{disc}] couples {share:.2f}% of its {entry['total']:.1f} fF to other nets "
+                            f"({to_disc:.2f} fF to discriminators, {to_other:.2f} fF to others, the largest "
+                            f"{largest_text}), limit {args.coupling:g}%")
+    print(f"largest coupling share: {worst_share[0]:.2f}% (disc[{worst_share[1]}]), limit {args.coupling:g}%")
+
+    # Slew at the corner block's pins, which turns coupling into push-out
     for corner, table in delays.items():
-        worst = [max(table[d]) for d in range(DISCRIMINATORS)]
-        print(f"delay spread at the {corner} corner: {min(worst):.4f} to {max(worst):.4f} ns, "
-              f"spread {max(worst) - min(worst):.4f} ns")
+        slews = {d: max(table[d][4:6]) for d in range(DISCRIMINATORS)}
+        slowest = max(slews, key=slews.get)
+        print(f"slew at the {corner} corner: up to {slews[slowest]:.4f} ns (disc[{slowest}]), limit {args.slew:g} ns")
+        if slews[slowest] > args.slew:
+            failures.append(f"disc[{slowest}] reaches the corner block with a slew of {slews[slowest]:.4f} ns "
+                            f"at the {corner} corner, more than {args.slew:g} ns")
+    push = max(sum({**coupling[d]["discriminators"], **coupling[d]["switching"]}.values()) / coupling[d]["total"]
+               * max(delays["slow"][d][4:6]) / 0.8 for d in range(DISCRIMINATORS))
+    print(f"largest push-out estimate at the slow corner: {1000 * push:.1f} ps")
+
+    # Delay from the pad's input to the pin: spread, change from slow to fast, fall against rise
+    for corner, table in delays.items():
+        for index, edge in enumerate(("rise", "fall")):
+            values = [table[d][index] for d in range(DISCRIMINATORS)]
+            print(f"pad to pin {edge} at the {corner} corner: {min(values):.4f} to {max(values):.4f} ns, "
+                  f"spread {max(values) - min(values):.4f} ns")
+    for index, edge in enumerate(("rise", "fall")):
+        change = {d: delays["slow"][d][index] - delays["fast"][d][index] for d in range(DISCRIMINATORS)}
+        low, high = min(change, key=change.get), max(change, key=change.get)
+        spread = change[high] - change[low]
+        print(f"slow to fast change of the {edge} delay: {change[low]:.4f} ns (disc[{low}]) to {change[high]:.4f} ns "
+              f"(disc[{high}]), spread {spread:.4f} ns, limit {args.drift:g} ns")
+        if spread > args.drift:
+            failures.append(f"the {edge} delays change by {change[low]:.4f} (disc[{low}]) to {change[high]:.4f} ns "
+                            f"(disc[{high}]) from the slow to the fast corner, {spread:.4f} ns apart, "
+                            f"more than {args.drift:g} ns")
+    for corner, table in delays.items():
+        asymmetry = {d: table[d][1] - table[d][0] for d in range(DISCRIMINATORS)}
+        low, high = min(asymmetry, key=asymmetry.get), max(asymmetry, key=asymmetry.get)
+        spread = asymmetry[high] - asymmetry[low]
+        print(f"fall less rise delay at the {corner} corner: {asymmetry[low]:.4f} to {asymmetry[high]:.4f} ns, "
+              f"spread {spread:.4f} ns, limit {args.drift:g} ns")
+        if spread > args.drift:
+            failures.append(f"fall less rise delay spreads {spread:.4f} ns over the nets at the {corner} corner "
+                            f"(disc[{low}] to disc[{high}]), more than {args.drift:g} ns")
 
     # Loads other than the corner block
     for disc in range(DISCRIMINATORS):
@@ -372,7 +491,7 @@ def main():
         print(f"measure_discriminator_nets: FAIL {failure}")
     if failures:
         return 1
-    print("measure_discriminator_nets: PASS length, spacing and delay of the 36 discriminator nets")
+    print("measure_discriminator_nets: PASS spacing, coupling and delay of the 36 discriminator nets")
     return 0
 
 
