@@ -54,24 +54,20 @@ measure-dr8:
 	grep -h '^measure_readout_skew: ' $(MEASURE_DIR)/dr8/slow.log $(MEASURE_DIR)/dr8/fast.log; \
 	test $$slow -eq 0 -a $$fast -eq 0
 
-# DR-9: delays at both corners, the 36 nets extracted again with their small couplings, then
-# geometry, coupling and the verdict
+# DR-9: delays at both corners, then geometry, coupling and the verdict. Coupling comes from the
+# flow's extraction. OpenRCX with the kit's rules found no coupling on route-17's discriminator
+# nets, where the flow's extraction gives up to 20 fF between neighbours at double spacing.
 disc_limits = --coupling $(DISC_COUPLING_PCT) --slew $(DISC_SLEW_NS) --drift $(DISC_DRIFT_NS)
-DISC_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 measure-dr9:
 	mkdir -p $(MEASURE_DIR)/dr9
-	MEASURE_LAYOUT=$(FINAL_DEF) MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_RCX_RULES=$(DISC_RCX_RULES) \
-		MEASURE_SPEF_OUT=$(MEASURE_DIR)/dr9/discriminators.spef openroad -exit -no_init -threads 4 \
-		scripts/extract_discriminator_nets.tcl > $(MEASURE_DIR)/dr9/extract.log 2>&1 \
-		|| { tail -3 $(MEASURE_DIR)/dr9/extract.log; exit 1; }
 	$(call measure_timing,scripts/measure_discriminator_delay.tcl,slow,$(MEASURE_LAYOUT),$(FINAL_SDC),$(FINAL_SPEF_SLOW),$(MEASURE_DIR)/dr9) \
 		> $(MEASURE_DIR)/dr9/delay_slow.log 2>&1 || { tail -3 $(MEASURE_DIR)/dr9/delay_slow.log; exit 1; }
 	$(call measure_timing,scripts/measure_discriminator_delay.tcl,fast,$(MEASURE_LAYOUT),$(FINAL_SDC),$(FINAL_SPEF_FAST),$(MEASURE_DIR)/dr9) \
 		> $(MEASURE_DIR)/dr9/delay_fast.log 2>&1 || { tail -3 $(MEASURE_DIR)/dr9/delay_fast.log; exit 1; }
 	python3 scripts/measure_discriminator_nets.py --def $(FINAL_DEF) --lef $(measure_platform)/lef/sg13g2_tech.lef \
 		--delays slow=$(MEASURE_DIR)/dr9/delay_slow.log --delays fast=$(MEASURE_DIR)/dr9/delay_fast.log \
-		--spef $(MEASURE_DIR)/dr9/discriminators.spef $(disc_limits) | tee $(MEASURE_DIR)/dr9/nets.txt; exit $${PIPESTATUS[0]}
+		--spef $(FINAL_SPEF) $(disc_limits) | tee $(MEASURE_DIR)/dr9/nets.txt; exit $${PIPESTATUS[0]}
 
 measure-utilization:
 	mkdir -p $(MEASURE_DIR)

@@ -260,8 +260,8 @@ def read_spef(path):
         switching = {name(k): v for k, v in others.items() if k not in own}
         capacitance[disc] = {"total": data["total"] * scale, "discriminators": discriminators,
                              "switching": switching}
-    if not any(c["discriminators"] or c["switching"] for c in capacitance.values()):
-        raise Unreadable(f"{path} holds no coupling capacitance on the 36 nets")
+    if not any(data["couplings"] for data in nets.values()):
+        raise Unreadable(f"{path} holds no coupling capacitance")
     return capacitance
 
 
