@@ -89,9 +89,12 @@ last column names the testbench run or layout check that covers it.
      - medium
      - Twenty discriminator nets cross up to 780 µm of switching logic to reach
        the corner block, and the crosstalk jitter cannot be calibrated out.
-     - Reserved corridor along the core's west and south edges, double spacing,
-       matched lengths, delay spread reported.
-     - Routed-layout script on the 36 nets (length, spacing, delay spread)
+     - Corridor along the core's west and south edges kept free of cells, 2.1 µm
+       spacing, scan branches moved to pads above the keep-out and gated by
+       ``test_mode``. Limits on coupling, slew, delay drift and fall less rise
+       delay derived in the specification instead of matched lengths.
+     - Routed-layout script on the 36 nets (spacing, coupling, slew, delay at
+       both corners), dr9-01
    * - DR-10
      - medium
      - In shift the ring tree is shallower than the ``clk`` tree, so a ring

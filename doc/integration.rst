@@ -76,7 +76,8 @@ slow control on the north edge. The tables give the order along each edge.
      - Core supply next to the corner block and the lowest band
    * - 11 to 20
      - ``disc[8]`` to ``disc[17]``
-     - Reach the block through the corridor
+     - Reach the block through the corridor. ``disc[9]`` to ``disc[17]`` are
+       also scan-in 0 to 7 and scan enable in test mode.
    * - 21, 22
      - ``u_pad_iovdd_0``, ``u_pad_iovss_0``
      - I/O supply
@@ -182,23 +183,35 @@ Discriminator corridor
 
 Only about eight pads on each of the west and south edges lie beside the 616 µm
 corner block. The other ten discriminator nets of each edge (``disc[8]`` to
-``disc[17]`` and ``disc[26]`` to ``disc[35]``) run to the block along the core's
-west and south edges, over up to about 780 µm. Crosstalk from the switching logic
-there would add jitter that calibration cannot remove, so all 36 nets are routed
-with double spacing to other wires. Fixed delay differences between discriminators
-are removed by calibration, so what matters is that no aggressor runs beside them.
-After routing, our own script (``make measure-dr9``) reports the length, spacing
-and delay of all 36 nets, and the spread of the delays goes to the calibration
-procedure.
+``disc[17]`` and ``disc[26]`` to ``disc[35]``) reach the block with up to about
+1,000 µm of wire. They run in a corridor along the core's west and south edges,
+in the 50 µm gap between the pad ring and the core and in a 20 µm strip of the
+core beside it.
+Placement blockages keep every cell out of the strip, from the keep-out to the far
+edge of the pads of ``disc[17]`` and ``disc[35]``, so no local wiring of the core
+runs beside these nets. All 36 nets keep 2.1 µm from every other wire, ten times
+the minimum spacing. A wider spacing would not be seen by the extraction, whose
+tables end at 2.52 µm and report no coupling beyond.
 
-Two parts of the plan are not in the layout yet. No blockage reserves a corridor
-along the core's edges, and the lengths of the 20 long nets are not matched to
-within 10% of the longest, which is the target, but differ by up to 43% (route-17). Their wire delays lie within 28 ps of each
-other at both corners, under one fine bin of 32.5 ps.
+Calibration removes each discriminator's fixed delay, so the lengths need not
+match. The specification (Budgets and margins, Discriminator nets) derives what it
+cannot remove and sets the limits: coupling to other nets, slew at the block's
+pin, the change of delay between the slow and fast corners, and the difference of
+fall and rise delay. After routing, ``make measure-dr9`` holds the 36 nets to these
+limits with the flow's extraction and the delays at both corners.
 
-In test mode ``disc[0]`` to ``disc[8]`` also feed scan-in and scan enable. These
-pads lie beside the corner block's keep-out, so the scan buffers sit above it and
-the branches run up to about 700 µm along the west edge.
+In test mode ``disc[9]`` to ``disc[16]`` also feed scan-in 0 to 7 and ``disc[17]``
+scan enable, each through an AND gate with ``test_mode`` and six hold delay cells
+placed beside its pad, above the keep-out. The branch leaves the discriminator net
+at the pad and stays low outside test mode. ``disc[0]`` to ``disc[8]`` reach the
+corner block alone.
+
+The drift limit is not met yet. The pad's delay depends on its load, and the loads
+range from 6 fF beside the keep-out to 92 fF at the far end of the corridor, which
+moves the delay differences by up to 74 ps between the corners against the 32.5 ps
+allowed (dr9-01). Matching the pad loads to within about 40 fF needs either added
+load on the short nets or a driver beside each pad, which is a change to the
+corner block's inputs that the analog team has to agree.
 
 
 Hand-off views

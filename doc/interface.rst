@@ -33,7 +33,7 @@ Katydid-TDC integration notes, Pads.
      - west
      - 18
      - Discriminators of wires 0 to 5, d = 3 × wire + threshold. In test mode
-       ``disc[7:0]`` are scan-in 0 to 7 and ``disc[8]`` is scan enable.
+       ``disc[16:9]`` are scan-in 0 to 7 and ``disc[17]`` is scan enable.
    * - ``disc[35:18]``
      - in
      - ``sg13g2_IOPadIn``

@@ -516,9 +516,11 @@ Scan
 Every flop except the TAP's becomes a scan flop (``sg13g2_sdfrbpq_1``) after the
 floorplan, and eight chains are stitched by placement after global placement, with
 lengths within 2% of each other. In ``test_mode`` scan-in k comes from the pad of
-``disc[k]`` (k = 0 to 7), scan enable is the pad of ``disc[8]`` gated with
-``test_mode``, and scan-out k leaves on ``ro_data[k]`` through a mux selected by
-``test_mode``. Shift runs at 20 MHz from the ``clk`` pad. A lockup latch
+``disc[9 + k]`` (k = 0 to 7), scan enable is the pad of ``disc[17]``, each through
+an AND gate with ``test_mode`` beside its pad, and scan-out k leaves on
+``ro_data[k]`` through a mux selected by ``test_mode``. These nine pads lie on the
+west edge above the corner block's keep-out, so the scan branches leave the
+discriminator nets at their pads, and outside test mode the branches stay low. Shift runs at 20 MHz from the ``clk`` pad. A lockup latch
 (``sg13g2_dllrq_1``) goes wherever a chain passes between the ``clk`` tree and the
 ring tree, and no chain ends on the first stage of a synchronizer. The RTL holds
 only the reset bypass muxes and the ring clock mux. Scan flops, chains and the
@@ -674,6 +676,48 @@ TDO
    known conflict between two of the requirements. It is built as fast as the kit
    allows, timed against the budget as written, and listed as a miss with its
    figure if it still fails.
+
+Discriminator nets
+   The corner block resolves an edge to one fine bin of T/32 = 260 ps, so
+   quantization alone gives 260 / √12 = 75 ps rms. The requirements set no jitter
+   budget beyond the 5-bit code, so we give the wiring from each discriminator pad
+   to the corner block one eighth of the bin, 32.5 ps (one unit of the fine time),
+   for each error that calibration cannot remove. Even when two of them reach their
+   limits at once, they stay under a quarter of the bin.
+
+   Calibration removes each discriminator's fixed delay, whatever its net's length,
+   so the lengths need not match. Three errors remain.
+
+   Crosstalk comes first. An aggressor that switches during an edge's transition
+   moves its crossing by about (Cc / C) × t\ :sub:`s` / 0.8, where Cc is the
+   coupling to the aggressor, C the net's wire capacitance and t\ :sub:`s` the
+   10–90% slew at the corner block's pin. The core's logic switches at fixed phases
+   of ``clk``, so this error falls on particular fine codes and follows the data. A
+   discriminator of the same wire fires on the same pulse, so its coupling counts
+   as well. Each discriminator net must therefore couple at most 5% of C to all
+   other signal nets together, and reach the corner block's pin with a slew of at
+   most 0.2 ns at the slow corner. An edge then moves by 12.5 ps either way, 25 ps
+   in all.
+
+   Drift is next. The pad's delay grows with its load, by 0.7 to 0.85 ps per fF
+   more at the slow corner than at the fast one, so the delay differences between
+   discriminators change with supply and temperature after calibration. We bound
+   that change by the two corners, which include process as well and so overstate
+   it. For each edge, the change of the delay from the pad's input to the corner
+   block's pin between the slow and the fast corner must lie within the 32.5 ps
+   share across the 36 nets.
+
+   Last, one calibration table serves both edges. The difference of fall and rise
+   delay must also lie within that share across the nets at each corner, or the
+   discriminators' pulse widths differ.
+
+   What the function needs is therefore matched delay change, not matched length,
+   and the length target of the first plan is dropped. The 20 long nets run in a
+   corridor along the core's west and south edges, in the gap between the pad ring
+   and the core and a 20 µm strip of the core that holds no cells, and they keep
+   2.1 µm from every other wire. The drift limit asks for pad loads within about
+   40 fF of each other, which the corridor alone cannot give. The nets beside the
+   keep-out load their pads with 6 to 30 fF and the long ones with 44 to 92 fF.
 
 Ring and TAP pins
    45% of the 100 ns period is outside the chip, in and out. In shift, the scan
