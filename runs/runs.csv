@@ -34,3 +34,4 @@ route-17,2026-12-24,86cc98a,route,-1.916,-1.916,-,-,-,1044583,57895,buffers besi
 signoff-02,2026-12-24,86cc98a,signoff,-1.916,-1.916,0.027,0,3420,1044583,57895,whole sign-off of route-17 with --record: 25 pass; open slack and electrical (tdo DR-1), routing top_layer, drc 8 rules; power 172.0 mW at the burst; ir 1.01%
 route-18,2026-12-24,4ce52fa+,route,-2.030,-,-,-,-,-,-,slice 0 halo snapped into the keep-out to close the one-site filler gap (pSD.k); one SRAM address pin 3% over slew and a slice 4 path -0.037 ns; dropped
 drc-03,2026-12-24,f7b3a3f,signoff,-,-,-,-,23,1044583,57895,DRC alone on route-17 with the fill of 7b25c8d: filler width and space markers gone; AFil.g2 over the empty corner block and 22 pSD.k at a lone filler column remain
+dr9-01,2026-12-24,de58bee,route,-1.975,-1.975,0.074,429,-,1025065,55675,scan pads moved to disc[9..17] behind test_mode gates; cell-free corridor strip; discriminator nets at 2.1 um; slack and electrical open on tdo alone (DR-1); router 0 violations; DR-9 delay change 61.8/74.1 ps against 32.5 ps; utilization 51.01%

@@ -47,7 +47,7 @@ from drc-03, the DRC check alone on route-17 with the fill of commit 7b25c8d.
 | scan chains | 8, lengths within 2% | 8 of 1,157 to 1,158 flops (0.09%), 2 lockup latches | route-17 |
 | utilization | 52% ± 1 | 51.57% | measure-02 |
 | core and die | square core at 52% | core 1,986 x 1,988 µm, die 2,726 x 2,729 µm | rtl-freeze |
-| discriminator nets (DR-9) | double spacing, lengths within 10% | spacing met; lengths 43% apart; delay spread 28 ps | measure-02 |
+| discriminator nets (DR-9) | coupling 5%, slew 0.2 ns, delay change slow to fast and fall less rise within 32.5 ps | coupling 0.68%, slew 0.189 ns, fall less rise 22.9 ps; delay change 61.8 ps rise, 74.1 ps fall (miss) | dr9-01 |
 | equivalence and register match, final netlist | proved | pass | signoff-02 |
 | March C- on 12 macros through the TAP | passes on the final netlist | passes, and a fault in one macro is reported with its address | route-17 |
 | scan shift through every chain | passes on the final netlist | 8 chains pass | route-17 |
