@@ -35,3 +35,6 @@ signoff-02,2026-12-24,86cc98a,signoff,-1.916,-1.916,0.027,0,3420,1044583,57895,w
 route-18,2026-12-24,4ce52fa+,route,-2.030,-,-,-,-,-,-,slice 0 halo snapped into the keep-out to close the one-site filler gap (pSD.k); one SRAM address pin 3% over slew and a slice 4 path -0.037 ns; dropped
 drc-03,2026-12-24,f7b3a3f,signoff,-,-,-,-,23,1044583,57895,DRC alone on route-17 with the fill of 7b25c8d: filler width and space markers gone; AFil.g2 over the empty corner block and 22 pSD.k at a lone filler column remain
 dr9-01,2026-12-24,de58bee,route,-1.975,-1.975,0.074,429,-,1025065,55675,scan pads moved to disc[9..17] behind test_mode gates; cell-free corridor strip; discriminator nets at 2.1 um; slack and electrical open on tdo alone (DR-1); router 0 violations; DR-9 delay change 61.8/74.1 ps against 32.5 ps; utilization 51.01%
+route-19,2026-12-24,112f311,route,-1.318,-1.318,0.073,1,-,1045637,57997,TDO flops on one inverter at the TCK pad beside TDO; slice 0 halo into the keep-out (no one-site rows); routed repair on sign-off's slow and fast capacitance; clk setup +0.878 ns; slew 47.5% and load 17.2% of their limits in hand; only tdo and its pad load miss
+layers-01,2026-12-24,e93f6ad,check,-,-,-,-,-,1044583,57895,own check of signal layers on route-17's routed DEF: nothing above Metal5 but the 66 ports on their bond pads; both planted faults caught
+afil-01,2026-12-24,65480cb,gds,-,-,-,-,1,1044583,57895,Activ fill kept out of the whole keep-out; window (400;400) at 13.8% against 25% with a computed best of 13.8% while the corner block is empty; the block must carry 21% Activ
