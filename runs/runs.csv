@@ -38,3 +38,5 @@ dr9-01,2026-12-24,de58bee,route,-1.975,-1.975,0.074,429,-,1025065,55675,scan pad
 route-19,2026-12-24,112f311,route,-1.318,-1.318,0.073,1,-,1045637,57997,TDO flops on one inverter at the TCK pad beside TDO; slice 0 halo into the keep-out (no one-site rows); routed repair on sign-off's slow and fast capacitance; clk setup +0.878 ns; slew 47.5% and load 17.2% of their limits in hand; only tdo and its pad load miss
 layers-01,2026-12-24,e93f6ad,check,-,-,-,-,-,1044583,57895,own check of signal layers on route-17's routed DEF: nothing above Metal5 but the 66 ports on their bond pads; both planted faults caught
 afil-01,2026-12-24,65480cb,gds,-,-,-,-,1,1044583,57895,Activ fill kept out of the whole keep-out; window (400;400) at 13.8% against 25% with a computed best of 13.8% while the corner block is empty; the block must carry 21% Activ
+route-20,2026-12-24,b74c554,route,-1.297,-1.297,0.075,408,-,1041322,56053,route-19's closure with the discriminator corridor and scan pads of dr9-01; clk setup +0.538 ns; slew 47.9% and load 19.0% in hand; utilization 51.48%; only tdo and its pad load miss; the routed chip
+signoff-03,2026-12-24,b74c554,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of route-20 with --record: 26 pass; open slack and electrical (tdo DR-1) and drc (AFil.g2 at 13.9% over the empty corner block); pSD.k gone; power 172.3 mW; ir 1.00%

@@ -5,17 +5,17 @@ katydid,bench_burst_end_ns,912877
 katydid,bench_burst_start_ns,900402
 katydid,bench_records_per_600_cycles,100
 katydid,bench_slice_edges_per_100_cycles,100
-katydid,cell_area_um2,1.04458e+06
+katydid,cell_area_um2,1.04132e+06
 katydid,core_area_um2,3.9492e+06
 katydid,die_area_um2,7.43936e+06
-katydid,excepted_endpoints,2510
-katydid,exceptions,24
-katydid,hold_slack_ns,0.027018
+katydid,excepted_endpoints,2488
+katydid,exceptions,23
+katydid,hold_slack_ns,0.075359
 katydid,max_delays_ns,34.9334
 katydid,multicycles,-1
 katydid,period_ns,8.3167
-katydid,power_mw,171.973
-katydid,setup_slack_ns,-1.91601
+katydid,power_mw,172.299
+katydid,setup_slack_ns,-1.29688
 katydid,synth_cells,44923
-katydid,timed_endpoints,97062
-katydid,wire_length_um,4.67602e+06
+katydid,timed_endpoints,97059
+katydid,wire_length_um,4.59126e+06
