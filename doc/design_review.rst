@@ -24,9 +24,11 @@ last column names the testbench run or layout check that covers it.
        the host through 10 pF. The pad alone takes 4.1 ns (30 mA) to 8.6 ns
        (4 mA), so with the TCK pad, clock-to-Q and OCV the path misses by 1 to
        6 ns.
-     - Tri-state 30 mA pad with its flop beside it, timed against the budget as
-       written. Not fully fixable, because two requirements conflict at 10 pF, so
-       a remaining miss is listed with its figure.
+     - Tri-state 30 mA pad with its flop beside it, the TCK pad beside it and the
+       TDO flops clocked from the TCK pad by an inverter of their own, timed
+       against the budget as written. Not fully fixable, because two requirements
+       conflict at 10 pF, so a remaining miss is listed with its figure (-1.30 ns
+       on route-20).
      - Sign-off timing of ``tdo`` at the slow corner in every mode
    * - DR-2
      - high

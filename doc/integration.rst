@@ -288,3 +288,11 @@ clock tree and flop are counted, so the two requirements conflict. TDO is built 
 fast as the kit allows and timed against the budget as written. If it misses, the
 miss is listed with its figure. A board that loads TDO with less than 10 pF, or a
 host that samples TDO later in the period, removes the conflict.
+
+The TCK pad stands beside the TDO pad, and one inverter beside the TCK pad's core
+pin clocks the TDO data and enable flops, which sit beside the TDO pad, outside the
+balanced TAP tree. On route-20 TDO then misses by 1.30 ns at the slow corner: the
+TCK pad takes 0.83 ns, the inverter and flop 0.49 ns and the TDO pad 4.51 ns into
+10.35 pF, the board's 10 pF and its own pin, with the constraints' 5% derate. A
+host that samples TDO 1.5 ns later than the 45% budget allows would meet it. The
+load would have to fall to about 1.3 pF for the budget to hold as written.

@@ -27,7 +27,9 @@ The third whole sign-off run (runs/signoff-03.rst) is on route-20, the routed ch
 of commit b74c554: 26 checks pass, and three stay open on two causes. `tdo` misses
 its budget by 1.30 ns and its pad carries 10.35 pF against a 10 pF table (DR-1), and
 Activ covers 13.9% of the 800 µm window over the empty corner block against 25%,
-which is the most that fill outside the block's keep-out can give. Layout,
+which is the most that fill outside the block's keep-out can give. Of our own
+measurements, the spread of the discriminator delays' change from the slow to the
+fast corner misses its limit (DR-9, 65.7 and 77.7 ps against 32.5 ps). Layout,
 measurement and bench figures below come from route-20 and signoff-03 unless the
 run column says otherwise.
 
