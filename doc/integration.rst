@@ -90,108 +90,23 @@ Pads
 
 The die has 84 pads, 22 on the west, south and east edges and 18 on the north
 edge. The discriminator pads sit on the west and south edges beside the corner
-block, the readout on the east edge facing the merge and output column, and the
-slow control on the north edge. The tables give the order along each edge.
+block, ``disc[0]`` to ``disc[7]`` and ``disc[18]`` to ``disc[25]`` close to it with
+short nets, and the rest reach it through the corridor. ``disc[9]`` to
+``disc[17]`` are also scan-in 0 to 7 and scan enable in test mode, so they sit
+above the keep-out. The readout is on the east edge facing the merge and output
+column, with ``ro_clk`` in the middle of its group and an I/O supply pair beside
+it. The slow control is on the north edge, with ``clk`` near the middle of the
+die and ``tck`` beside ``tdo`` (see TDO timing). Every edge has a core supply
+pair and an I/O supply pair, and fillers between its pads.
 
-.. list-table:: West edge, from the southwest corner north
-   :header-rows: 1
-   :widths: 10 40 50
+The table below is generated from the floorplan script by
+``scripts/pad_list.py`` (``make pad-list``), and ``make pad-list-check`` checks it
+against the routed DEF. Positions are in µm from the die's lower left corner,
+and the origin is the pad cell's placed corner. ``make handoff`` also writes the
+list as ``pads.tsv`` with each bond pad's centre. The pad cells and directions are
+given in Katydid-TDC interface, Pads.
 
-   * - Position
-     - Pads
-     - Reason
-   * - 1 to 8
-     - ``disc[0]`` to ``disc[7]``
-     - Beside the corner block, short nets
-   * - 9, 10
-     - ``u_pad_vdd_0``, ``u_pad_vss_0``
-     - Core supply next to the corner block and the lowest band
-   * - 11 to 20
-     - ``disc[8]`` to ``disc[17]``
-     - Reach the block through the corridor. ``disc[9]`` to ``disc[17]`` are
-       also scan-in 0 to 7 and scan enable in test mode.
-   * - 21, 22
-     - ``u_pad_iovdd_0``, ``u_pad_iovss_0``
-     - I/O supply
-
-.. list-table:: South edge, from the southwest corner east
-   :header-rows: 1
-   :widths: 10 40 50
-
-   * - Position
-     - Pads
-     - Reason
-   * - 1 to 8
-     - ``disc[18]`` to ``disc[25]``
-     - Beside the corner block, short nets
-   * - 9, 10
-     - ``u_pad_vdd_1``, ``u_pad_vss_1``
-     - Core supply next to the corner block and slice 0's strip
-   * - 11 to 20
-     - ``disc[26]`` to ``disc[35]``
-     - Reach the block through the corridor
-   * - 21, 22
-     - ``u_pad_iovdd_1``, ``u_pad_iovss_1``
-     - I/O supply
-
-.. list-table:: East edge, from the southeast corner north
-   :header-rows: 1
-   :widths: 10 40 50
-
-   * - Position
-     - Pads
-     - Reason
-   * - 1, 2
-     - ``u_pad_vdd_2``, ``u_pad_vss_2``
-     - Core supply for slice 0's strip
-   * - 3 to 10
-     - ``ro_data[0]`` to ``ro_data[7]``
-     - Readout, scan-out 0 to 7 in test mode
-   * - 11
-     - ``ro_valid``
-     -
-   * - 12
-     - ``ro_clk``
-     - Middle of the readout group, facing the east column
-   * - 13, 14
-     - ``u_pad_iovdd_2``, ``u_pad_iovss_2``
-     - I/O supply in the middle of the 18 switching outputs
-   * - 15 to 22
-     - ``ro_data[8]`` to ``ro_data[15]``
-     - Readout
-
-.. list-table:: North edge, from the northwest corner east
-   :header-rows: 1
-   :widths: 10 40 50
-
-   * - Position
-     - Pads
-     - Reason
-   * - 1, 2
-     - ``u_pad_vdd_3``, ``u_pad_vss_3``
-     - Core supply
-   * - 3 to 5
-     - ``test_mode``, ``rst_n``, ``bunch_rst``
-     -
-   * - 6 to 8
-     - ``ring_clk``, ``ring_in``, ``ring_out``
-     -
-   * - 9
-     - ``clk``
-     - Near the middle of the die for the clock tree
-   * - 10, 11
-     - ``u_pad_iovdd_3``, ``u_pad_iovss_3``
-     - I/O supply
-   * - 12 to 16
-     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
-     - ``tdo`` with its flop beside the pad
-   * - 17, 18
-     - ``u_pad_vdd_4``, ``u_pad_vss_4``
-     - Core supply
-
-The west, south and east edges have 22 pads of 80 µm (1,760 µm) on a die side of
-at least 2,140 µm, so every edge gets fillers between its pads. The pad cells,
-directions and functions are given in Katydid-TDC interface, Pads.
+.. include:: pad_list.rst
 
 
 Supplies

@@ -112,6 +112,8 @@ def main():
     parser.add_argument("--fault-macro", type=int, help="macro m whose fail flag is expected")
     parser.add_argument("--fault-port", type=int, default=0)
     parser.add_argument("--fault-address", type=lambda text: int(text, 0), default=0)
+    parser.add_argument("--fault-bit", type=int, help="stuck bit of the injected fault, for the title")
+    parser.add_argument("--fault-value", type=int, choices=(0, 1), default=1)
     args = parser.parse_args()
 
     if args.fault_macro is not None and not 0 <= args.fault_macro < MACROS:
@@ -153,6 +155,8 @@ def main():
     else:
         port = "B" if args.fault_port else "A"
         title = f"macro {args.fault_macro} fails first at port {port}, address 0x{args.fault_address:02x}"
+        if args.fault_bit is not None:
+            title += f" (bit {args.fault_bit} stuck at {args.fault_value})"
     with open(args.out, "w") as out:
         vectors.write(out, title)
     return 0
