@@ -10,6 +10,9 @@ include tools/place_checks.mk
 include tools/netlist_sims.mk
 include tools/scan_sim.mk
 include scripts/measure.mk
+include scripts/pads.mk
+include tools/handoff_vectors.mk
+include tools/handoff.mk
 
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff
@@ -86,12 +89,12 @@ floorcheck-case: $(PLACED_DB)
 	@echo "floorcheck-case: the check fails on a one-site stretch beside the keep-out, as it should"
 
 # Everything from a clean checkout: placement and its checks, the routed chip and its GDS, the
-# project's own checks on the routed netlist, the measurements of the routed chip with their bad
-# cases, the power of both heavy loads, and the whole sign-off run
+# project's own checks on the routed netlist and the pad list, the measurements of the routed chip
+# with their bad cases, the power of both heavy loads, the whole sign-off run and the hand-off views
 signoff:
 	@bash .ci/steps place place-check equiv-place floorcheck floorcheck-case route final-checks \
-		measure-dr8 measure-dr9 measure-utilization check-signal-layers measure-cases power-loads signoff-run \
-		measure-margins
+		pad-list-check pad-list-case measure-dr8 measure-dr9 measure-utilization check-signal-layers \
+		measure-cases power-loads signoff-run measure-margins handoff
 
 # Clock tree, routing and the GDS with seal ring and fill, from the placed database
 route: $(PLACED_DB)
