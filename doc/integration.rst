@@ -63,8 +63,9 @@ or GatPoly in it, the ring around the block's outline included. Outside the keep
 every window under 28% Activ is filled as densely as the filler rules allow.
 
 One window, from (400, 400) to (1200, 1200) µm, is 68% keep-out. The layout outside
-the keep-out gives it 13.8%, and even Activ over every free square micron there would
-give only 14.3% (runs/afil-01.rst). The rest must come from the block's own layout:
+the keep-out gives it 13.9%, and even Activ over every free square micron there would
+give only 14.3% (route-20, ``scripts/activ_coverage.py``; the method is in
+runs/afil-01.rst). The rest must come from the block's own layout:
 
 .. list-table::
    :header-rows: 1
@@ -74,15 +75,16 @@ give only 14.3% (runs/afil-01.rst). The rest must come from the block's own layo
      - Activ the block must bring
    * - (400, 400) to (1200, 1200)
      - 343,970 µm² (586.4 × 586.6 µm)
-     - 71,600 µm², which is 20.8% of that area
+     - 71,000 µm², which is 20.7% of that area
 
 We therefore ask for at least 21% of the block's area as Activ, counting drawn
 Activ and the block's own Activ filler. It must not sit mainly in the 30 µm strips
 along the block's west and south edges, which lie outside that window. Every other
 window that overlaps the keep-out reaches 29.8% or more without the block, and the upper
 limits (65% per window, 55% over the die) leave plenty of room above 21%. The
-figures hold for route-17. After a new layout, ``scripts/activ_coverage.py`` on the
-filled GDS and the routed DEF gives them again.
+figures hold for route-20 and the released layout, which is the same. After a new
+layout, ``scripts/activ_coverage.py`` on the filled GDS and the routed DEF gives them
+again.
 
 
 Pads
@@ -164,32 +166,62 @@ corner block's inputs that the analog team has to agree.
 Hand-off views
 ==============
 
-The Makefile builds these views from the final layout:
+``make handoff`` writes the views into ``build/handoff`` from the final routed
+database (``6_final.odb``) and the GDS that sign-off reads. The layout tool writes
+each LEF, SPEF and Liberty file in a session of its own, with one corner loaded,
+so that no view mixes the delays of two corners. ``SOURCE.txt`` names the commit
+and the checksum of the database, and ``scripts/check_handoff.py`` checks that
+every file is there and that the LEF and every Liberty file carry all 66 signal
+ports of the netlist. The release's views come from the release run
+(runs/release-1.0.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+   * - ``gds/katydid.gds``
      - Full die with pad ring, seal ring and metal fill, with the SRAM, pad and
-       corner block cells merged in
-   * - LEF
-     - Abstract of the die with its pad openings
-   * - Liberty
-     - Timing of the chip's pins, one file for each of the slow, typical and
-       fast corners
-   * - Netlist
-     - Final Verilog netlist with scan chains, pads and the corner block
-       instance
-   * - SPEF
-     - Extracted parasitics for the minimum, nominal and maximum RC corners
-   * - SDC
-     - Constraints of the func, bist and shift modes
+       corner block cells merged in. The corner block is an empty outline.
+   * - ``lef/katydid.lef``
+     - Abstract of the die (``katydid_top``, 2726.32 × 2728.72 µm), the 66 signal
+       pins and the supply pins on their TopMetal2 bond pads, and every layer
+       obstructed over the die
+   * - ``lib/katydid_MODE_CORNER.lib``
+     - Timing of the chip's pins in the func, bist and shift modes at the slow,
+       typical and fast corners (nine files), from the mode's constraints and
+       the SPEF of the corner's RC. The board's driver is left out of the arcs.
+   * - ``netlist/katydid.v``
+     - Final Verilog netlist with the eight scan chains, the lockup latches,
+       the 84 pad cells and the ``u_corner`` instance
+   * - ``spef/katydid_max.spef``, ``_nom``, ``_min``
+     - Parasitics of every routed net, extracted with the kit's rules scaled by
+       1.12, 1.0 and 0.88, as sign-off pairs them with the slow, typical and fast
+       corners
+   * - ``sdc/constraints/``
+     - The constraints as sign-off reads them: ``func.sdc``, ``bist.sdc`` and
+       ``shift.sdc`` with the files that they source, read from ``sdc/``
+   * - ``corner/``
+     - The corner block's LEF, Liberty at the three corners and its model, as
+       committed
+   * - ``pads.tsv``
+     - The pad list of the Pads section, with each bond pad's centre
+   * - ``vectors/``
+     - ``scan_chains.vec``, ``bist_tap.vec`` and ``bist_tap_fault.vec``, made
+       from the final netlist and played back on it (Katydid-TDC test vectors)
 
-The pad list, the corner block views above and the scan and BIST simulation
-vectors are handed over with them.
+The timing model leaves out the readout's multicycles and the bounds of the
+clock crossings inside the die, so the readout window against ``ro_clk`` must be
+timed with the constraints, not with the model alone. The model's
+``voltage_map`` also gives the I/O supply the corner's core voltage.
+
+The scan vectors check chain integrity only: every chain shifts a flush and a
+random pattern from its scan-in pad to its scan-out pad at 20 MHz. No stuck-at
+or transition pattern set is generated, so production test still needs one from
+an ATPG tool, with capture cycles on the same chains, before the chip has a
+fault coverage figure. The BIST vectors run March C- on all 12 macros and read
+MBIST_STATUS at 10 MHz ``tck``, for a good chip and for one injected fault.
 
 
 TDO timing
