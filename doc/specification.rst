@@ -739,3 +739,68 @@ Every chip output is loaded with 10 pF and every input is driven by
 ``sg13g2_buf_4`` in timing analysis. Figures that rest on the SRAM datasheet or on
 the corner block's assumed views are estimates until the final layout is signed
 off with those views.
+
+
+Verification
+============
+
+The top-level testbench (``tb/katydid_tb.sv``) drives the chip at its pads alone.
+It checks every record, ring frame and TAP answer against the reference model
+(``model/katydid_model.py``). Each run plays one vector file from ``tests/cases``,
+which the case generators in ``model/`` write from the model. Sign-off runs the
+bench on the RTL and on the netlists, measures its line and branch coverage and
+counts the mutants that it catches.
+
+Two runs work at the limits of the design. ``reset_release`` releases ``rst_n`` in
+mid-cycle with edges on every discriminator in the last cycle of reset and the
+first cycle after it, and a ``bunch_rst`` in that first cycle. It checks the
+readout pads cycle by cycle (``ro_clk`` low through cycle a + 1 and rising at
+e\ :sub:`a+2`), that no edge was captured or counted, and that the bunch reset
+made the boundary with tb = 3. It then repeats the edges in every cycle around a
+CORE_RESET release. ``queue_full`` backs up each wire's queue in turn with
+trailing edges that R7 ignores, until the queue is full and drops. A record on
+that wire, written near the tail of the queue, must still leave ahead of a younger
+one on another slice, and for each slice QUEUE_DROP plus PAIR_ERROR must equal
+the trailing edges played, with QUEUE_DROP above 0.
+
+Mutants that no pad shows
+-------------------------
+
+A few mutants change no value at any pad of the chip in any mode, so no run can
+catch them. They stay listed as survivors for the following reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - Why no pad shows it
+   * - Clock of output FIFO entry 15 inverted at its clock gate
+     - The entry then takes its record on the falling edge in the middle of the
+       write cycle instead of at the next rising edge. The record is the same,
+       because the FIFO input holds still through the cycle. The formatter reads
+       an entry only on a rising edge and never the one being written, because a
+       merge round starts only with two free places and the FIFO is never written
+       while full. With ``test_mode`` high the gate opens every cycle, but test
+       mode is the scan mode, in which the readout pads carry scan-out and no
+       record function is specified.
+   * - Slice 3's reset synchronizer releasing one edge early
+     - Every ``clk``-domain reset clears TABLE_LOADED, so every slice stays
+       stopped until the host sets the bit again, at least one ring frame
+       (3.3 µs) later. A stopped and empty slice passes only its floor, idle flag
+       and counters to the rest of the chip, and these take their first values
+       one cycle sooner. The floor can then only lower the watermark for a cycle,
+       while no record or boundary exists yet, and the idle flag is read through
+       the ring handshake, whose synchronizers pass a request several cycles after
+       the release. In test mode the slice's reset comes straight from the
+       ``rst_n`` pad.
+   * - Formatter word count left out of reset
+     - The count selects the second and third word of a record only while
+       ``ro_valid`` is high. ``ro_valid`` rises only when a record is taken from
+       the FIFO, and the same edge sets the count to 0, so a count left over from
+       before the reset is overwritten before it is used.
+   * - Bit 0 of ``cb_cfg`` stuck at 1 at the ``clk`` register
+     - ``cb_cfg`` reaches only the corner block. Its behavioural view takes the
+       pins but gives them no effect, so no pad of the chip shows the bit, and the
+       sign-off rules keep the testbench at the chip's pads. The mutant stays until
+       the corner block's view acts on ``cb_cfg`` or reports it to the testbench.

@@ -6,6 +6,13 @@ synth = "build/flow/synth/katydid.v"
 odb = "build/flow/final/katydid.odb"
 gds = "build/flow/gds/katydid.gds"
 
+# runs at the design's limits, from model/make_limit_cases.py: the first cycles after each reset,
+# and every edge queue filled to its drops
+[[extra_bench]]
+top = "katydid_tb"
+files = ["tb/katydid_tb.sv"]
+plusargs = ["+test=reset_release", "+test=queue_full"]
+
 # pads and the corner block per corner
 [[corner]]
 name = "slow_1p08V_125C"

@@ -18,6 +18,8 @@ module katydid_tb;
   localparam int OP_PHASE = 8'h0D;
   localparam int OP_REBASE = 8'h0E;
   localparam int OP_END = 8'h0F;
+  localparam int OP_COUNTS = 8'h10;
+  localparam int OP_RELEASE = 8'h11;
 
   localparam int MODE_EXACT = 0;
   localparam int MODE_COLLECT = 1;
@@ -791,6 +793,35 @@ module katydid_tb;
       @(posedge clk_drive);
   endtask
 
+  // Two stored counters of one bank: the first at least `minimum`, the sum exactly `total`.
+  // An address of 8'hFF stands for no second counter.
+  task automatic check_counts(input int bank, input logic [7:0] first, input logic [7:0] second,
+                              input int minimum, input int total);
+    int sum;
+    sum = captured[bank][first] + (second == 8'hFF ? 0 : captured[bank][second]);
+    if (captured[bank][first] < minimum)
+      fail($sformatf("counter %h is %0d, expected at least %0d", first, captured[bank][first], minimum));
+    if (sum != total)
+      fail($sformatf("counters %h and %h add up to %0d, expected %0d", first, second, sum, total));
+  endtask
+
+  // rst_n rose inside cycle `rise`. The edge that opens rise + 1 samples it high, and the clk
+  // domain leaves reset at the next one with tfree at 0, so ro_clk stays low through rise + 2,
+  // rises at the edge that opens rise + 3 and toggles from there, with the data pads at 0.
+  task automatic check_release(input longint rise);
+    while (bench_cycle < rise)
+      @(posedge clk_drive);
+    for (longint cycle = rise; cycle <= rise + 6; cycle++) begin
+      @(negedge clk_drive);
+      if (bench_cycle != cycle)
+        fail($sformatf("release check out of step at cycle %0d", cycle));
+      if (ro_clk !== (cycle >= rise + 3 ? 1'((cycle - rise - 3) % 2 == 0) : 1'b0)
+          || ro_valid !== 1'b0 || ro_data !== 16'h0)
+        fail($sformatf("readout pads %b %b %h in cycle %0d after the rst_n rise", ro_clk, ro_valid,
+                       ro_data, cycle - rise));
+    end
+  endtask
+
   // interpreter
   task automatic run_ops();
     logic [7:0]  code;
@@ -875,6 +906,8 @@ module katydid_tb;
             figure_records();
         end
         OP_SWEEP: reset_sweep(a, b[7:0], c[15:0]);
+        OP_COUNTS: check_counts(a[7:0], a[15:8], a[23:16], b[15:0], c[15:0]);
+        OP_RELEASE: check_release(longint'(a));
         OP_PHASE: begin
           phase = a;
           $display("NOTE phase %0d at cycle %0d", phase, bench_cycle);
