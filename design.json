@@ -84,7 +84,8 @@
       "+test=epoch",
       "+test=backlog",
       "+test=pulses",
-      "+test=bist_reload"
+      "+test=bist_reload",
+      "+test=queue_full"
     ]
   },
   "spec": "doc/specification.rst",

@@ -214,7 +214,12 @@ ports of the netlist. The release's views come from the release run
 The timing model leaves out the readout's multicycles and the bounds of the
 clock crossings inside the die, so the readout window against ``ro_clk`` must be
 timed with the constraints, not with the model alone. The model's
-``voltage_map`` also gives the I/O supply the corner's core voltage.
+``voltage_map`` also gives the I/O supply the corner's core voltage. ``tdo``
+appears as a plain output with its arcs from the falling edge of ``tck``, without
+the enable and disable arcs of its tri-state pad. The outputs carry the pad
+cells' own load limits (2.6 pF on the 30 mA outputs, 2.1 pF on ``ring_out`` and
+0.7 pF on ``tdo``), which lie below the board's 10 pF, the load that the
+constraints and sign-off use.
 
 The scan vectors check chain integrity only: every chain shifts a flush and a
 random pattern from its scan-in pad to its scan-out pad at 20 MHz. No stuck-at

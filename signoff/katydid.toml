@@ -6,12 +6,12 @@ synth = "build/flow/synth/katydid.v"
 odb = "build/flow/final/katydid.odb"
 gds = "build/flow/gds/katydid.gds"
 
-# runs at the design's limits, from model/make_limit_cases.py: the first cycles after each reset,
-# and every edge queue filled to its drops
+# the first cycles after each reset, from model/make_limit_cases.py; its other run, queue_full,
+# is the design bench's twelfth and last
 [[extra_bench]]
 top = "katydid_tb"
 files = ["tb/katydid_tb.sv"]
-plusargs = ["+test=reset_release", "+test=queue_full"]
+plusargs = ["+test=reset_release"]
 
 # pads and the corner block per corner
 [[corner]]
