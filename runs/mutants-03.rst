@@ -118,3 +118,13 @@ more run, so both cases would have to share one vector file to move there. The
 CORE_RESET release is not checked to the cycle, because its cycle shows at the
 pads only when ``ro_clk`` starts again, one cycle after the first free one. The
 whole sign-off was not run.
+
+After this record
+-----------------
+
+The first release run (on commit eff1e50) counted only the design's eleven runs
+and left 97 and 102 alive. ``queue_full`` then became the design bench's twelfth
+run, and the release run of release 1.0 caught both, with 24 of 24 gate-level runs
+passing (runs/release-1.0.rst). ``reset_release`` stays in the extra bench, since
+the design bench holds twelve runs at most.
+

@@ -40,3 +40,6 @@ layers-01,2026-12-24,e93f6ad,check,-,-,-,-,-,1044583,57895,own check of signal l
 afil-01,2026-12-24,65480cb,gds,-,-,-,-,1,1044583,57895,Activ fill kept out of the whole keep-out; window (400;400) at 13.8% against 25% with a computed best of 13.8% while the corner block is empty; the block must carry 21% Activ
 route-20,2026-12-24,b74c554,route,-1.297,-1.297,0.075,408,-,1041322,56053,route-19's closure with the discriminator corridor and scan pads of dr9-01; clk setup +0.538 ns; slew 47.9% and load 19.0% in hand; utilization 51.48%; only tdo and its pad load miss; the routed chip
 signoff-03,2026-12-24,b74c554,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of route-20 with --record: 26 pass; open slack and electrical (tdo DR-1) and drc (AFil.g2 at 13.9% over the empty corner block); pSD.k gone; power 172.3 mW; ir 1.00%
+route-21,2026-12-24,d4c7f8d,route,-1.297,-1.297,0.075,408,-,1041322,56053,make signoff on a clean clone of release 1.0: DEF netlist and database byte for byte those of route-20; GDS equal apart from date stamps; measure-dr9 fails on the known drift (dr9_drift); every other step passes
+signoff-04,2026-12-24,d4c7f8d,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of route-21 in make signoff: 27 pass; open slack and electrical (tdo DR-1) and drc (AFil.g2 13.9%); record within 2%
+release-1.0,2026-12-24,d4c7f8d,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,signoff run --release on route-21: SIGNOFF FAIL with the three pending checks failing; 27 pass; mutants 26 of 30 and 20 of 20 in control; gatesim 24 of 24
