@@ -1,6 +1,7 @@
 # Hand-off views of the final layout, each written by laypnr from the routed database in a session
 # of its own, and copies of what sign-off reads. Include after tools/tools.mk.
-#   make handoff        views, pad list and vectors into build/handoff
+#   make layout-handoff  views, pad list and vectors into build/handoff (make handoff runs it on
+#                        the ECO's layout)
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_ODB = $(ORFS_RESULTS)/6_final.odb
@@ -17,9 +18,9 @@ rc_factor_max = 1.12
 rc_factor_nom = 1.0
 rc_factor_min = 0.88
 
-.PHONY: handoff handoff-views handoff-check handoff-check-case
+.PHONY: layout-handoff handoff-views handoff-check handoff-check-case
 
-handoff: handoff-views handoff-pads handoff-vectors
+layout-handoff: handoff-views handoff-pads handoff-vectors
 	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --netlist $(HANDOFF_DIR)/netlist/katydid.v
 	$(MAKE) handoff-check-case
 
