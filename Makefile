@@ -13,11 +13,12 @@ include scripts/measure.mk
 include scripts/pads.mk
 include tools/handoff_vectors.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff
 
-.PHONY: FORCE route final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
+.PHONY: FORCE route release-1.0 handoff final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
 
 # Every landing, on a clean clone. Each step runs and is timed even when an earlier one failed.
 CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck floorcheck-case bist-sim bist-sim-fault xcheck
@@ -92,9 +93,28 @@ floorcheck-case: $(PLACED_DB)
 # project's own checks on the routed netlist and the pad list, the measurements of the routed chip
 # with their bad cases, the power of both heavy loads, the whole sign-off run and the hand-off views
 signoff:
-	@bash .ci/steps place place-check equiv-place floorcheck floorcheck-case route final-checks \
-		pad-list-check pad-list-case measure-dr8 measure-dr9 measure-utilization check-signal-layers \
-		measure-cases power-loads signoff-run measure-margins handoff
+	@bash .ci/steps place place-check equiv-place floorcheck floorcheck-case route release-1.0 eco \
+		eco-final-checks eco-pad-list-check eco-pad-list-case eco-measure-dr8 eco-measure-dr9 \
+		eco-measure-utilization eco-check-signal-layers eco-measure-cases eco-power-loads eco-signoff-run \
+		eco-measure-margins handoff
+
+# Release 1.0's routed layout, rebuilt byte for byte: the checksums of route-21's DEF and netlist
+release-1.0:
+	cd $(ORFS_RESULTS) && sha256sum -c $(PROJECT_DIR)/runs/release-1.0.sha256
+
+# The layout checks, measurements, sign-off run and hand-off on the ECO's layout (release 1.1):
+# eco-STEP runs STEP with the ECO's files in place of the base flow's
+ECO_LAYOUT = ORFS_RESULTS=$(ECO_RESULTS) FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_GDS=$(ECO_GDS) \
+	FINAL_ODB=$(ECO_ODB) FINAL_NETLIST=$(ECO_RESULTS)/6_final.v MEASURE_RESULTS=$(ECO_RESULTS) \
+	CONFIG=signoff/katydid_eco.toml POWER_CONFIG=signoff/katydid_eco.toml MEASURE_DIR=build/measure-eco \
+	MARGIN_SPEF=$(SIGNOFF_OUT)/katydid_eco/parasitics/slow_1p08V_125C.spef SCAN_SIM_DIR=build/scan-eco
+
+eco-%:
+	$(MAKE) --no-print-directory $* $(ECO_LAYOUT)
+
+# The hand-off views are written from the ECO's database
+handoff:
+	$(MAKE) --no-print-directory layout-handoff $(ECO_LAYOUT)
 
 # Clock tree, routing and the GDS with seal ring and fill, from the placed database
 route: $(PLACED_DB)
@@ -104,8 +124,10 @@ route: $(PLACED_DB)
 # through the TAP with and without a faulty macro, and the four-state reset check
 FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
 
+SCAN_SIM_DIR ?= build/scan-final
+
 final-checks:
-	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(ORFS_RESULTS)/scan_chains.tsv SCAN_SIM_DIR=build/scan-final
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(ORFS_RESULTS)/scan_chains.tsv SCAN_SIM_DIR=$(SCAN_SIM_DIR)
 	$(MAKE) bist-sim bist-sim-fault xcheck NETLIST=$(FINAL_NETLIST)
 
 # The routed DEF read back into an OpenROAD database with the bond pads' view, which
@@ -120,7 +142,7 @@ $(FINAL_ODB): $(FINAL_DEF) scripts/def_to_odb.tcl
 power-loads: $(FINAL_ODB)
 
 signoff-run: $(FINAL_ODB)
-	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/katydid
+	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/$(basename $(notdir $(CONFIG)))
 
 clean:
 	rm -rf build/flow build/signoff build/models build/equiv build/place_checks

@@ -1,0 +1,647 @@
+"""Routing and load wire of the 36 discriminator nets in the gap between the pad ring and the core.
+
+The pad's delay grows with its load, and grows more at the slow corner than at the fast one, so
+the discriminators' delays drift apart with supply and temperature unless their pads carry
+nearly the same load (specification, Budgets and margins, Discriminator nets). The corner block's
+keep-out leaves no rows beside the short nets' pads, so the loads are matched with metal alone.
+
+Routing: each net leaves its pad straight across the gap, runs along the gap on a track of its
+own and enters the block's pin straight. A net's track lies nearer the core than the tracks of the
+lower nets whose runs pass it, so no two nets cross, and neighbouring runs alternate between two
+layers, so that runs on one layer stand two track pitches apart. The scan gates' branches of
+disc[9] to disc[17] beside their pads are kept.
+
+Load: a comb on the net's own layer, first across its first segment beside the pad, then across
+its last segment beside the block's pin, whose fingers keep a clearance from every shape of every
+other net on every layer. Each net is brought up to the target capacitance; nets above it get none.
+
+plan: reads the routed DEF (pads, nets, routing), the merged GDS (every shape in the gap), the net
+capacitances of the routed SPEF and, after a first extraction, each net's capacitance with the new
+routing and what a micrometre of its comb added; writes each net's routing as DEF statements
+(the comb after a COMB line) and a table of what each net gets.
+calibrate: those two figures from the extractions without and with the first combs.
+"""
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+LAYERS = {"Metal1": (8, 0), "Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0), "Metal5": (67, 0),
+          "TopMetal1": (126, 0), "Via1": (19, 0), "Via2": (29, 0), "Via3": (49, 0), "Via4": (66, 0),
+          "TopVia1": (125, 0)}
+HALF_WIDTH = 100            # nm, the 0.2 um wires of Metal2 to Metal5
+CLEARANCE = 2300            # nm from any other shape: the nets' 2.1 um rule, and some more
+OWN_CLEARANCE = 500         # nm from the net's own shapes on the comb's layer, the first segment aside
+BLOCK_CLEARANCE = 2500      # nm from the corner block's outline
+BAND_MARGIN = 1500          # nm kept free at both ends of the pad's width
+DEFAULT_FF_PER_UM = 0.065   # first guess of a finger's capacitance, before any extraction
+MIN_FINGER = 2000           # nm
+
+
+def fail(message):
+    print(f"disc_load: FAIL {message}")
+    sys.exit(1)
+
+
+def read_def(path):
+    """Pads, the corner block, the discriminator nets and their routing statements."""
+    pads, nets, block = {}, {}, None
+    die = None
+    section = None
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "DIEAREA":
+                die = (int(words[6]), int(words[7]))
+            elif words[0] in ("COMPONENTS", "NETS", "SPECIALNETS") and len(words) == 3:
+                section = words[0]
+            elif words[0] == "END" and len(words) == 2 and words[1] == section:
+                section = None
+            elif section == "COMPONENTS" and words[0] == "-":
+                match = re.match(r"\s*- (\S+) (\S+) .*\( (-?\d+) (-?\d+) \) (\S+)", line)
+                if match and re.fullmatch(r"u_pad_disc_\d+", match.group(1)):
+                    pads[int(match.group(1)[len("u_pad_disc_"):])] = (int(match.group(3)), int(match.group(4)),
+                                                                      match.group(5))
+                elif match and match.group(1) == "u_corner":
+                    block = (int(match.group(3)), int(match.group(4)))
+            elif section == "NETS":
+                if words[0] == "-":
+                    current = None
+                    match = re.search(r"\( u_pad_disc_(\d+) p2c \)", line)
+                    if match:
+                        current = words[1]
+                        nets[int(match.group(1))] = {"name": current, "statements": []}
+                        disc = int(match.group(1))
+                elif current is not None and words[0] in ("+", "NEW"):
+                    nets[disc]["statements"].append(line.strip().rstrip(";").strip())
+                if line.rstrip().endswith(";"):
+                    current = None
+    if die is None or block is None or len(pads) != 36 or len(nets) != 36:
+        fail(f"{path}: found {len(pads)} pads, {len(nets)} nets, block {block}, die {die}; expected 36, 36")
+    return pads, nets, block
+
+
+def statement_shapes(statement):
+    """Layer and box of each wire segment in one routing statement (vias as small squares)."""
+    words = statement.replace("+ ROUTED", "NEW").split()
+    if not words or words[0] != "NEW":
+        return []
+    layer = words[1]
+    points = []
+    via = None
+    rect = None
+    index = 2
+    while index < len(words):
+        if words[index] == "(":
+            x, y = words[index + 1], words[index + 2]
+            last = points[-1] if points else (None, None)
+            points.append((int(last[0]) if x == "*" else int(x), int(last[1]) if y == "*" else int(y)))
+            index += 4
+        elif words[index] == "RECT":
+            rect = [int(words[index + 2 + k]) for k in range(4)]
+            index += 7
+        elif words[index] in ("TAPER",):
+            index += 1
+        else:
+            via = words[index]
+            index += 1
+    shapes = []
+    if rect is not None and points:
+        x, y = points[0]
+        shapes.append((layer, db.Box(x + rect[0], y + rect[1], x + rect[2], y + rect[3]), False))
+    elif len(points) >= 2:
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            shapes.append((layer, db.Box(min(x1, x2) - HALF_WIDTH, min(y1, y2) - HALF_WIDTH,
+                                         max(x1, x2) + HALF_WIDTH, max(y1, y2) + HALF_WIDTH), True))
+    elif len(points) == 1 and via is not None:
+        x, y = points[0]
+        shapes.append((layer, db.Box(x - 300, y - 300, x + 300, y + 300), False))
+    return shapes
+
+
+def read_spef_totals(path, names):
+    wanted = set(names)
+    totals = {}
+    names_by_index = {}
+    scale = None
+    in_map = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*NAME_MAP"):
+                in_map = True
+            elif in_map and line.startswith("*") and not line.startswith("*D_NET") and len(line.split()) == 2:
+                index, name = line.split()
+                names_by_index[index] = name.replace("\\", "")
+                continue
+            elif line.startswith("*PORTS") or line.startswith("*D_NET"):
+                in_map = False
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * {"PF": 1000.0, "FF": 1.0}[unit.upper()]
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                name = names_by_index.get(words[1], words[1]).replace("\\", "")
+                if name in wanted:
+                    totals[name] = float(words[2]) * scale
+    missing = wanted - set(totals)
+    if scale is None or missing:
+        fail(f"{path}: no C_UNIT or no D_NET for {sorted(missing)[:5]}")
+    return totals
+
+
+class Frame:
+    """Coordinates across the gap (u, away from the pad ring) and along it (v): west pads use
+    (u, v) = (x, y), south pads (u, v) = (y, x)."""
+
+    def __init__(self, side):
+        self.side = side
+
+    def box(self, u1, v1, u2, v2):
+        u1, u2 = min(u1, u2), max(u1, u2)
+        v1, v2 = min(v1, v2), max(v1, v2)
+        if self.side == "west":
+            return db.Box(u1, v1, u2, v2)
+        return db.Box(v1, u1, v2, u2)
+
+    def point(self, u, v):
+        return (u, v) if self.side == "west" else (v, u)
+
+    def uv(self, x, y):
+        return (x, y) if self.side == "west" else (y, x)
+
+
+# Layers of each side: the pad's first segment runs across the gap, the run along it, and the
+# block's pin. West pins are on Metal3, south pins on Metal2.
+SIDE_LAYERS = {"west": {"released_across": "Metal3", "across": "Metal3", "pin": "Metal3",
+                        "runs": [("Metal4", "Via3_XY"), ("Metal2", "Via2_YX")]},
+               "south": {"released_across": "Metal4", "across": "Metal2", "pin": "Metal2",
+                         "runs": [("Metal3", "Via2_YX"), ("Metal1", "Via1_XY")]}}
+# Neighbouring runs alternate between the two layers of their side, so that runs on one layer lie
+# two track pitches apart. The pad's first segment and the block's pin are on the layer between
+# them, so that each run meets both through a single via.
+VIA_HALF = 300              # nm, a via's landing as an obstacle
+
+
+def statement_points(statement):
+    words = statement.replace("+ ROUTED", "NEW").split()
+    points = []
+    index = 2
+    while index < len(words):
+        if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
+            x, y = words[index + 1], words[index + 2]
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            index += 4
+        else:
+            index += 1
+    return words[1], points, "TAPER" in words
+
+
+def route(args, pads, nets, block_origin, frames):
+    """New routing of every discriminator net in the gap: the pad's first segment, one run along
+    the gap on a track of its own, and the block's pin, without crossings. Returns, per net, the
+    routing statements and the shapes that they draw."""
+    block_u = {"west": block_origin[0], "south": block_origin[1]}
+    block_v = {"west": block_origin[1], "south": block_origin[0]}
+    inner = args.ring_inner
+    result = {}
+    for side in ("west", "south"):
+        frame = frames[side]
+        layers = SIDE_LAYERS[side]
+        members = sorted(d for d in nets if frames[d].side == side)
+        info = {}
+        for position, disc in enumerate(members):
+            v_pin = block_v[side] + args.pin_offset + args.pin_pitch * position
+            parsed = []
+            v_pad = None
+            for statement in nets[disc]["statements"]:
+                layer, points, taper = statement_points(statement)
+                uvs = [frame.uv(x, y) for x, y in points]
+                parsed.append((statement, layer, uvs, taper))
+                if layer == layers["released_across"] and len(uvs) == 2 and min(u for u, _ in uvs) == inner + 1000 \
+                        and uvs[0][1] == uvs[1][1] and not taper:
+                    v_pad = uvs[0][1]
+            if v_pad is None:
+                fail(f"disc[{disc}]: no first segment from the pad")
+            if layers["released_across"] != layers["across"]:
+                # the new first segment starts inside the pad's pin on its own layer, along the pin's middle
+                v_pad = (pads[disc][0] if side == "south" else pads[disc][1]) + args.pad_pin_middle
+            keep, anchor_end, pin_entry, branch = [], None, None, []
+            for statement, layer, uvs, taper in parsed:
+                us = [u for u, _ in uvs]
+                vs = [v for _, v in uvs]
+                is_via = statement.rstrip().split()[-1].startswith("Via")
+                if max(us) <= inner + 1000:
+                    if layers["released_across"] == layers["across"]:
+                        keep.append(statement)                # at the pad
+                elif taper and layer == layers["pin"] and not is_via and "RECT" not in statement \
+                        and len(set(vs)) == 1 and vs[0] == v_pin and min(us) >= block_u[side] - 1500:
+                    keep.append(statement)                    # into the block's pin
+                    pin_entry = min(us)
+                elif layer == layers["across"] == layers["released_across"] and len(uvs) == 2 \
+                        and vs[0] == vs[1] == v_pad and not is_via and "RECT" not in statement:
+                    keep.append(statement)                    # the pad's first segment, and on to the branch
+                    anchor_end = max(us) if anchor_end is None else max(anchor_end, max(us))
+                elif side == "west" and min(us) >= block_u[side] and all(abs(v - v_pad) <= 10000 for v in vs):
+                    branch.append(statement)                  # towards the scan gate beside the pad
+            if pin_entry is None:
+                fail(f"disc[{disc}]: no entry into the block's pin")
+            keep += prune_branch(branch, keep)
+            info[disc] = {"keep": keep, "v_pad": v_pad, "v_pin": v_pin, "anchor_end": anchor_end,
+                          "pin_entry": pin_entry}
+        # Tracks: from the highest pad down, each run takes the place nearest the core that keeps
+        # the pitch from every run beside it; a run's pad lies beyond every lower net's pin, so
+        # the runs never cross.
+        u_max = min(block_u.values()) - args.track_margin
+        for disc in sorted(members, reverse=True):
+            low = min(info[disc]["v_pad"], info[disc]["v_pin"]) - args.track_pitch
+            high = max(info[disc]["v_pad"], info[disc]["v_pin"]) + args.track_pitch
+            u = u_max
+            for other in members:
+                if other > disc and "u" in info[other]:
+                    o_low = min(info[other]["v_pad"], info[other]["v_pin"])
+                    o_high = max(info[other]["v_pad"], info[other]["v_pin"])
+                    if o_low < high and o_high > low:
+                        u = min(u, info[other]["u"] - args.track_pitch)
+            info[disc]["u"] = u
+        for disc in members:
+            entry = info[disc]
+            u, v_pad, v_pin = entry["u"], entry["v_pad"], entry["v_pin"]
+            if u < inner + args.track_margin:
+                fail(f"disc[{disc}]: no track left in the gap")
+            statements = list(entry["keep"])
+
+            def path(layer, *uvs):
+                points = " ".join("( %d %d )" % frame.point(pu, pv) for pu, pv in uvs)
+                statements.append(f"NEW {layer} {points}")
+
+            def via(layer, pu, pv, name):
+                statements.append("NEW %s ( %d %d ) %s" % (layer, *frame.point(pu, pv), name))
+
+            run_layer, run_via = layers["runs"][disc % 2]
+            if entry["anchor_end"] is None:
+                path(layers["across"], (inner - 100, v_pad), (u, v_pad))    # from inside the pad's pin
+            elif entry["anchor_end"] < u:
+                path(layers["across"], (entry["anchor_end"], v_pad), (u, v_pad))
+            via(layers["across"], u, v_pad, run_via)
+            if v_pin != v_pad:
+                path(run_layer, (u, v_pad), (u, v_pin))
+            via(layers["pin"], u, v_pin, run_via)
+            path(layers["pin"], (u, v_pin), (entry["pin_entry"], v_pin))
+            result[disc] = {"statements": statements, "u": u, "v_pad": v_pad, "v_pin": v_pin, "side": side}
+    return result
+
+
+def via_layers(name):
+    number = int(name[len("Via")])
+    return f"Metal{number}", f"Metal{number + 1}"
+
+
+def element_shapes(statement):
+    """Every (layer, box) that a statement draws, a via on both of its layers."""
+    shapes = [(layer, box) for layer, box, _ in statement_shapes(statement)]
+    words = statement.split()
+    if words and words[-1].startswith("Via") and "_" in words[-1]:
+        lower, upper = via_layers(words[-1])
+        _, points, _ = statement_points(statement)
+        x, y = points[0]
+        shapes = [(lower, db.Box(x - 10, y - 10, x + 10, y + 10)), (upper, db.Box(x - 10, y - 10, x + 10, y + 10))]
+    return shapes
+
+
+def prune_branch(branch, kept):
+    """The wires between the pad's first segment and the scan gate: dangling pieces of the old run
+    are taken off leaf by leaf, keeping the gate's own access (its taper and via statements)."""
+    elements = [(statement, element_shapes(statement)) for statement in branch]
+    anchors = [shape for statement in kept for shape in element_shapes(statement)]
+    protected = {index for index, (statement, _) in enumerate(elements) if "TAPER" in statement.split()}
+
+    def touching(first, second):
+        return any(la == lb and a.touches(b) for la, a in first for lb, b in second)
+
+    alive = set(range(len(elements)))
+    while True:
+        leaves = []
+        for index in alive - protected:
+            degree = sum(1 for other in alive if other != index and touching(elements[index][1], elements[other][1]))
+            degree += 1 if touching(elements[index][1], anchors) else 0
+            if degree <= 1:
+                leaves.append(index)
+        if not leaves:
+            break
+        alive -= set(leaves)
+    return [elements[index][0] for index in sorted(alive)]
+
+
+def shapes_of(statements):
+    region_by_layer = {}
+    for statement in statements:
+        for layer, box, _ in statement_shapes(statement):
+            region_by_layer.setdefault(layer, db.Region()).insert(box)
+        words = statement.split()
+        if words and words[-1].startswith("Via") and "_" in words[-1]:
+            lower, upper = via_layers(words[-1])
+            _, points, _ = statement_points(statement)
+            x, y = points[0]
+            region_by_layer.setdefault(upper, db.Region()).insert(db.Box(x - VIA_HALF, y - VIA_HALF,
+                                                                          x + VIA_HALF, y + VIA_HALF))
+    return region_by_layer
+
+
+def plan(args):
+    pads, nets, block_origin = read_def(args.def_path)
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.top_cell()
+    if abs(layout.dbu - 0.001) > 1e-9:
+        fail(f"{args.gds}: database unit {layout.dbu}, expected 0.001")
+    inner = args.ring_inner
+    frames = {"west": Frame("west"), "south": Frame("south")}
+    for disc, (x, y, _) in pads.items():
+        frames[disc] = frames["west"] if x < inner and y >= inner else frames["south"]
+
+    totals = read_spef_totals(args.spef, [nets[d]["name"] for d in nets])
+    calibration = {}
+    if args.calibration:
+        with open(args.calibration) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    calibration[words[0]] = (None if words[1] == "-" else float(words[1]), float(words[2]))
+
+    routes = route(args, pads, nets, block_origin, frames)
+    if args.keep_routes:
+        # the released routing stays; the site beside the pin starts where the net's last
+        # segment on the pin's layer starts
+        for disc in nets:
+            frame = frames[disc]
+            pin_layer = SIDE_LAYERS[frame.side]["pin"]
+            starts = []
+            for statement in nets[disc]["statements"]:
+                layer, points, _ = statement_points(statement)
+                uvs = [frame.uv(x, y) for x, y in points]
+                if layer == pin_layer and len(uvs) == 2 and uvs[0][1] == uvs[1][1] == routes[disc]["v_pin"]:
+                    starts.append(min(u for u, _ in uvs))
+            routes[disc]["statements"] = list(nets[disc]["statements"])
+            routes[disc]["u"] = min(starts) if starts else block_origin[0]
+
+    pad_width = 80000
+    block_box = db.Box(block_origin[0], block_origin[1], block_origin[0] + args.block_size[0],
+                       block_origin[1] + args.block_size[1])
+    gap_end = min(block_box.left, block_box.bottom)
+
+    # Every drawn shape near the gap, the old discriminator wiring taken out and the new put in
+    gap = db.Region()
+    gap.insert(db.Box(inner, inner, gap_end, args.gap_length))
+    gap.insert(db.Box(inner, inner, args.gap_length, gap_end))
+    old = db.Region()
+    for disc in nets:
+        for statement in nets[disc]["statements"]:
+            for _, box, _ in statement_shapes(statement):
+                old.insert(box)
+    everything = db.Region()
+    for layer_name, (layer, datatype) in LAYERS.items():
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        everything += db.Region(top.begin_shapes_rec_touching(index, gap.bbox().enlarged(CLEARANCE, CLEARANCE)))
+    everything = (everything - old.sized(400)).merged()
+    new_by_net = {disc: shapes_of(routes[disc]["statements"]) for disc in routes}
+
+    placed = db.Region()
+    report = []
+    combs = {disc: [] for disc in nets}
+    # each net's site beside its pin is kept for that net
+    pin_sites = {}
+    for disc in nets:
+        frame = frames[disc]
+        v_pin = routes[disc]["v_pin"]
+        pin_sites[disc] = db.Region(frame.box(routes[disc]["u"], v_pin - args.pin_pitch // 2 + BAND_MARGIN,
+                                              gap_end, v_pin + args.pin_pitch // 2 - BAND_MARGIN))
+    for disc in sorted(nets, key=lambda d: totals[nets[d]["name"]]):
+        name = nets[disc]["name"]
+        frame = frames[disc]
+        side = frame.side
+        layer = SIDE_LAYERS[side]["across"]
+        x, y, _ = pads[disc]
+        v0 = routes[disc]["v_pad"]
+        # the capacitance of the net after the new routing, estimated from the old one
+        length_change = route_length(routes[disc]["statements"]) - route_length(nets[disc]["statements"])
+        rate_route = args.route_ff_per_um
+        routed = totals[name] + rate_route * length_change / 1000.0
+        ff_per_um, base = calibration.get(name, (None, routed))
+        ff_per_um = ff_per_um or DEFAULT_FF_PER_UM
+        need = args.target - base
+        if need < args.least:
+            report.append((disc, name, totals[name], base, 0.0, 0.0, 0, 0.0, "at or above the target"))
+            continue
+        v_pin = routes[disc]["v_pin"]
+        pin_layer = SIDE_LAYERS[side]["pin"]
+        pad_v = y if side == "west" else x
+        sites = [  # line, layer, band, spine places, direction of the fingers
+            (v0, layer, (pad_v + BAND_MARGIN, pad_v + pad_width - BAND_MARGIN),
+             [inner + 2600 + 100 * step for step in range(60)], +1),
+            (v_pin, pin_layer, (v_pin - args.pin_pitch // 2 + BAND_MARGIN, v_pin + args.pin_pitch // 2 - BAND_MARGIN),
+             [gap_end - BLOCK_CLEARANCE - HALF_WIDTH - 100 * step for step in range(60)], -1)]
+        v_all = [pad_v, pad_v + pad_width, v_pin - args.pin_pitch, v_pin + args.pin_pitch]
+        window = db.Region(frame.box(inner - 2 * CLEARANCE, min(v_all) - 2 * CLEARANCE,
+                                     gap_end + 2 * CLEARANCE, max(v_all) + 2 * CLEARANCE))
+        base_blocked = (everything & window).sized(CLEARANCE)
+        own_by_layer = {}
+        for other, by_layer in new_by_net.items():
+            for shape_layer, region in by_layer.items():
+                local = region & window
+                if local.is_empty():
+                    continue
+                if other != disc:
+                    base_blocked += local.sized(CLEARANCE)
+                else:
+                    own_by_layer[shape_layer] = local
+        base_blocked.insert(block_box.enlarged(BLOCK_CLEARANCE, BLOCK_CLEARANCE))
+        for other, site in pin_sites.items():
+            if other != disc:
+                base_blocked += (site & window).sized(CLEARANCE)
+        u_limits = (inner + 2600, gap_end - BLOCK_CLEARANCE - HALF_WIDTH)
+
+        length_needed = need / ff_per_um * 1000.0
+        added = 0
+        fingers_total = 0
+        for line_v, site_layer, (v_low, v_high), spine_places, direction in sites:
+            if added >= length_needed:
+                break
+            line = db.Region(frame.box(inner - 2000, line_v - HALF_WIDTH, gap_end, line_v + HALF_WIDTH))
+            blocked = base_blocked.dup()
+            if site_layer in own_by_layer:
+                blocked += (own_by_layer[site_layer] - line).sized(OWN_CLEARANCE)
+            blocked += (placed & window).sized(CLEARANCE)
+            blocked.merge()
+
+            def free(u1, v1, u2, v2):
+                return db.Region(frame.box(u1, v1, u2, v2)).interacting(blocked).is_empty()
+
+            # the spine crosses the site's line where the line is the net's own wire
+            own_line = own_by_layer.get(site_layer, db.Region()) & line
+            spine_u = None
+            for u in spine_places:
+                if own_line.interacting(db.Region(frame.box(u - HALF_WIDTH, line_v - HALF_WIDTH,
+                                                            u + HALF_WIDTH, line_v + HALF_WIDTH))).is_empty():
+                    continue
+                if free(u - HALF_WIDTH, line_v - 3 * HALF_WIDTH, u + HALF_WIDTH, line_v + 3 * HALF_WIDTH):
+                    spine_u = u
+                    break
+            if spine_u is None:
+                continue
+            fingers = []
+            spine_low, spine_high = line_v, line_v
+            reach = {+1: True, -1: True}
+            k = 1
+            while added < length_needed and (reach[+1] or reach[-1]) and k < 200:
+                for sign in (+1, -1):
+                    if added >= length_needed or not reach[sign]:
+                        continue
+                    v = line_v + sign * k * args.pitch
+                    if v - HALF_WIDTH < v_low or v + HALF_WIDTH > v_high:
+                        reach[sign] = False
+                        continue
+                    s1, s2 = (min(v, spine_low), max(v, spine_high))
+                    if not free(spine_u - HALF_WIDTH, s1 - HALF_WIDTH, spine_u + HALF_WIDTH, s2 + HALF_WIDTH):
+                        reach[sign] = False
+                        continue
+                    far = u_limits[1] if direction > 0 else u_limits[0]
+
+                    def clear(end):
+                        return free(min(spine_u, end) - HALF_WIDTH, v - HALF_WIDTH, max(spine_u, end) + HALF_WIDTH,
+                                    v + HALF_WIDTH)
+                    if not clear(spine_u + direction * MIN_FINGER):
+                        continue
+                    low, high = MIN_FINGER, abs(far - spine_u)
+                    while high - low > 100:
+                        middle = (low + high) // 2
+                        if clear(spine_u + direction * middle):
+                            low = middle
+                        else:
+                            high = middle
+                    length = low
+                    spine_extra = (v - spine_high if v > spine_high else spine_low - v if v < spine_low else 0)
+                    remaining = length_needed - added - spine_extra
+                    if remaining < length:
+                        length = max(MIN_FINGER, int(remaining / 10) * 10)
+                    spine_low, spine_high = min(spine_low, v), max(spine_high, v)
+                    added += length + spine_extra
+                    fingers.append((v, spine_u + direction * length))
+                k += 1
+            comb = db.Region()
+            if spine_high > spine_low:
+                combs[disc].append("NEW %s ( %d %d ) ( %d %d )" % (site_layer, *frame.point(spine_u, spine_low),
+                                                                    *frame.point(spine_u, spine_high)))
+                comb.insert(frame.box(spine_u - HALF_WIDTH, spine_low - HALF_WIDTH, spine_u + HALF_WIDTH,
+                                      spine_high + HALF_WIDTH))
+            for v, end in fingers:
+                combs[disc].append("NEW %s ( %d %d ) ( %d %d )" % (site_layer, *frame.point(spine_u, v),
+                                                                    *frame.point(end, v)))
+                comb.insert(frame.box(min(spine_u, end) - HALF_WIDTH, v - HALF_WIDTH, max(spine_u, end) + HALF_WIDTH,
+                                      v + HALF_WIDTH))
+            placed += comb
+            fingers_total += len(fingers)
+        short = length_needed - added
+        note = "" if short <= 1000 else f"{short / 1000:.1f} um short of the estimate: no more free space"
+        report.append((disc, name, totals[name], base, need, ff_per_um, fingers_total, added / 1000.0, note))
+
+    with open(args.output, "w") as handle:
+        handle.write("# routing of the 36 discriminator nets, DEF statements in database units, "
+                     "written by flow/disc_load.py plan\n")
+        for disc in sorted(nets):
+            handle.write(f"NET {nets[disc]['name']} disc[{disc}] track_um {routes[disc]['u'] / 1000:.3f}\n")
+            for statement in routes[disc]["statements"]:
+                handle.write(statement.replace("+ ROUTED", "NEW") + "\n")
+            handle.write("COMB\n")
+            for statement in combs[disc]:
+                handle.write(statement + "\n")
+    with open(args.report, "w") as handle:
+        handle.write(f"# target {args.target} fF of net capacitance, pitch {args.pitch / 1000} um, "
+                     f"written by flow/disc_load.py plan\n")
+        handle.write("# disc net routed_fF rerouted_fF need_fF fF_per_um fingers added_um note\n")
+        for disc, name, total, base, need, ff, count, length, note in sorted(report):
+            handle.write(f"{disc} {name} {total:.2f} {base:.2f} {need:.2f} {ff:.4f} {count} {length:.1f} {note}\n")
+    short_nets = [row for row in report if row[8] and row[8] != "at or above the target"]
+    print(f"disc_load: 36 nets rerouted, combs on {sum(1 for row in report if row[6])} nets, "
+          f"{sum(row[7] for row in report):.0f} um of comb; {len(short_nets)} nets short of space")
+    for row in short_nets:
+        print(f"disc_load: disc[{row[0]}] {row[8]}")
+
+
+def route_length(statements):
+    total = 0
+    for statement in statements:
+        words = statement.split()
+        if words[-1].startswith("Via") or "RECT" in words:
+            continue
+        _, points, _ = statement_points(statement)
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            total += abs(x2 - x1) + abs(y2 - y1)
+    return total
+
+
+def calibrate(args):
+    """Capacitance of each net after the new routing, and what its comb added per micrometre, from
+    the extractions without and with the combs."""
+    lengths = {}
+    with open(args.report) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                lengths[words[1]] = float(words[7])
+    before = read_spef_totals(args.before, list(lengths))
+    after = read_spef_totals(args.after, list(lengths))
+    with open(args.output, "w") as handle:
+        handle.write("# net fF_per_um routed_fF, from the extractions without and with the combs "
+                     "(flow/disc_load.py calibrate)\n")
+        for name in sorted(lengths):
+            if lengths[name] > 0:
+                rate = (after[name] - before[name]) / lengths[name]
+                if rate <= 0:
+                    fail(f"{name}: its comb added {after[name] - before[name]:.2f} fF")
+                handle.write(f"{name} {rate:.5f} {before[name]:.3f}\n")
+            else:
+                handle.write(f"{name} - {before[name]:.3f}\n")
+    print(f"disc_load: calibrated {sum(1 for v in lengths.values() if v > 0)} combs on {len(lengths)} nets")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    sub = parser.add_subparsers(dest="command", required=True)
+    p = sub.add_parser("plan")
+    p.add_argument("--def", dest="def_path", required=True)
+    p.add_argument("--gds", required=True)
+    p.add_argument("--spef", required=True)
+    p.add_argument("--calibration")
+    p.add_argument("--target", type=float, required=True, help="net capacitance to reach, fF")
+    p.add_argument("--least", type=float, default=1.0, help="smallest shortfall worth a comb, fF")
+    p.add_argument("--pitch", type=int, default=1680, help="finger pitch, nm")
+    p.add_argument("--ring-inner", type=int, default=320000, help="inner edge of the pad ring, nm")
+    p.add_argument("--gap-length", type=int, default=1950000, help="end of the gap along each edge, nm")
+    p.add_argument("--block-size", type=int, nargs=2, default=[616320, 616140])
+    p.add_argument("--pin-offset", type=int, default=16800, help="first discriminator pin from the block's corner, nm")
+    p.add_argument("--pin-pitch", type=int, default=33600, help="discriminator pin pitch, nm")
+    p.add_argument("--track-pitch", type=int, default=2400, help="pitch of the runs along the gap, nm")
+    p.add_argument("--track-margin", type=int, default=2600, help="runs' distance from the core, nm")
+    p.add_argument("--pad-pin-middle", type=int, default=39975, help="middle of the pad's output pin, nm")
+    p.add_argument("--keep-routes", action="store_true", help="keep the released routing, add combs only")
+    p.add_argument("--route-ff-per-um", type=float, default=0.08, help="capacitance of a routed wire, fF/um")
+    p.add_argument("--output", required=True)
+    p.add_argument("--report", required=True)
+    c = sub.add_parser("calibrate")
+    c.add_argument("--report", required=True)
+    c.add_argument("--before", required=True)
+    c.add_argument("--after", required=True)
+    c.add_argument("--output", required=True)
+    args = parser.parse_args()
+    plan(args) if args.command == "plan" else calibrate(args)
+
+
+if __name__ == "__main__":
+    main()
