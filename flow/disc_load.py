@@ -184,6 +184,7 @@ SIDE_LAYERS = {"west": {"released_across": "Metal3", "across": "Metal3", "pin": 
 # two track pitches apart. The pad's first segment and the block's pin are on the layer between
 # them, so that each run meets both through a single via.
 VIA_HALF = 300              # nm, a via's landing as an obstacle
+BRIDGE_RISE = 1000          # nm between the first segment and a Metal5 bridge, on Metal4
 
 
 def statement_points(statement):
@@ -250,9 +251,16 @@ def route(args, pads, nets, block_origin, frames):
                     branch.append(statement)                  # towards the scan gate beside the pad
             if pin_entry is None:
                 fail(f"disc[{disc}]: no entry into the block's pin")
-            keep += prune_branch(branch, keep)
+            branch = prune_branch(branch, keep)
+            if branch:
+                # the first segment is drawn again below, with a bridge on Metal5 ahead of the branch
+                keep = [statement for statement in keep if not (
+                    statement_points(statement)[0] == layers["across"]
+                    and not statement_points(statement)[2]
+                    and {frame.uv(x, y)[1] for x, y in statement_points(statement)[1]} == {v_pad})]
+            keep += branch
             info[disc] = {"keep": keep, "v_pad": v_pad, "v_pin": v_pin, "anchor_end": anchor_end,
-                          "pin_entry": pin_entry}
+                          "pin_entry": pin_entry, "branch": bool(branch)}
         # Tracks: from the highest pad down, each run takes the place nearest the core that keeps
         # the pitch from every run beside it; a run's pad lies beyond every lower net's pin, so
         # the runs never cross.
@@ -283,7 +291,23 @@ def route(args, pads, nets, block_origin, frames):
                 statements.append("NEW %s ( %d %d ) %s" % (layer, *frame.point(pu, pv), name))
 
             run_layer, run_via = layers["runs"][disc % 2]
-            if entry["anchor_end"] is None:
+            # The scan gate's input would see the whole net's Metal2 to Metal4 while those layers are
+            # etched, and the pad's output counts no diffusion: the first segment reaches the gate's
+            # branch over a Metal5 bridge, from half a track beyond its run to half a track beyond
+            # the last track. The outermost run has no run between it and the branch.
+            bridge_start = u + args.track_pitch // 2
+            bridge_end = u_max + args.track_pitch // 2
+            if entry["branch"] and bridge_start >= bridge_end:
+                path(layers["across"], (inner + 1000, v_pad), (entry["anchor_end"], v_pad))
+            elif entry["branch"]:
+                path(layers["across"], (inner + 1000, v_pad), (bridge_start, v_pad))
+                for bridge_u in (bridge_start, bridge_end):
+                    via(layers["across"], bridge_u, v_pad, "Via3_XY")
+                    path("Metal4", (bridge_u, v_pad), (bridge_u, v_pad + BRIDGE_RISE))
+                    via("Metal4", bridge_u, v_pad + BRIDGE_RISE, "Via4_YX")
+                path("Metal5", (bridge_start, v_pad + BRIDGE_RISE), (bridge_end, v_pad + BRIDGE_RISE))
+                path(layers["across"], (bridge_end, v_pad), (entry["anchor_end"], v_pad))
+            elif entry["anchor_end"] is None:
                 path(layers["across"], (inner - 100, v_pad), (u, v_pad))    # from inside the pad's pin
             elif entry["anchor_end"] < u:
                 path(layers["across"], (entry["anchor_end"], v_pad), (u, v_pad))
