@@ -50,7 +50,12 @@ We assume that the block draws 20 mW (about 17 mA from the 1.2 V core supply),
 which the Liberty files carry as leakage so that the power and IR-drop analysis
 sees it. The figure is an assumption and will be replaced by the analog team's
 figure, together with their own LEF, Liberty and internal IR-drop result. The
-block's internal drop is not part of the chip's 1.6% budget.
+block's internal drop adds to the chip grid's drop at the block's supply stripes,
+so the requirement's 2% per rail at 1.25 times the heavier load is shared. The
+grid drops 1.00% on VDD and 0.97% on VSS at the heavier load (signoff-03), 1.25%
+and 1.21% at 1.25 times it, which leaves the block at most 0.75% on VDD (9 mV) and
+0.79% on VSS (9.5 mV) of its own drop at 1.25 times its heavier load
+(specification, Budgets and margins, IR drop).
 
 
 Activ inside the corner block
@@ -133,14 +138,10 @@ Discriminator corridor
 Only about eight pads on each of the west and south edges lie beside the 616 µm
 corner block. The other ten discriminator nets of each edge (``disc[8]`` to
 ``disc[17]`` and ``disc[26]`` to ``disc[35]``) reach the block with up to about
-1,000 µm of wire. They run in a corridor along the core's west and south edges,
-in the 50 µm gap between the pad ring and the core and in a 20 µm strip of the
-core beside it.
-Placement blockages keep every cell out of the strip, from the keep-out to the far
-edge of the pads of ``disc[17]`` and ``disc[35]``, so no local wiring of the core
-runs beside these nets. All 36 nets keep 2.1 µm from every other wire, ten times
-the minimum spacing. A wider spacing would not be seen by the extraction, whose
-tables end at 2.52 µm and report no coupling beyond.
+1,000 µm of wire, in the 50 µm gap between the pad ring and the core. Placement
+blockages keep every cell out of a 20 µm strip of the core beside the gap, from the
+keep-out to the far edge of the pads of ``disc[17]`` and ``disc[35]``, so no local
+wiring of the core runs beside these nets.
 
 Calibration removes each discriminator's fixed delay, so the lengths need not
 match. The specification (Budgets and margins, Discriminator nets) derives what it
@@ -155,12 +156,36 @@ placed beside its pad, above the keep-out. The branch leaves the discriminator n
 at the pad and stays low outside test mode. ``disc[0]`` to ``disc[8]`` reach the
 corner block alone.
 
-The drift limit is not met yet. The pad's delay depends on its load, and the loads
-range from 6 fF beside the keep-out to 92 fF at the far end of the corridor, which
-moves the delay differences by up to 74 ps between the corners against the 32.5 ps
-allowed (dr9-01). Matching the pad loads to within about 40 fF needs either added
-load on the short nets or a driver beside each pad, which is a change to the
-corner block's inputs that the analog team has to agree.
+Release 1.0 missed the drift limit: the pads' loads ranged from 6 fF beside the
+keep-out to 98 fF at the far end of the corridor, and the delay change spread 65.7
+and 77.7 ps between the corners against 32.5 ps (dr9-01, route-21). Release 1.1
+rewires the 36 nets in the gap by a scripted ECO on release 1.0's routed database
+(``flow/disc_load.py``, ``flow/eco_disc_load.tcl``; runs/eco-01.rst):
+
+* Each net leaves its pad straight across the gap, runs along it on a track of its
+  own and enters the block's pin straight. A net's track lies nearer the core than
+  those of the lower nets whose runs pass its pad, so no two discriminator nets
+  cross; only the first segments of ``disc[9]`` to ``disc[16]`` cross the higher
+  nets' runs on their way to the scan gates. Tracks are 2.4 µm apart, and
+  neighbouring runs alternate between Metal4 and Metal2 on the west edge and
+  between Metal3 and Metal1 on the south edge, so that runs on one layer stand
+  4.8 µm apart.
+* A comb of wire on the net's own layer, across its first segment beside the pad
+  and across its last segment beside the block's pin, brings each net to 80 fF.
+  Every finger keeps 2.3 µm from every shape of every other net on every layer.
+  ``disc[20]`` reaches 65 fF, where the gap has no more room; ``disc[17]`` and
+  ``disc[35]`` carry 83.4 and 85.1 fF of their own.
+* The first segments of ``disc[9]`` to ``disc[16]`` reach their scan gates over a
+  Metal5 bridge, so that each gate's input sees only its own branch while Metal2 to
+  Metal4 are etched (the pad's output pin carries no diffusion area in its LEF).
+
+With the loads matched the delay change spreads 16.0 ps (rise) and 16.7 ps (fall)
+over the 36 nets, against 32.5 ps. The extraction reports no coupling between the
+discriminator nets: runs on one layer stand 4.8 µm apart, beyond the extraction
+tables' last spacing of 2.52 µm, and it gives none between runs on neighbouring
+layers 2.4 µm apart or at single crossings. Coupling at those distances is real but
+not seen by the project's check; release 1.0's router-placed runs, mostly more than
+2.52 µm apart, had the same blind spot.
 
 
 Hand-off views

@@ -712,12 +712,15 @@ Discriminator nets
    discriminators' pulse widths differ.
 
    What the function needs is therefore matched delay change, not matched length,
-   and the length target of the first plan is dropped. The 20 long nets run in a
-   corridor along the core's west and south edges, in the gap between the pad ring
-   and the core and a 20 µm strip of the core that holds no cells, and they keep
-   2.1 µm from every other wire. The drift limit asks for pad loads within about
-   40 fF of each other, which the corridor alone cannot give. The nets beside the
-   keep-out load their pads with 6 to 30 fF and the long ones with 44 to 92 fF.
+   and the length target of the first plan is dropped. The drift limit asks for pad
+   loads within about 40 fF of each other. In release 1.0 the nets beside the
+   keep-out loaded their pads with 6 to 30 fF and the long ones with 44 to 98 fF.
+   Release 1.1 matches them with metal alone, in the 50 µm gap between the pad ring
+   and the core: each net runs along the gap on a track of its own, without
+   crossing another discriminator net, neighbouring runs alternate between two
+   layers so that runs on one layer stand 4.8 µm apart, and a comb of wire beside
+   the pad and beside the block's pin brings every net to 80 fF where the gap has
+   room (one net, ``disc[20]``, reaches 65 fF).
 
 Ring and TAP pins
    45% of the 100 ns period is outside the chip, in and out. In shift, the scan
@@ -726,9 +729,13 @@ Ring and TAP pins
 IR drop
    The requirement is 2% per rail at 1.25 times the heavier of two loads, a
    saturating burst and a parallel BIST. Static drop scales with current, so the
-   layout is held to 2% / 1.25 = 1.6% at the heavier load itself. The chip is one
-   level, so the whole share belongs to its grid. The corner block's internal drop
-   adds to the drop at its supply stripes and is not covered by this figure.
+   layout is held to 2% / 1.25 = 1.6% at the heavier load itself. The corner
+   block's internal drop adds to the grid's drop at its supply stripes, so the 2%
+   per rail is shared between the grid and the block. The grid drops 1.00% on VDD
+   and 0.97% on VSS at the heavier load (signoff-03), which is 1.25% and 1.21% at
+   1.25 times it. The block's share is what remains: at most 0.75% of the supply
+   on VDD (9 mV at 1.2 V) and 0.79% on VSS inside the block, at 1.25 times its own
+   heavier load.
 
 Corner block power
    We assume 20 mW for the corner block, about 17 mA at 1.2 V drawn from the core

@@ -37,12 +37,12 @@ slow corner in route-11. In route-12 one buffer ahead of the tree drives all 18
 (``flow/readout_clock.tcl``), and the tree builder balances them below it.
 
 Routed limits. A stage after detailed routing repairs the tree and the limits on
-extracted wires (``tools/laypnr_route_eco.tcl``). It cleared the SRAM address pins
+extracted wires (the routed repair script under ``tools/``). It cleared the SRAM address pins
 (1.307 ns against 0.595 ns in route-07) and the clock-pin slews (173 ps against
 150 ps at the typical corner).
 
 Room for tree and repair cells. Clock, hold and repair buffers join no placement
-region, and laypnr closes regions to every cell outside them, so these buffers go
+region, and the layout tool closes regions to every cell outside them, so these buffers go
 to the free slots between region pieces. In route-12 hold delay cells of slice 4's
 queue SRAM stood across the macro from its pins (1.04 ns slew against 0.6 ns), and
 in route-13, with rows along the pin edges freed, 275 clock leaves stood more than

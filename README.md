@@ -148,5 +148,5 @@ steps pass.
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the team's synthesis, layout, simulation and equivalence tools with OpenROAD,
-Yosys, Verilator and KLayout as installed on the `chip` machine. Which tool runs
+Yosys, Verilator and KLayout as installed. Which tool runs
 each step, and their versions, are in [tools/README.rst](tools/README.rst).
