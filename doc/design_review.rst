@@ -94,9 +94,11 @@ last column names the testbench run or layout check that covers it.
      - Corridor along the core's west and south edges kept free of cells, 2.1 µm
        spacing, scan branches moved to pads above the keep-out and gated by
        ``test_mode``. Limits on coupling, slew, delay drift and fall less rise
-       delay derived in the specification instead of matched lengths.
+       delay derived in the specification instead of matched lengths. Release
+       1.1: crossing-free runs on alternating layers and load combs that match
+       the pads' loads, by a metal-only ECO.
      - Routed-layout script on the 36 nets (spacing, coupling, slew, delay at
-       both corners), dr9-01
+       both corners), dr9-01, eco-01
    * - DR-10
      - medium
      - In shift the ring tree is shallower than the ``clk`` tree, so a ring

@@ -37,6 +37,7 @@ BLOCK_CLEARANCE = 2500      # nm from the corner block's outline
 BAND_MARGIN = 1500          # nm kept free at both ends of the pad's width
 DEFAULT_FF_PER_UM = 0.065   # first guess of a finger's capacitance, before any extraction
 MIN_FINGER = 2000           # nm
+GRID_STEP = 10              # nm: finger lengths keep every end on the 5 nm manufacturing grid
 
 
 def fail(message):
@@ -549,11 +550,11 @@ def plan(args):
                             low = middle
                         else:
                             high = middle
-                    length = low
+                    length = low // GRID_STEP * GRID_STEP
                     spine_extra = (v - spine_high if v > spine_high else spine_low - v if v < spine_low else 0)
                     remaining = length_needed - added - spine_extra
                     if remaining < length:
-                        length = max(MIN_FINGER, int(remaining / 10) * 10)
+                        length = max(MIN_FINGER, int(remaining / GRID_STEP) * GRID_STEP)
                     spine_low, spine_high = min(spine_low, v), max(spine_high, v)
                     added += length + spine_extra
                     fingers.append((v, spine_u + direction * length))
