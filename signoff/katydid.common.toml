@@ -58,12 +58,6 @@ ports = []
 stage = "layout"
 reason = "scan chains, scan enable tree and readout test muxes are added by the layout flow"
 
-# the heavier of the two loads: the saturating burst (176.6 mW) against the parallel
-# March C- (114.1 mW), each over its own window (measure-01)
-[power]
-workload = "test=workload"
-from_ns = "burst_start_ns"
-to_ns = "burst_end_ns"
 
 # the board's 10 pF on the output pads lies above the pads' own capacitance limits
 [[timing.macro_pin]]

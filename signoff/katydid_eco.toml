@@ -15,3 +15,10 @@ start = "build/flow/final/katydid.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
 reason = "a metal-only change of the discriminator nets' wiring in the gap between the pad ring and the core"
+
+# the heavier of the two loads: the saturating burst (176.6 mW) against the parallel
+# March C- (114.1 mW), each over its own window (measure-01)
+[power]
+workload = "test=workload"
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
