@@ -18,7 +18,7 @@ include tools/eco.mk
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff
 
-.PHONY: FORCE route release-1.0 handoff final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
+.PHONY: FORCE route release-1.0 handoff readme-pictures final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
 
 # Every landing, on a clean clone. Each step runs and is timed even when an earlier one failed.
 CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck floorcheck-case bist-sim bist-sim-fault xcheck
@@ -143,6 +143,18 @@ power-loads: $(FINAL_ODB)
 
 signoff-run: $(FINAL_ODB)
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/$(basename $(notdir $(CONFIG)))
+
+# The README's pictures of the ECO's routed layout: the whole chip and the discriminator wiring in
+# the gap at the corner block, drawn from the DEF by flow/picture.tcl
+README_PICTURES = doc/images/routed.png doc/images/discriminator_gap.png
+picture_routed = 
+picture_discriminator_gap = PICTURE_AREA="310 310 1010 1010" PICTURE_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5"
+
+readme-pictures:
+	$(foreach picture,routed discriminator_gap,cd $(PROJECT_DIR) && PICTURE_WIRES=1 \
+		PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=doc/images/$(picture).png PICTURE_WIDTH=800 \
+		$(picture_$(picture)) QT_QPA_PLATFORM=offscreen openroad -threads 2 -gui flow/picture.tcl \
+		> build/picture_$(picture).log 2>&1 || exit 1;)
 
 clean:
 	rm -rf build/flow build/signoff build/models build/equiv build/place_checks

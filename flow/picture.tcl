@@ -17,7 +17,8 @@ gui::set_display_controls "Nets/*" visible false
 
 # Routed layouts show their signal wires, without the grid and the filler cells
 if {[info exists ::env(PICTURE_WIRES)]} {
-    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set layers [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : {Metal2 Metal3 Metal4 Metal5}}]
+    foreach layer $layers {
         gui::set_display_controls "Layers/$layer" visible true
     }
     gui::set_display_controls "Nets/Signal" visible true
@@ -26,5 +27,10 @@ if {[info exists ::env(PICTURE_WIRES)]} {
 }
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
-save_image -area $area -width 1400 $::env(PICTURE_PNG)
+# A window in um (PICTURE_AREA "x1 y1 x2 y2") and the width in pixels may be given
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area $::env(PICTURE_AREA)
+}
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
+save_image -area $area -width $width $::env(PICTURE_PNG)
 exit
