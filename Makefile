@@ -98,8 +98,9 @@ signoff:
 		eco-measure-utilization eco-check-signal-layers eco-measure-cases eco-power-loads eco-signoff-run \
 		eco-measure-margins handoff
 
-# Release 1.0's routed layout, rebuilt byte for byte: the checksums of route-21's DEF and netlist
-release-1.0:
+# Release 1.0's routed layout, rebuilt byte for byte: the checksums of route-21's DEF and netlist,
+# and its database as sign-off reads it, which the ECO's frozen check starts from
+release-1.0: $(FINAL_ODB)
 	cd $(ORFS_RESULTS) && sha256sum -c $(PROJECT_DIR)/runs/release-1.0.sha256
 
 # The layout checks, measurements, sign-off run and hand-off on the ECO's layout (release 1.1):
