@@ -156,7 +156,9 @@ mutants), the unit testbenches, the layout flow through global placement with
 scan, the checks of the placed design with their bad case, equivalence of the
 placed netlist with the RTL, the early sign-off of the constraints, the floorplan
 check with its bad case, and March C-, the fault case and the four-state reset check
-on the placed netlist.
+on the placed netlist. It passed on a clean clone of c296892 (12 steps, 19.6 minutes
+beside two sign-off runs); the later commits change the make steps of release 1.0's
+database and the records only.
 
 `make signoff` rebuilds everything from a clean checkout: placement, the clock tree,
 routing, the repair on extracted wires and the GDS with seal ring and fill of
