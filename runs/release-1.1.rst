@@ -89,10 +89,15 @@ eco-measure-margins`` after the sign-off run::
    measure_margins: PASS bist at slow
 
 signoff-07 is ``make eco-signoff-run`` run again alone on the clone at 457f64c
-(six jobs), the whole sign-off run of the ECO's layout in ``make signoff``. It had
-not ended when this record was written; its log stays in the clone's
-``build/signoff/katydid_eco``. Every check that it had finished by then had
-passed, or was open on the pending rows (slack, electrical).
+(six jobs, beside the release run, 58 minutes), the whole sign-off run of the ECO's layout in
+``make signoff``::
+
+   PASS  frozen       12 of 12 items passed, 280 s
+   OPEN  electrical   19 of 28 items passed
+   OPEN  slack        60 of 63 items passed
+   OPEN  drc          3 of 4 items passed, 3479 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN katydid_eco (not signed off): 28 passed; open: drc, slack, electrical; not applicable: rebuilt, levels, faults
 
 The project's own checks of route-22 (the ECO's layout)::
 

@@ -47,4 +47,5 @@ signoff-05,2026-12-24,c7ee46f,signoff,-1.297,-1.297,0.075,0,3,1041322,56053,whol
 eco-01,2026-12-24,bec7650,eco,-1.297,-1.297,0.075,-,-,1041322,56053,metal-only ECO on route-21: 36 discriminator nets rewired without crossings on alternating layers with load combs to 80 fF (65.4 to 85.1); delay change spread 16.0/16.7 ps against 32.5; slew 0.189 ns; extracted coupling 0.00% (not seen beyond the tables)
 signoff-06,2026-12-24,bec7650,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of eco-01 with --record: SIGNOFF OPEN 27 pass; open slack and electrical (tdo DR-1) and drc (AFil.g2); frozen 12 of 12 with 0 cells changed and 36 nets rerouted
 route-22,2026-12-24,bec7650,route,-1.297,-1.297,0.075,408,-,1041322,56053,make signoff on a clean clone of bec7650: release 1.0 byte for byte; ECO byte for byte eco-01 (GDS date stamps aside); 18 of 20 steps pass; eco-signoff-run (no frozen start built; again alone at 457f64c as signoff-07) and eco-measure-margins (input emptied by that rerun; again alone, pass)
+signoff-07,2026-12-24,457f64c,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of route-22's ECO layout (make eco-signoff-run again alone on the clone): SIGNOFF OPEN 28 pass incl. frozen and record; open slack electrical (tdo DR-1) and drc (AFil.g2)
 release-1.1,2026-12-24,457f64c,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,signoff run --release on route-22's ECO layout: SIGNOFF FAIL with the three pending checks failing (tdo setup and pad load DR-1; AFil.g2); 28 pass incl. frozen and record; mutants 26 of 30 and 20 of 20 in control; gatesim 24 of 24
