@@ -12,7 +12,8 @@
 # The stage is redone when the content of its inputs changes, not their dates.
 
 ECO_VARIANT = eco
-ECO_DIR = $(PROJECT_DIR)/build/eco
+ECO_DIR = $(PROJECT_DIR)/build/$(ECO_VARIANT)
+ECO_PLAN_OPTIONS =
 ECO_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/katydid/$(ECO_VARIANT)
 ECO_GDS_DIR = $(ECO_DIR)/gds
 ECO_GDS = $(ECO_GDS_DIR)/katydid.gds
@@ -28,7 +29,7 @@ ECO_INPUTS = $(ECO_START).def $(ECO_START).gds $(ECO_START).spef $(ECO_START).od
 ECO_STAMP = $(ECO_DIR)/inputs.sha
 
 eco_plan = $(PYTHON_EXE) $(PROJECT_DIR)/flow/disc_load.py plan --def $(ECO_START).def --gds $(ECO_START).gds \
-	--spef $(ECO_START).spef --target $(ECO_TARGET_FF)
+	--spef $(ECO_START).spef --target $(ECO_TARGET_FF) $(ECO_PLAN_OPTIONS)
 eco_apply = ECO_START=$(ECO_START).odb ECO_RULES=$(ECO_RC_RULES) laypnr -exit -threads $(ECO_THREADS) \
 	$(PROJECT_DIR)/flow/eco_disc_load.tcl
 
@@ -37,7 +38,7 @@ eco_apply = ECO_START=$(ECO_START).odb ECO_RULES=$(ECO_RC_RULES) laypnr -exit -t
 eco:
 	@for file in $(ECO_INPUTS); do test -s $$file || { echo "eco: $$file is missing; run make route first"; exit 1; }; done
 	@mkdir -p $(ECO_DIR)
-	@sha256sum $(ECO_INPUTS) > $(ECO_STAMP).new
+	@{ sha256sum $(ECO_INPUTS); echo "plan: --target $(ECO_TARGET_FF) $(ECO_PLAN_OPTIONS)"; } > $(ECO_STAMP).new
 	@if cmp -s $(ECO_STAMP).new $(ECO_STAMP) && test -s $(ECO_ODB) -a -s $(ECO_GDS); then \
 		rm $(ECO_STAMP).new; echo "eco: inputs unchanged, $(ECO_ODB) stands"; \
 	else \
@@ -77,3 +78,18 @@ eco-build:
 		$(PROJECT_DIR)/scripts/def_to_odb.tcl > $(ECO_DIR)/final/def_to_odb.log 2>&1
 	cd $(PROJECT_DIR) && PICTURE_WIRES=1 PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO_PICTURE) \
 		QT_QPA_PLATFORM=offscreen openroad -threads 2 -gui flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
+
+# Release 1.2: the same change path from release 1.0's routed database, with every run on the pad's
+# layer between VSS shield walls (flow/disc_load.py --walls)
+SHIELD_VARIANT = shield
+SHIELD_PLAN_OPTIONS = --runs single --walls --track-pitch 2960
+SHIELD_TARGET_FF = 88
+SHIELD_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/katydid/$(SHIELD_VARIANT)
+SHIELD_GDS = $(PROJECT_DIR)/build/$(SHIELD_VARIANT)/gds/katydid.gds
+SHIELD_ODB = $(PROJECT_DIR)/build/$(SHIELD_VARIANT)/final/katydid.odb
+
+.PHONY: shield
+
+shield:
+	$(MAKE) --no-print-directory eco ECO_VARIANT=$(SHIELD_VARIANT) ECO_TARGET_FF=$(SHIELD_TARGET_FF) \
+		ECO_PLAN_OPTIONS="$(SHIELD_PLAN_OPTIONS)"
