@@ -10,6 +10,7 @@ include tools/place_checks.mk
 include tools/netlist_sims.mk
 include tools/scan_sim.mk
 include scripts/measure.mk
+include scripts/coupling.mk
 include scripts/pads.mk
 include tools/handoff_vectors.mk
 include tools/handoff.mk

@@ -41,7 +41,7 @@ measure_timing = MEASURE_LAYOUT=$(3) MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_CORN
 	MEASURE_SKEW_LIMIT_NS=$(READOUT_SKEW_NS) openroad -exit -no_init -threads 1 $(1)
 
 .PHONY: measure measure-dr8 measure-dr9 measure-utilization measure-margins check-signal-layers power-loads
-.PHONY: measure-cases measure-dr8-case measure-dr9-case measure-dr9-coupling-case measure-dr9-case-run measure-utilization-case
+.PHONY: measure-cases measure-dr8-case measure-dr9-case  measure-dr9-case-run measure-utilization-case
 .PHONY: measure-margins-case signal-layers-case
 
 measure: measure-dr8 measure-dr9 measure-utilization
@@ -56,20 +56,23 @@ measure-dr8:
 	grep -h '^measure_readout_skew: ' $(MEASURE_DIR)/dr8/slow.log $(MEASURE_DIR)/dr8/fast.log; \
 	test $$slow -eq 0 -a $$fast -eq 0
 
-# DR-9: delays at both corners, then geometry, coupling and the verdict. Coupling comes from the
-# flow's extraction. OpenRCX with the kit's rules found no coupling on route-17's discriminator
-# nets, where the flow's extraction gives up to 20 fF between neighbours at double spacing.
+# DR-9: the coupling by field solution (scripts/coupling.mk), delays at both corners, then
+# geometry and the verdict. The flow's extraction cannot give the coupling: the kit's rules book
+# every coupling between wires more than 0.42 um apart, and between layers, to ground.
 disc_limits = --coupling $(DISC_COUPLING_PCT) --slew $(DISC_SLEW_NS) --drift $(DISC_DRIFT_NS)
 
 measure-dr9:
 	mkdir -p $(MEASURE_DIR)/dr9
+	rm -f $(COUPLING_DIR)/coupling.json
+	-$(MAKE) --no-print-directory measure-coupling
 	$(call measure_timing,scripts/measure_discriminator_delay.tcl,slow,$(MEASURE_LAYOUT),$(FINAL_SDC),$(FINAL_SPEF_SLOW),$(MEASURE_DIR)/dr9) \
 		> $(MEASURE_DIR)/dr9/delay_slow.log 2>&1 || { tail -3 $(MEASURE_DIR)/dr9/delay_slow.log; exit 1; }
 	$(call measure_timing,scripts/measure_discriminator_delay.tcl,fast,$(MEASURE_LAYOUT),$(FINAL_SDC),$(FINAL_SPEF_FAST),$(MEASURE_DIR)/dr9) \
 		> $(MEASURE_DIR)/dr9/delay_fast.log 2>&1 || { tail -3 $(MEASURE_DIR)/dr9/delay_fast.log; exit 1; }
 	python3 scripts/measure_discriminator_nets.py --def $(FINAL_DEF) --lef $(measure_platform)/lef/sg13g2_tech.lef \
 		--delays slow=$(MEASURE_DIR)/dr9/delay_slow.log --delays fast=$(MEASURE_DIR)/dr9/delay_fast.log \
-		--spef $(FINAL_SPEF) $(disc_limits) | tee $(MEASURE_DIR)/dr9/nets.txt; exit $${PIPESTATUS[0]}
+		--coupling-report $(COUPLING_DIR)/coupling.json $(disc_limits) | tee $(MEASURE_DIR)/dr9/nets.txt; \
+		exit $${PIPESTATUS[0]}
 
 # Margins at the slow corner on sign-off's own extraction, in func and bist: core-clock setup, and
 # slew and load as a share of their limits. The output pads' board load is held by sign-off.
@@ -125,7 +128,7 @@ power-loads:
 # Bad case: a late-clocked readout register, a wire at single spacing beside disc[12], a coupling
 # capacitance from disc[12] to that wire, pad loads of 10 to 80 fF and a nearly empty core. Each
 # target passes only when its check fails as it should, as do the signal layer and margin cases below.
-measure-cases: measure-dr8-case measure-dr9-case measure-dr9-coupling-case measure-utilization-case \
+measure-cases: measure-dr8-case measure-dr9-case measure-coupling-case measure-utilization-case \
 	signal-layers-case measure-margins-case
 
 # The bad case's wires against a load limit that no pin meets
@@ -147,21 +150,20 @@ measure-dr8-case:
 
 measure-dr9-case-run:
 	mkdir -p $(MEASURE_DIR)/case
+	-$(measure_coupling) --def $(MEASURE_CASE)/layout.def --report $(MEASURE_DIR)/case/dr9_coupling.json \
+		> $(MEASURE_DIR)/case/dr9_coupling.txt
 	$(call measure_timing,scripts/measure_discriminator_delay.tcl,slow,$(MEASURE_CASE)/layout.def,$(MEASURE_CASE)/layout.sdc,$(MEASURE_CASE)/layout.spef,$(MEASURE_DIR)/case) \
 		> $(MEASURE_DIR)/case/delay_slow.log 2>&1
 	$(call measure_timing,scripts/measure_discriminator_delay.tcl,fast,$(MEASURE_CASE)/layout.def,$(MEASURE_CASE)/layout.sdc,$(MEASURE_CASE)/layout.spef,$(MEASURE_DIR)/case) \
 		> $(MEASURE_DIR)/case/delay_fast.log 2>&1
 	python3 scripts/measure_discriminator_nets.py --def $(MEASURE_CASE)/layout.def --lef $(measure_platform)/lef/sg13g2_tech.lef \
 		--delays slow=$(MEASURE_DIR)/case/delay_slow.log --delays fast=$(MEASURE_DIR)/case/delay_fast.log \
-		--spef $(MEASURE_CASE)/layout.spef $(disc_limits) > $(MEASURE_DIR)/case/dr9.txt; \
+		--coupling-report $(MEASURE_DIR)/case/dr9_coupling.json $(disc_limits) > $(MEASURE_DIR)/case/dr9.txt; \
 		status=$$?; grep 'FAIL' $(MEASURE_DIR)/case/dr9.txt; test $$status -ne 0
 
 measure-dr9-case: measure-dr9-case-run
 	grep -q 'FAIL disc\[12\] lies 0.210 um from aggressor' $(MEASURE_DIR)/case/dr9.txt \
 		&& grep -q 'FAIL the rise delays change' $(MEASURE_DIR)/case/dr9.txt
-
-measure-dr9-coupling-case: measure-dr9-case-run
-	grep -q 'FAIL disc\[12\] couples .* the largest aggressor' $(MEASURE_DIR)/case/dr9.txt
 
 measure-utilization-case:
 	mkdir -p $(MEASURE_DIR)/case

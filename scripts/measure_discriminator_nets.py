@@ -2,6 +2,7 @@
 """Spacing, coupling and delay of the 36 discriminator nets of a routed layout (DR-9)."""
 
 import argparse
+import json
 import math
 import re
 import sys
@@ -194,74 +195,31 @@ def read_delays(path):
     return delays
 
 
-def read_spef(path):
-    """Total capacitance and coupling capacitance to each other net, in fF, of the nets driven by
-    the discriminator pads."""
-    names = {}
-    pin_net = {}
-    nets = {}
-    net = None
-    section = None
-    scale = None
-    in_map = False
-    with open(path) as spef:
-        for line in spef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "*C_UNIT":
-                scale = float(words[1]) * {"PF": 1000.0, "FF": 1.0}[words[2].upper()]
-            elif words[0] == "*NAME_MAP":
-                in_map = True
-            elif in_map and len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
-                names[words[0]] = words[1]
-            elif words[0] == "*D_NET":
-                in_map = False
-                net = words[1]
-                nets[net] = {"total": float(words[2]), "pins": [], "couplings": []}
-                section = None
-            elif words[0] in ("*CONN", "*CAP", "*RES"):
-                section = words[0]
-            elif words[0] == "*END":
-                net = None
-                section = None
-            elif net and section == "*CONN" and words[0] in ("*I", "*P"):
-                nets[net]["pins"].append(words[1])
-                pin_net[words[1]] = net
-            elif net and section == "*CAP" and len(words) == 4:
-                nets[net]["couplings"].append((words[1], words[2], float(words[3])))
-    if scale is None:
-        raise Unreadable(f"no *C_UNIT in {path}")
-
-    def name(key):
-        return names.get(key, key).replace("\\", "")
-
-    def owner(node):
-        return pin_net[node] if node in pin_net else node.split(":")[0]
-
-    result = {}
-    for key, data in nets.items():
-        for pin in data["pins"]:
-            instance, _, terminal = pin.rpartition(":")
-            match = re.fullmatch(r"u_pad_disc_(\d+)", name(instance))
-            if match and terminal == "p2c":
-                result[int(match.group(1))] = (key, data)
-    missing = [d for d in range(DISCRIMINATORS) if d not in result]
+def read_coupling(path):
+    """Capacitance and coupling to each other signal net, in fF, of the 36 nets, from the report of
+    measure_coupling.py."""
+    with open(path) as report_file:
+        report = json.load(report_file)
+    nets = report.get("nets", {})
+    missing = [d for d in range(DISCRIMINATORS) if str(d) not in nets]
     if missing:
-        raise Unreadable(f"no parasitics for the nets of disc{missing} in {path}")
-    own = {key: disc for disc, (key, _) in result.items()}
+        raise Unreadable(f"no coupling for disc{missing} in {path}")
+    unmeasured = [d for d in range(DISCRIMINATORS) if "total_ff" not in nets[str(d)]]
+    if unmeasured:
+        raise Unreadable(f"{path} could not measure the coupling of disc{unmeasured}: "
+                         f"{nets[str(unmeasured[0])].get('failures', ['no figure'])[0]}")
+    own = {nets[str(d)]["name"]: d for d in range(DISCRIMINATORS)}
     capacitance = {}
-    for disc, (key, data) in result.items():
-        others = {}
-        for first, second, value in data["couplings"]:
-            other = owner(second) if owner(first) == key else owner(first)
-            others[other] = others.get(other, 0.0) + value * scale
-        discriminators = {f"disc[{own[k]}]": v for k, v in others.items() if k in own}
-        switching = {name(k): v for k, v in others.items() if k not in own}
-        capacitance[disc] = {"total": data["total"] * scale, "discriminators": discriminators,
-                             "switching": switching}
-    if not any(data["couplings"] for data in nets.values()):
-        raise Unreadable(f"{path} holds no coupling capacitance")
+    for disc in range(DISCRIMINATORS):
+        entry = nets[str(disc)]
+        if entry["total_ff"] <= 0:
+            raise Unreadable(f"{path} gives disc[{disc}] no capacitance")
+        couplings = entry["coupling_ff"]
+        capacitance[disc] = {
+            "total": entry["total_ff"],
+            "discriminators": {f"disc[{own[k]}]": v for k, v in couplings.items() if k in own},
+            "switching": {k: v for k, v in couplings.items() if k not in own},
+        }
     return capacitance
 
 
@@ -271,7 +229,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--delays", action="append", required=True, metavar="CORNER=FILE",
                         help="delay report of measure_discriminator_delay.tcl at one corner")
-    parser.add_argument("--spef", required=True, help="parasitics of the routed layout, with coupling")
+    parser.add_argument("--coupling-report", required=True,
+                        help="capacitance and coupling of the 36 nets, written by measure_coupling.py")
     parser.add_argument("--coupling", type=float, required=True,
                         help="largest coupling to other nets, in percent of a net's capacitance")
     parser.add_argument("--slew", type=float, required=True,
@@ -357,13 +316,19 @@ def main():
                 raise Unreadable(f"no {corner} delay for disc{absent} in {path}")
         if sorted(delays) != ["fast", "slow"]:
             raise Unreadable(f"delays at {sorted(delays)}, the slow and fast corners are needed")
-        coupling = read_spef(args.spef)
     except (OSError, ValueError, IndexError, KeyError, AttributeError, Unreadable) as error:
         print(f"measure_discriminator_nets: FAIL cannot read the layout or the delays: {error!r}")
         return 1
 
-    # Smallest spacing of each net to other signal wires on the same layer
+    # A coupling report that cannot be read fails the coupling limit alone, so the other checks still report
     failures = []
+    try:
+        coupling = read_coupling(args.coupling_report)
+    except (OSError, ValueError, KeyError, TypeError, Unreadable) as error:
+        coupling = None
+        failures.append(f"no coupling figure: {error}")
+
+    # Smallest spacing of each net to other signal wires on the same layer
     header = f"{'disc':>4} {'net':10} {'rule':20} {'length um':>9} {'space um':>8} {'at taper':>8}  neighbour"
     for corner in delays:
         header += f" {corner + ' rise/fall ns':>20}"
@@ -421,24 +386,25 @@ def main():
     print(f"lengths: {min(all_lengths):.1f} to {max(all_lengths):.1f} um")
 
     # Coupling to every other signal net, against the net's own wire capacitance
-    print(f"{'disc':>4} {'wire fF':>8} {'to discriminators fF':>21} {'to other nets fF':>17} {'share':>7}  largest")
-    worst_share = (-1.0, None)
-    for disc in range(DISCRIMINATORS):
-        entry = coupling[disc]
-        to_disc = sum(entry["discriminators"].values())
-        to_other = sum(entry["switching"].values())
-        share = 100.0 * (to_disc + to_other) / entry["total"] if entry["total"] > 0 else math.inf
-        merged = {**entry["discriminators"], **entry["switching"]}
-        largest = max(merged, key=merged.get) if merged else "-"
-        largest_text = f"{largest} {merged[largest]:.3f} fF" if merged else "-"
-        print(f"{disc:>4} {entry['total']:8.2f} {to_disc:21.2f} {to_other:17.2f} {share:6.2f}%  {largest_text}")
-        if share > worst_share[0]:
-            worst_share = (share, disc)
-        if share > args.coupling:
-            failures.append(f"disc[{disc}] couples {share:.2f}% of its {entry['total']:.1f} fF to other nets "
-                            f"({to_disc:.2f} fF to discriminators, {to_other:.2f} fF to others, the largest "
-                            f"{largest_text}), limit {args.coupling:g}%")
-    print(f"largest coupling share: {worst_share[0]:.2f}% (disc[{worst_share[1]}]), limit {args.coupling:g}%")
+    if coupling is not None:
+        print(f"{'disc':>4} {'wire fF':>8} {'to discriminators fF':>21} {'to other nets fF':>17} {'share':>7}  largest")
+        worst_share = (-1.0, None)
+        for disc in range(DISCRIMINATORS):
+            entry = coupling[disc]
+            to_disc = sum(entry["discriminators"].values())
+            to_other = sum(entry["switching"].values())
+            share = 100.0 * (to_disc + to_other) / entry["total"] if entry["total"] > 0 else math.inf
+            merged = {**entry["discriminators"], **entry["switching"]}
+            largest = max(merged, key=merged.get) if merged else "-"
+            largest_text = f"{largest} {merged[largest]:.3f} fF" if merged else "-"
+            print(f"{disc:>4} {entry['total']:8.2f} {to_disc:21.2f} {to_other:17.2f} {share:6.2f}%  {largest_text}")
+            if share > worst_share[0]:
+                worst_share = (share, disc)
+            if share > args.coupling:
+                failures.append(f"disc[{disc}] couples {share:.2f}% of its {entry['total']:.1f} fF to other nets "
+                                f"({to_disc:.2f} fF to discriminators, {to_other:.2f} fF to others, the largest "
+                                f"{largest_text}), limit {args.coupling:g}%")
+        print(f"largest coupling share: {worst_share[0]:.2f}% (disc[{worst_share[1]}]), limit {args.coupling:g}%")
 
     # Slew at the corner block's pins, which turns coupling into push-out
     for corner, table in delays.items():
@@ -448,9 +414,10 @@ def main():
         if slews[slowest] > args.slew:
             failures.append(f"disc[{slowest}] reaches the corner block with a slew of {slews[slowest]:.4f} ns "
                             f"at the {corner} corner, more than {args.slew:g} ns")
-    push = max(sum({**coupling[d]["discriminators"], **coupling[d]["switching"]}.values()) / coupling[d]["total"]
-               * max(delays["slow"][d][4:6]) / 0.8 for d in range(DISCRIMINATORS))
-    print(f"largest push-out estimate at the slow corner: {1000 * push:.1f} ps")
+    if coupling is not None:
+        push = max(sum({**coupling[d]["discriminators"], **coupling[d]["switching"]}.values()) / coupling[d]["total"]
+                   * max(delays["slow"][d][4:6]) / 0.8 for d in range(DISCRIMINATORS))
+        print(f"largest push-out estimate at the slow corner: {1000 * push:.1f} ps")
 
     # Delay from the pad's input to the pin: spread, change from slow to fast, fall against rise
     for corner, table in delays.items():
