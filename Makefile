@@ -19,7 +19,7 @@ include tools/eco.mk
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff
 
-.PHONY: FORCE route release-1.0 handoff readme-pictures final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
+.PHONY: FORCE route release-1.0 release-1.1 handoff readme-pictures final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
 
 # Every landing, on a clean clone. Each step runs and is timed even when an earlier one failed.
 CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck floorcheck-case bist-sim bist-sim-fault xcheck
@@ -94,15 +94,20 @@ floorcheck-case: $(PLACED_DB)
 # project's own checks on the routed netlist and the pad list, the measurements of the routed chip
 # with their bad cases, the power of both heavy loads, the whole sign-off run and the hand-off views
 signoff:
-	@bash .ci/steps place place-check equiv-place floorcheck floorcheck-case route release-1.0 eco \
-		eco-final-checks eco-pad-list-check eco-pad-list-case eco-measure-dr8 eco-measure-dr9 \
-		eco-measure-utilization eco-check-signal-layers eco-measure-cases eco-power-loads eco-signoff-run \
-		eco-measure-margins handoff
+	@bash .ci/steps place place-check equiv-place floorcheck floorcheck-case route release-1.0 release-1.1 coupling-validate \
+		shield shield-final-checks shield-pad-list-check shield-pad-list-case shield-measure-dr8 \
+		shield-measure-dr9 shield-measure-utilization shield-check-signal-layers shield-measure-cases \
+		shield-power-loads shield-signoff-run shield-measure-margins handoff
 
 # Release 1.0's routed layout, rebuilt byte for byte: the checksums of route-21's DEF and netlist,
-# and its database as sign-off reads it, which the ECO's frozen check starts from
+# and its database as sign-off reads it, which the ECOs' frozen checks start from
 release-1.0: $(FINAL_ODB)
 	cd $(ORFS_RESULTS) && sha256sum -c $(PROJECT_DIR)/runs/release-1.0.sha256
+
+# Release 1.1's layout, rebuilt byte for byte: the checksums of eco-01's DEF, netlist and SPEF
+release-1.1:
+	$(MAKE) --no-print-directory eco
+	cd $(ECO_RESULTS) && sha256sum -c $(PROJECT_DIR)/runs/release-1.1.sha256
 
 # The layout checks, measurements, sign-off run and hand-off on the ECO's layout (release 1.1):
 # eco-STEP runs STEP with the ECO's files in place of the base flow's
@@ -114,9 +119,18 @@ ECO_LAYOUT = ORFS_RESULTS=$(ECO_RESULTS) FINAL_DEF=$(ECO_RESULTS)/6_final.def FI
 eco-%:
 	$(MAKE) --no-print-directory $* $(ECO_LAYOUT)
 
-# The hand-off views are written from the ECO's database
+# The same on the shielded layout (release 1.2): shield-STEP
+SHIELD_LAYOUT = ORFS_RESULTS=$(SHIELD_RESULTS) FINAL_DEF=$(SHIELD_RESULTS)/6_final.def FINAL_GDS=$(SHIELD_GDS) \
+	FINAL_ODB=$(SHIELD_ODB) FINAL_NETLIST=$(SHIELD_RESULTS)/6_final.v MEASURE_RESULTS=$(SHIELD_RESULTS) \
+	CONFIG=signoff/katydid_shield.toml POWER_CONFIG=signoff/katydid_shield.toml MEASURE_DIR=build/measure-shield \
+	MARGIN_SPEF=$(SIGNOFF_OUT)/katydid_shield/parasitics/slow_1p08V_125C.spef SCAN_SIM_DIR=build/scan-shield
+
+shield-%:
+	$(MAKE) --no-print-directory $* $(SHIELD_LAYOUT)
+
+# The hand-off views are written from the release's database
 handoff:
-	$(MAKE) --no-print-directory layout-handoff $(ECO_LAYOUT)
+	$(MAKE) --no-print-directory layout-handoff $(SHIELD_LAYOUT)
 
 # Clock tree, routing and the GDS with seal ring and fill, from the placed database
 route: $(PLACED_DB)
@@ -146,7 +160,7 @@ power-loads: $(FINAL_ODB)
 signoff-run: $(FINAL_ODB)
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/$(basename $(notdir $(CONFIG)))
 
-# The README's pictures of the ECO's routed layout: the whole chip and the discriminator wiring in
+# The README's pictures of release 1.2's routed layout: the whole chip and the discriminator wiring in
 # the gap at the corner block, drawn from the DEF by flow/picture.tcl
 README_PICTURES = doc/images/routed.png doc/images/discriminator_gap.png
 picture_routed = 
@@ -154,7 +168,7 @@ picture_discriminator_gap = PICTURE_AREA="310 310 1010 1010" PICTURE_LAYERS="Met
 
 readme-pictures:
 	$(foreach picture,routed discriminator_gap,cd $(PROJECT_DIR) && PICTURE_WIRES=1 \
-		PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=doc/images/$(picture).png PICTURE_WIDTH=800 \
+		PICTURE_DEF=$(SHIELD_RESULTS)/6_final.def PICTURE_PNG=doc/images/$(picture).png PICTURE_WIDTH=800 \
 		$(picture_$(picture)) QT_QPA_PLATFORM=offscreen openroad -threads 2 -gui flow/picture.tcl \
 		> build/picture_$(picture).log 2>&1 || exit 1;)
 

@@ -186,6 +186,33 @@ SIDE_LAYERS = {"west": {"released_across": "Metal3", "across": "Metal3", "pin": 
 # them, so that each run meets both through a single via.
 VIA_HALF = 300              # nm, a via's landing as an obstacle
 BRIDGE_RISE = 1000          # nm between the first segment and a Metal5 bridge, on Metal4
+BRIDGE_OFFSET = 700         # nm from the run to a bridge's riser, with shield walls
+
+# Shield walls: VSS wires on three layers half a track pitch off each run, along its whole length,
+# stitched by vias and joined to the core ring's VSS on TopMetal2 by spokes across the gap. The runs
+# lie on the middle layer.
+WALL_LAYERS = {"west": ["Metal2", "Metal3", "Metal4"], "south": ["Metal1", "Metal2", "Metal3"]}
+SPOKE_LAYER = {"west": "Metal5", "south": "Metal4"}
+ALONG = {"west": "Y", "south": "X"}          # the letter of a wire along the gap in a via's name
+ACROSS = {"west": "X", "south": "Y"}
+RING_VSS = {"west": 359080, "south": 359440}  # middle of the core ring's VSS on TopMetal2, across the gap
+WALL_EXTEND = 2000          # nm beyond each end of a run
+WALL_OWN_CLEARANCE = 600    # nm from every discriminator shape on the wall's layer
+WALL_OTHER_CLEARANCE = 800  # nm from every other drawn shape
+WALL_MIN_LENGTH = 1500      # nm, shorter pieces are dropped
+STITCH_PITCH = 5000         # nm between the vias that join a wall's layers
+SPOKE_PITCH = 60000         # nm between spokes along the gap
+SPOKE_CLEARANCE = 800       # nm from every other shape on the spoke's layer
+TOP_CLEARANCE = 3000        # nm from every TopMetal1 shape around the ring's via stack
+SHIELD_CLEARANCE = 500      # nm between a comb and a shield wall
+PIN_SITE_DEPTH = 24000      # nm of the gap kept for a pin's comb, with shield walls
+# With shield walls the load combs are guarded: the net's fingers alternate with VSS fingers, 0.24 um
+# apart, so that a comb loads its net densely and couples to nothing but VSS
+GUARD_PITCH = 880           # nm between the net's fingers
+GUARD_GAP = 440             # nm from a finger's end to the spine it does not join
+MIN_GUARD = 3000            # nm, shortest guarded comb
+GUARDED_FF_PER_UM = 0.2     # first guess for a guarded finger, before any extraction
+JUMPER_REACH = 12000        # nm from a guarded comb's back spine to the wall it may join
 
 
 def statement_points(statement):
@@ -259,6 +286,15 @@ def route(args, pads, nets, block_origin, frames):
                     statement_points(statement)[0] == layers["across"]
                     and not statement_points(statement)[2]
                     and {frame.uv(x, y)[1] for x, y in statement_points(statement)[1]} == {v_pad})]
+            if args.runs == "single" and not branch and anchor_end is not None:
+                # the released first segment may reach past the new track, across the higher nets'
+                # runs on the same layer: it is drawn again up to the track
+                keep = [statement for statement in keep if not (
+                    statement_points(statement)[0] == layers["across"]
+                    and not statement_points(statement)[2]
+                    and {frame.uv(x, y)[1] for x, y in statement_points(statement)[1]} == {v_pad}
+                    and min(frame.uv(x, y)[0] for x, y in statement_points(statement)[1]) >= inner + 1000)]
+                anchor_end = inner + 1000
             keep += branch
             info[disc] = {"keep": keep, "v_pad": v_pad, "v_pin": v_pin, "anchor_end": anchor_end,
                           "pin_entry": pin_entry, "branch": bool(branch)}
@@ -291,13 +327,17 @@ def route(args, pads, nets, block_origin, frames):
             def via(layer, pu, pv, name):
                 statements.append("NEW %s ( %d %d ) %s" % (layer, *frame.point(pu, pv), name))
 
-            run_layer, run_via = layers["runs"][disc % 2]
+            run_layer, run_via = layers["runs"][disc % 2] if args.runs == "alternate" else (layers["across"], None)
             # The scan gate's input would see the whole net's Metal2 to Metal4 while those layers are
             # etched, and the pad's output counts no diffusion: the first segment reaches the gate's
             # branch over a Metal5 bridge, from half a track beyond its run to half a track beyond
             # the last track. The outermost run has no run between it and the branch.
             bridge_start = u + args.track_pitch // 2
             bridge_end = u_max + args.track_pitch // 2
+            if args.walls:
+                # the shield walls stand half a pitch off each run: the risers go between them
+                bridge_start = u + BRIDGE_OFFSET
+                bridge_end = u_max + args.track_pitch // 2 + BRIDGE_OFFSET + 100
             if entry["branch"] and bridge_start >= bridge_end:
                 path(layers["across"], (inner + 1000, v_pad), (entry["anchor_end"], v_pad))
             elif entry["branch"]:
@@ -312,10 +352,12 @@ def route(args, pads, nets, block_origin, frames):
                 path(layers["across"], (inner - 100, v_pad), (u, v_pad))    # from inside the pad's pin
             elif entry["anchor_end"] < u:
                 path(layers["across"], (entry["anchor_end"], v_pad), (u, v_pad))
-            via(layers["across"], u, v_pad, run_via)
+            if run_via:
+                via(layers["across"], u, v_pad, run_via)
             if v_pin != v_pad:
                 path(run_layer, (u, v_pad), (u, v_pin))
-            via(layers["pin"], u, v_pin, run_via)
+            if run_via:
+                via(layers["pin"], u, v_pin, run_via)
             path(layers["pin"], (u, v_pin), (entry["pin_entry"], v_pin))
             result[disc] = {"statements": statements, "u": u, "v_pad": v_pad, "v_pin": v_pin, "side": side}
     return result
@@ -377,6 +419,364 @@ def shapes_of(statements):
     return region_by_layer
 
 
+def merge_spans(spans):
+    merged = []
+    for low, high in sorted(spans):
+        if merged and low <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], high)
+        else:
+            merged.append([low, high])
+    return merged
+
+
+def plan_shields(args, routes, frames, everything_by_layer, new_by_net, block_box):
+    """VSS walls beside every run, their stitching vias and the spokes to the core ring. Returns the
+    SHIELD statements and the walls' shapes by layer."""
+    disc_by_layer = {}
+    for by_layer in new_by_net.values():
+        for layer, region in by_layer.items():
+            disc_by_layer.setdefault(layer, db.Region()).insert(region)
+    half = args.track_pitch // 2
+    statements, shapes = [], {}
+    summary = []
+    for side in ("west", "south"):
+        frame = frames[side]
+        wall_layers = WALL_LAYERS[side]
+        lines = {}
+        for disc, route_info in routes.items():
+            if route_info["side"] != side:
+                continue
+            v1, v2 = sorted((route_info["v_pad"], route_info["v_pin"]))
+            for u_wall in (route_info["u"] - half, route_info["u"] + half):
+                lines.setdefault(u_wall, []).append((v1 - WALL_EXTEND, v2 + WALL_EXTEND))
+        obstacles = {}
+        for layer in wall_layers + [SPOKE_LAYER[side], "Metal5"]:
+            region = disc_by_layer.get(layer, db.Region()).sized(WALL_OWN_CLEARANCE)
+            region += everything_by_layer.get(layer, db.Region()).sized(WALL_OTHER_CLEARANCE)
+            region.insert(block_box.enlarged(WALL_OTHER_CLEARANCE, WALL_OTHER_CLEARANCE))
+            obstacles[layer] = region.merged()
+
+        # wall pieces: a line is cut wherever anything comes within its clearance across its width
+        pieces = {layer: [] for layer in wall_layers}
+        for layer in wall_layers:
+            for u_wall, spans in sorted(lines.items()):
+                for v1, v2 in merge_spans(spans):
+                    strip = db.Region(frame.box(u_wall - HALF_WIDTH, v1, u_wall + HALF_WIDTH, v2))
+                    cuts = []
+                    for polygon in (obstacles[layer] & strip).each():
+                        box = polygon.bbox()
+                        low = frame.uv(box.left, box.bottom)[1]
+                        high = frame.uv(box.right, box.top)[1]
+                        cuts.append((min(low, high), max(low, high)))
+                    start = v1
+                    for low, high in merge_spans(cuts) + [[v2, v2]]:
+                        if low - start >= WALL_MIN_LENGTH:
+                            pieces[layer].append((u_wall, start, low))
+                        start = max(start, high)
+
+        # stitches between neighbouring layers of a wall
+        parent = {}
+
+        def find(node):
+            while parent.setdefault(node, node) != node:
+                node = parent[node]
+            return node
+
+        def join(first, second):
+            parent[find(first)] = find(second)
+
+        vias = []
+        # the walls of the other edge cross these below the corner block
+        corner_end = (block_box.bottom if side == "west" else block_box.left) + 1000
+        for lower, upper in zip(wall_layers, wall_layers[1:]):
+            name = f"Via{lower[len('Metal'):]}_{ALONG[side]}{ALONG[side]}"
+            for i, (u_low, a1, a2) in enumerate(pieces[lower]):
+                for j, (u_high, b1, b2) in enumerate(pieces[upper]):
+                    if u_low != u_high or min(a2, b2) - max(a1, b1) < 1000:
+                        continue
+                    v = max(a1, b1) + 500
+                    while v <= min(a2, b2) - 500:
+                        if v >= corner_end:
+                            vias.append((name, u_low, v))
+                            join((lower, i), (upper, j))
+                        v += STITCH_PITCH
+
+        # spokes across the gap on the layer above the walls, each joined to the ring's VSS
+        top = wall_layers[-1]
+        spoke_layer = SPOKE_LAYER[side]
+        ring_u = RING_VSS[side]
+        spoke_via = f"Via{top[len('Metal'):]}_{ALONG[side]}{ACROSS[side]}"
+        top_metal = everything_by_layer.get("TopMetal1", db.Region())
+        crossed = set()
+        spokes = []
+
+        def try_spoke(v_wanted):
+            for shift in [0] + [sign * step * 1000 for step in range(1, 21) for sign in (1, -1)]:
+                v = (v_wanted + shift) // 10 * 10
+                if v < corner_end or any(abs(v - other) < 4000 for other, _, _ in spokes):
+                    continue
+                present = [(i, u) for i, (u, v1, v2) in enumerate(pieces[top]) if v1 + 400 <= v <= v2 - 400]
+                if not present:
+                    continue
+                u1 = min([ring_u] + [u for _, u in present]) - 300
+                u2 = max([ring_u] + [u for _, u in present]) + 300
+                spoke = db.Region(frame.box(u1, v - HALF_WIDTH, u2, v + HALF_WIDTH))
+                stack = db.Region(frame.box(ring_u - 950, v - 950, ring_u + 950, v + 3750))
+                if not (obstacles[spoke_layer] & spoke.sized(SPOKE_CLEARANCE - WALL_OTHER_CLEARANCE)).is_empty():
+                    continue
+                if not (top_metal & stack.sized(TOP_CLEARANCE)).is_empty():
+                    continue
+                if spoke_layer != "Metal5" and not (obstacles["Metal5"] & stack).is_empty():
+                    continue
+                return v, u1, u2, present
+            return None
+
+        v_all = [v for _, v1, v2 in pieces[top] for v in (v1, v2)]
+        wanted = list(range(min(v_all) + SPOKE_PITCH // 2, max(v_all), SPOKE_PITCH)) if v_all else []
+        while True:
+            for v_wanted in wanted:
+                found = try_spoke(v_wanted)
+                if found:
+                    v, u1, u2, present = found
+                    spokes.append((v, u1, u2))
+                    for i, u in present:
+                        vias.append((spoke_via, u, v))
+                        join((top, i), "ring")
+                        crossed.add(i)
+            missing = [i for i in range(len(pieces[top])) if i not in crossed]
+            wanted = [(pieces[top][i][1] + pieces[top][i][2]) // 2 for i in missing]
+            if not missing or len(spokes) > 400:
+                break
+            before = len(crossed)
+            for v_wanted in wanted:
+                found = try_spoke(v_wanted)
+                if found:
+                    v, u1, u2, present = found
+                    spokes.append((v, u1, u2))
+                    for i, u in present:
+                        vias.append((spoke_via, u, v))
+                        join((top, i), "ring")
+                        crossed.add(i)
+            if len(crossed) == before:
+                break
+            wanted = []
+
+        # what does not reach the ring is left out
+        kept = {layer: [] for layer in wall_layers}
+        dropped = 0
+        for layer in wall_layers:
+            for i, piece in enumerate(pieces[layer]):
+                if find((layer, i)) == find("ring"):
+                    kept[layer].append(piece)
+                else:
+                    dropped += 1
+        for layer in wall_layers:
+            for u, v1, v2 in kept[layer]:
+                box = frame.box(u - HALF_WIDTH, v1, u + HALF_WIDTH, v2)
+                statements.append(f"SWIRE {layer} {box.left} {box.bottom} {box.right} {box.top}")
+                shapes.setdefault(layer, db.Region()).insert(box)
+        kept_vias = [(name, u, v) for name, u, v in vias
+                     if any(p[0] == u and p[1] <= v <= p[2] for layer in wall_layers for p in kept[layer])]
+        for name, u, v in kept_vias:
+            x, y = frame.point(u, v)
+            statements.append(f"SVIA {name} {x} {y}")
+        for v, u1, u2 in spokes:
+            box = frame.box(u1, v - HALF_WIDTH, u2, v + HALF_WIDTH)
+            statements.append(f"SWIRE {spoke_layer} {box.left} {box.bottom} {box.right} {box.top}")
+            shapes.setdefault(spoke_layer, db.Region()).insert(box)
+            x, y = frame.point(ring_u, v)
+            if spoke_layer != "Metal5":
+                statements.append(f"SVIA Via{spoke_layer[len('Metal'):]}_{ACROSS[side]}{ACROSS[side]} {x} {y}")
+            statements.append(f"SVIA TopVia1EWNS {x} {y}")
+            box = frame.box(ring_u - 950, v - 950, ring_u + 950, v + 3750)
+            statements.append(f"SWIRE TopMetal1 {box.left} {box.bottom} {box.right} {box.top}")
+            shapes.setdefault("TopMetal1", db.Region()).insert(box)
+            shapes.setdefault("Metal5", db.Region()).insert(frame.box(ring_u - 310, v - 310, ring_u + 310, v + 310))
+            x, y = frame.point(ring_u, v + 2800)
+            statements.append(f"SVIA TopVia2EWNS {x} {y}")
+        wall_um = sum(v2 - v1 for layer in wall_layers for _, v1, v2 in kept[layer]) / 1000.0
+        summary.append(f"{side}: {sum(len(kept[layer]) for layer in wall_layers)} wall pieces, {wall_um:.0f} um, "
+                       f"{len(kept_vias)} vias, {len(spokes)} spokes, {dropped} pieces left out")
+    for line in summary:
+        print(f"disc_load: shields {line}")
+    return statements, shapes
+
+
+def find_jumper(guard, frame, layer, back_u, lo_v, hi_v):
+    """A short wire on a wall's layer from a guarded comb's back spine to the nearest wall."""
+    walls = guard["shields"].get(layer, db.Region())
+    others = guard["everything"].get(layer, db.Region()).dup()
+    for by_layer in guard["new_by_net"].values():
+        if layer in by_layer:
+            others += by_layer[layer]
+    others += guard["obstacles"].get(layer, db.Region())
+    for v_spoke in range(lo_v, hi_v + 1, GUARD_PITCH):
+        for reach in range(1000, JUMPER_REACH + 1, 250):
+            for way in (+1, -1):
+                end = back_u + way * reach
+                probe = db.Region(frame.box(end - 50, v_spoke - 300, end + 50, v_spoke + 300))
+                touched = (walls & probe).merged()
+                if touched.is_empty() or touched.area() != probe.area():
+                    continue
+                u1, u2 = sorted((back_u, end))
+                path = db.Region(frame.box(u1 - 150, v_spoke - HALF_WIDTH, u2 + 150, v_spoke + HALF_WIDTH))
+                if not (others & path.sized(SPOKE_CLEARANCE)).is_empty():
+                    continue
+                return v_spoke, u1 - 150, u2 + 150, layer
+    return None
+
+
+def guarded_comb(disc, side, frame, layer, line_v, band, spine_u, direction, u_limits, free, needed, guard):
+    """A load comb whose fingers alternate with VSS fingers, on each side of the site's line: the
+    net's spine, its fingers, and a VSS back spine at the far end joined to the core ring by a spoke.
+    Returns the length of the net's wire added."""
+    added = 0
+    spoke_layer = SPOKE_LAYER[side]
+    ring_u = RING_VSS[side]
+    number = int(layer[len("Metal"):])
+    for sign in (+1, -1):
+        if added >= needed:
+            break
+        count = 0
+        while True:
+            v = line_v + sign * (count + 1) * GUARD_PITCH
+            if v - HALF_WIDTH < band[0] or v + HALF_WIDTH > band[1]:
+                break
+            low, high = sorted((line_v, v))
+            if not free(spine_u - HALF_WIDTH, low - HALF_WIDTH, spine_u + HALF_WIDTH, high + HALF_WIDTH):
+                break
+            count += 1
+        best = None
+        for fingers in sorted({count, count * 3 // 4, count // 2, count // 4} - {0}, reverse=True):
+            v_first = line_v + sign * GUARD_PITCH // 2
+            v_last = line_v + sign * fingers * GUARD_PITCH
+            low, high = sorted((v_first, v_last))
+            far = u_limits[1] if direction > 0 else u_limits[0]
+
+            def clear(length):
+                u1, u2 = sorted((spine_u - direction * HALF_WIDTH, spine_u + direction * (length + HALF_WIDTH)))
+                return free(u1, low - HALF_WIDTH, u2, high + HALF_WIDTH)
+            if not clear(MIN_GUARD):
+                continue
+            short, long = MIN_GUARD, abs(far - spine_u)
+            while long - short > 100:
+                middle = (short + long) // 2
+                if clear(middle):
+                    short = middle
+                else:
+                    long = middle
+            length = short // GRID_STEP * GRID_STEP
+            if best is None or fingers * length > best[0] * best[1]:
+                best = (fingers, length)
+        if best is None:
+            continue
+        fingers, length = best
+        finger_length = length - GUARD_GAP
+        per_finger = finger_length + GUARD_PITCH
+        fingers = min(fingers, max(1, -(-int(needed - added) // per_finger)))
+        back_u = spine_u + direction * length
+        v_first = line_v + sign * GUARD_PITCH // 2
+        v_last = line_v + sign * fingers * GUARD_PITCH
+        vss_last = line_v + sign * (fingers * GUARD_PITCH - GUARD_PITCH // 2)
+
+        # the VSS spoke from the back spine to the ring, on a free line along the back spine
+        spoke = None
+        obstacles = db.Region()
+        for region in (guard["everything"].get(spoke_layer), guard["shields"].get(spoke_layer),
+                       guard["obstacles"].get(spoke_layer)):
+            if region is not None:
+                obstacles += region
+        for by_layer in guard["new_by_net"].values():
+            if spoke_layer in by_layer:
+                obstacles += by_layer[spoke_layer]
+        top_metal = guard["everything"].get("TopMetal1", db.Region()) + guard["shields"].get("TopMetal1", db.Region()) \
+            + guard["obstacles"].get("TopMetal1", db.Region())
+        upper = guard["everything"].get("Metal5", db.Region()) + guard["shields"].get("Metal5", db.Region()) \
+            + guard["obstacles"].get("Metal5", db.Region())
+        lo_v, hi_v = sorted((v_first, vss_last))
+
+        # first choice: a jumper one layer up onto the nearest wall
+        jumper = None
+        for jumper_layer in (f"Metal{number + 1}", f"Metal{number - 1}"):
+            if jumper_layer not in WALL_LAYERS[side]:
+                continue
+            jumper = find_jumper(guard, frame, jumper_layer, back_u, lo_v, hi_v)
+            if jumper:
+                break
+        for v_spoke in ([] if jumper else range(lo_v, hi_v + 1, GUARD_PITCH)):
+            u1, u2 = sorted((back_u, ring_u))
+            line = db.Region(frame.box(u1 - 300, v_spoke - HALF_WIDTH, u2 + 300, v_spoke + HALF_WIDTH))
+            if not (obstacles & line.sized(SPOKE_CLEARANCE)).is_empty():
+                continue
+            stack = db.Region(frame.box(ring_u - 950, v_spoke - 950, ring_u + 950, v_spoke + 3750))
+            if not (top_metal & stack.sized(TOP_CLEARANCE)).is_empty():
+                continue
+            if spoke_layer != "Metal5" and not (upper & stack.sized(SPOKE_CLEARANCE)).is_empty():
+                continue
+            spoke = (v_spoke, u1 - 300, u2 + 300)
+            break
+        if spoke is None and jumper is None:
+            continue
+
+        # the net's spine and fingers
+        spine_low, spine_high = sorted((line_v, v_last))
+        guard["combs"][disc].append("NEW %s ( %d %d ) ( %d %d )" % (layer, *frame.point(spine_u, spine_low),
+                                                                     *frame.point(spine_u, spine_high)))
+        added += spine_high - spine_low
+        for index in range(1, fingers + 1):
+            v = line_v + sign * index * GUARD_PITCH
+            guard["combs"][disc].append("NEW %s ( %d %d ) ( %d %d )" % (
+                layer, *frame.point(spine_u, v), *frame.point(spine_u + direction * finger_length, v)))
+            added += finger_length
+
+        # VSS fingers, the back spine and the stack up to the spoke
+        statements = guard["statements"]
+        box = frame.box(back_u - HALF_WIDTH, min(v_first, vss_last) - HALF_WIDTH, back_u + HALF_WIDTH,
+                        max(v_first, vss_last) + HALF_WIDTH)
+        statements.append(f"SWIRE {layer} {box.left} {box.bottom} {box.right} {box.top}")
+        for index in range(fingers):
+            v = v_first + sign * index * GUARD_PITCH
+            u1, u2 = sorted((back_u, spine_u + direction * GUARD_GAP))
+            box = frame.box(u1, v - HALF_WIDTH, u2, v + HALF_WIDTH)
+            statements.append(f"SWIRE {layer} {box.left} {box.bottom} {box.right} {box.top}")
+        if jumper:
+            v_spoke, u1, u2, jumper_layer = jumper
+            x, y = frame.point(back_u, v_spoke)
+            level = min(number, int(jumper_layer[len("Metal"):]))
+            # both pads along the VSS finger, so that none reaches towards the net's own line
+            statements.append(f"SVIA Via{level}_{ACROSS[side]}{ACROSS[side]} {x} {y}")
+            box = frame.box(u1, v_spoke - HALF_WIDTH, u2, v_spoke + HALF_WIDTH)
+            statements.append(f"SWIRE {jumper_layer} {box.left} {box.bottom} {box.right} {box.top}")
+            guard["obstacles"].setdefault(jumper_layer, db.Region()).insert(box)
+            u1, u2 = sorted((spine_u, back_u))
+            guard["placed"].append(frame.box(u1 - HALF_WIDTH, min(line_v, v_last) - HALF_WIDTH, u2 + HALF_WIDTH,
+                                             max(line_v, v_last) + HALF_WIDTH))
+            continue
+        v_spoke, u1, u2 = spoke
+        x, y = frame.point(back_u, v_spoke)
+        for level in range(number, int(spoke_layer[len("Metal"):])):
+            letters = ACROSS[side] + ACROSS[side]
+            statements.append(f"SVIA Via{level}_{letters} {x} {y}")
+        box = frame.box(u1, v_spoke - HALF_WIDTH, u2, v_spoke + HALF_WIDTH)
+        statements.append(f"SWIRE {spoke_layer} {box.left} {box.bottom} {box.right} {box.top}")
+        guard["obstacles"].setdefault(spoke_layer, db.Region()).insert(box)
+        x, y = frame.point(ring_u, v_spoke)
+        if spoke_layer != "Metal5":
+            statements.append(f"SVIA Via{spoke_layer[len('Metal'):]}_{ACROSS[side]}{ACROSS[side]} {x} {y}")
+            guard["obstacles"].setdefault("Metal5", db.Region()).insert(frame.box(ring_u - 310, v_spoke - 310,
+                                                                                   ring_u + 310, v_spoke + 310))
+        statements.append(f"SVIA TopVia1EWNS {x} {y}")
+        box = frame.box(ring_u - 950, v_spoke - 950, ring_u + 950, v_spoke + 3750)
+        statements.append(f"SWIRE TopMetal1 {box.left} {box.bottom} {box.right} {box.top}")
+        guard["obstacles"].setdefault("TopMetal1", db.Region()).insert(box)
+        x, y = frame.point(ring_u, v_spoke + 2800)
+        statements.append(f"SVIA TopVia2EWNS {x} {y}")
+        u1, u2 = sorted((spine_u, back_u))
+        guard["placed"].append(frame.box(u1 - HALF_WIDTH, min(line_v, v_last) - HALF_WIDTH, u2 + HALF_WIDTH,
+                                         max(line_v, v_last) + HALF_WIDTH))
+    return added
+
+
 def plan(args):
     pads, nets, block_origin = read_def(args.def_path)
     layout = db.Layout()
@@ -429,13 +829,26 @@ def plan(args):
             for _, box, _ in statement_shapes(statement):
                 old.insert(box)
     everything = db.Region()
+    everything_by_layer = {}
     for layer_name, (layer, datatype) in LAYERS.items():
         index = layout.find_layer(layer, datatype)
         if index is None:
             continue
-        everything += db.Region(top.begin_shapes_rec_touching(index, gap.bbox().enlarged(CLEARANCE, CLEARANCE)))
+        found = db.Region(top.begin_shapes_rec_touching(index, gap.bbox().enlarged(CLEARANCE, CLEARANCE)))
+        everything_by_layer[layer_name] = (found - old.sized(400)).merged()
+        everything += found
     everything = (everything - old.sized(400)).merged()
+    # with shield walls, the supply straps on the top layers no longer keep combs away
+    comb_everything = db.Region()
+    for layer_name, region in everything_by_layer.items():
+        if not layer_name.startswith("Top"):
+            comb_everything += region
+    comb_everything.merge()
     new_by_net = {disc: shapes_of(routes[disc]["statements"]) for disc in routes}
+    shield_statements, shield_shapes = [], {}
+    if args.walls:
+        shield_statements, shield_shapes = plan_shields(args, routes, frames, everything_by_layer, new_by_net,
+                                                        block_box)
 
     placed = db.Region()
     report = []
@@ -445,8 +858,14 @@ def plan(args):
     for disc in nets:
         frame = frames[disc]
         v_pin = routes[disc]["v_pin"]
-        pin_sites[disc] = db.Region(frame.box(routes[disc]["u"], v_pin - args.pin_pitch // 2 + BAND_MARGIN,
+        site_u = routes[disc]["u"]
+        if args.walls:
+            # the runs spread over the whole gap, so a pin's site must leave room for the pads beside it
+            site_u = max(site_u, gap_end - PIN_SITE_DEPTH)
+        pin_sites[disc] = db.Region(frame.box(site_u, v_pin - args.pin_pitch // 2 + BAND_MARGIN,
                                               gap_end, v_pin + args.pin_pitch // 2 - BAND_MARGIN))
+    guard = {"statements": shield_statements, "obstacles": {}, "combs": combs, "placed": [],
+             "everything": everything_by_layer, "new_by_net": new_by_net, "shields": shield_shapes}
     for disc in sorted(nets, key=lambda d: totals[nets[d]["name"]]):
         name = nets[disc]["name"]
         frame = frames[disc]
@@ -459,7 +878,7 @@ def plan(args):
         rate_route = args.route_ff_per_um
         routed = totals[name] + rate_route * length_change / 1000.0
         ff_per_um, base = calibration.get(name, (None, routed))
-        ff_per_um = ff_per_um or DEFAULT_FF_PER_UM
+        ff_per_um = ff_per_um or (GUARDED_FF_PER_UM if args.walls else DEFAULT_FF_PER_UM)
         need = args.target - base
         if need < args.least:
             report.append((disc, name, totals[name], base, 0.0, 0.0, 0, 0.0, "at or above the target"))
@@ -475,7 +894,7 @@ def plan(args):
         v_all = [pad_v, pad_v + pad_width, v_pin - args.pin_pitch, v_pin + args.pin_pitch]
         window = db.Region(frame.box(inner - 2 * CLEARANCE, min(v_all) - 2 * CLEARANCE,
                                      gap_end + 2 * CLEARANCE, max(v_all) + 2 * CLEARANCE))
-        base_blocked = (everything & window).sized(CLEARANCE)
+        base_blocked = ((comb_everything if args.walls else everything) & window).sized(CLEARANCE)
         own_by_layer = {}
         for other, by_layer in new_by_net.items():
             for shape_layer, region in by_layer.items():
@@ -487,6 +906,11 @@ def plan(args):
                 else:
                     own_by_layer[shape_layer] = local
         base_blocked.insert(block_box.enlarged(BLOCK_CLEARANCE, BLOCK_CLEARANCE))
+        for shield_layer in {SIDE_LAYERS[side]["across"], SIDE_LAYERS[side]["pin"]}:
+            if shield_layer in shield_shapes:
+                base_blocked += (shield_shapes[shield_layer] & window).sized(SHIELD_CLEARANCE)
+        for guard_box in guard["placed"]:
+            base_blocked.insert(guard_box.enlarged(CLEARANCE, CLEARANCE))
         for other, site in pin_sites.items():
             if other != disc:
                 base_blocked += (site & window).sized(CLEARANCE)
@@ -520,6 +944,26 @@ def plan(args):
                     break
             if spine_u is None:
                 continue
+            if args.walls:
+                before = len(guard["placed"])
+                added += guarded_comb(disc, side, frame, site_layer, line_v, (v_low, v_high), spine_u, direction,
+                                      u_limits, free, length_needed - added, guard)
+                if added >= length_needed:
+                    continue
+                # where no guarded comb joins VSS, plain fingers take the rest of the site
+                for guard_box in guard["placed"][before:]:
+                    blocked.insert(guard_box.enlarged(OWN_CLEARANCE, OWN_CLEARANCE))
+                blocked.merge()
+                spine_u = None
+                for u in spine_places:
+                    if own_line.interacting(db.Region(frame.box(u - HALF_WIDTH, line_v - HALF_WIDTH,
+                                                                u + HALF_WIDTH, line_v + HALF_WIDTH))).is_empty():
+                        continue
+                    if free(u - HALF_WIDTH, line_v - 3 * HALF_WIDTH, u + HALF_WIDTH, line_v + 3 * HALF_WIDTH):
+                        spine_u = u
+                        break
+                if spine_u is None:
+                    continue
             fingers = []
             spine_low, spine_high = line_v, line_v
             reach = {+1: True, -1: True}
@@ -586,6 +1030,10 @@ def plan(args):
             handle.write("COMB\n")
             for statement in combs[disc]:
                 handle.write(statement + "\n")
+        if shield_statements:
+            handle.write("SHIELD VSS\n")
+            for statement in shield_statements:
+                handle.write(statement + "\n")
     with open(args.report, "w") as handle:
         handle.write(f"# target {args.target} fF of net capacitance, pitch {args.pitch / 1000} um, "
                      f"written by flow/disc_load.py plan\n")
@@ -593,7 +1041,7 @@ def plan(args):
         for disc, name, total, base, need, ff, count, length, note in sorted(report):
             handle.write(f"{disc} {name} {total:.2f} {base:.2f} {need:.2f} {ff:.4f} {count} {length:.1f} {note}\n")
     short_nets = [row for row in report if row[8] and row[8] != "at or above the target"]
-    print(f"disc_load: 36 nets rerouted, combs on {sum(1 for row in report if row[6])} nets, "
+    print(f"disc_load: 36 nets rerouted, combs on {sum(1 for disc in combs if combs[disc])} nets, "
           f"{sum(row[7] for row in report):.0f} um of comb; {len(short_nets)} nets short of space")
     for row in short_nets:
         print(f"disc_load: disc[{row[0]}] {row[8]}")
@@ -656,6 +1104,9 @@ def main():
     p.add_argument("--track-margin", type=int, default=2600, help="runs' distance from the core, nm")
     p.add_argument("--pad-pin-middle", type=int, default=39975, help="middle of the pad's output pin, nm")
     p.add_argument("--keep-routes", action="store_true", help="keep the released routing, add combs only")
+    p.add_argument("--runs", choices=["alternate", "single"], default="alternate",
+                   help="runs on two layers by turns, or on the layer of the pad's first segment")
+    p.add_argument("--walls", action="store_true", help="VSS shield walls beside every run")
     p.add_argument("--route-ff-per-um", type=float, default=0.08, help="capacitance of a routed wire, fF/um")
     p.add_argument("--output", required=True)
     p.add_argument("--report", required=True)

@@ -29,9 +29,12 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # The routing file: "NET name ..." opens a net, "COMB" starts its load wires, and each other line
-# is a DEF routing statement.
+# is a DEF routing statement. "SHIELD net" starts the shield walls of that supply net, as boxes
+# (SWIRE layer x1 y1 x2 y2) and vias (SVIA name x y).
 set routing [dict create]
 set order {}
+set shield_net ""
+set shields {}
 set handle [open $::env(ECO_ROUTING)]
 while {[gets $handle line] >= 0} {
   set line [string trim $line]
@@ -47,7 +50,12 @@ while {[gets $handle line] >= 0} {
     set part route
   } elseif {[lindex $words 0] eq "COMB"} {
     set part comb
-  } elseif {[lindex $words 0] eq "NEW"} {
+  } elseif {[lindex $words 0] eq "SHIELD"} {
+    set shield_net [lindex $words 1]
+    set part shield
+  } elseif {[lindex $words 0] in {SWIRE SVIA} && $part eq "shield"} {
+    lappend shields $words
+  } elseif {[lindex $words 0] eq "NEW" && $part ne "shield"} {
     dict lappend routing $net_name,$part $words
   } else {
     eco_fail "unread line in $::env(ECO_ROUTING): $line"
@@ -124,6 +132,31 @@ proc extract_discriminators {file} {
     lappend nets [get_nets $net_name]
   }
   write_spef -nets $nets $file
+}
+
+# Shield walls go in first, so that both extractions see them
+if {$shield_net ne ""} {
+  set net [$block findNet $shield_net]
+  if {$net eq "NULL" || $net eq ""} {
+    eco_fail "no supply net $shield_net"
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach words $shields {
+    if {[lindex $words 0] eq "SWIRE"} {
+      set layer [$tech findLayer [lindex $words 1]]
+      if {$layer eq "NULL" || $layer eq ""} {
+        eco_fail "no layer [lindex $words 1]"
+      }
+      odb::dbSBox_create $swire $layer {*}[lrange $words 2 5] STRIPE
+    } else {
+      set via [$tech findVia [lindex $words 1]]
+      if {$via eq "NULL" || $via eq ""} {
+        eco_fail "no via [lindex $words 1]"
+      }
+      odb::dbSBox_create $swire $via {*}[lrange $words 2 3] STRIPE
+    }
+  }
+  puts "eco_disc_load: [llength $shields] shield shapes on $shield_net"
 }
 
 # The runs alone, then with the combs, each extracted

@@ -1,0 +1,23 @@
+# Release 1.2: release 1.0's routed layout with the discriminator nets between VSS shield walls
+# (tools/eco.mk, make shield). The same locked limits and design settings as releases 1.0 and 1.1.
+include = "signoff/katydid.common.toml"
+
+[files]
+synth = "build/flow/synth/katydid.v"
+odb = "build/shield/final/katydid.odb"
+gds = "build/shield/gds/katydid.gds"
+
+# The ECO rewires the 36 discriminator nets and adds VSS walls beside them, joined to the core
+# ring through TopVia1, TopMetal1 and TopVia2; the ring itself on TopMetal2 stays
+[frozen]
+start = "build/flow/final/katydid.odb"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopMetal2"]
+reason = "a metal-only change of the discriminator nets' wiring and their VSS shields in the gap between the pad ring and the core"
+
+# the heavier of the two loads: the saturating burst against the parallel March C-, each over its
+# own window (measure-01)
+[power]
+workload = "test=workload"
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
