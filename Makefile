@@ -162,12 +162,13 @@ signoff-run: $(FINAL_ODB)
 
 # The README's pictures of release 1.2's routed layout: the whole chip and the discriminator wiring in
 # the gap at the corner block, drawn from the DEF by flow/picture.tcl
-README_PICTURES = doc/images/routed.png doc/images/discriminator_gap.png
+README_PICTURES = doc/images/routed.png doc/images/discriminator_gap.png doc/images/discriminator_walls.png
 picture_routed = 
 picture_discriminator_gap = PICTURE_AREA="310 310 1010 1010" PICTURE_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5"
+picture_discriminator_walls = PICTURE_AREA="318 900 372 940" PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" PICTURE_SUPPLY=1
 
 readme-pictures:
-	$(foreach picture,routed discriminator_gap,cd $(PROJECT_DIR) && PICTURE_WIRES=1 \
+	$(foreach picture,routed discriminator_gap discriminator_walls,cd $(PROJECT_DIR) && PICTURE_WIRES=1 \
 		PICTURE_DEF=$(SHIELD_RESULTS)/6_final.def PICTURE_PNG=doc/images/$(picture).png PICTURE_WIDTH=800 \
 		$(picture_$(picture)) QT_QPA_PLATFORM=offscreen openroad -threads 2 -gui flow/picture.tcl \
 		> build/picture_$(picture).log 2>&1 || exit 1;)

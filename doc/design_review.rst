@@ -5,7 +5,9 @@ Katydid-TDC design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. The time base and
 ordering were reviewed again after they changed, which gave the cases R2-1 to
-R2-6. The cases R3-1 to R3-7 were found while the units were built. Every case
+R2-6. The cases R3-1 to R3-7 were found while the units were built. R4-1 was found
+by measuring release 1.1, and R4-2 to R4-6 by reviewing the plan of its fix (the
+discriminator wiring of release 1.2) in the same way before it was adopted. Every case
 below was fixed in the plan, except where the table gives the reason, and the
 last column names the testbench run or layout check that covers it.
 
@@ -213,6 +215,70 @@ last column names the testbench run or layout check that covers it.
      - No hardware fix (frames carry no check bits). The host keeps the ring
        idle around a reset of any chip.
      - None. The rule is stated in the interface.
+   * - R4-1
+     - high
+     - ``disc[16]`` and ``disc[17]`` fire on the same pulse. In release 1.1 their
+       runs lie 2.4 µm apart on neighbouring layers for about 700 µm, and runs on
+       one layer 4.8 µm apart. By field solution the long nets couple up to 46%
+       of C to other signal nets (``disc[14]``, 10 fF to ``disc[15]`` alone),
+       and release 1.0 up to 42%. At 20% and 0.189 ns of slew an edge moves by
+       about 47 ps, against 12.5 ps. The extraction reported 0.00% because the
+       kit's rules book every coupling beyond 0.42 µm, and between layers, to
+       ground.
+     - Coupling measured by a validated field solution section by section along
+       every wire. Release 1.2: each run between VSS walls on three layers, load
+       combs whose fingers alternate with VSS fingers.
+     - coupling-01, shield-01, ``make measure-dr9``
+   * - R4-2
+     - high
+     - The walls add capacitance: at a 2.96 µm track pitch a long run carries
+       about 0.105 fF/µm, so ``disc[17]`` and ``disc[35]`` come near 100 fF,
+       and a pad slew of 1 to 2 ps per fF above 85 fF would put them at 0.204
+       to 0.219 ns against 0.2 ns.
+     - Tracks spread over the whole gap (2.96 µm pitch), walls on three layers
+       only. Stepping the runs outward to a 4.7 µm pitch was not taken: timed
+       on the extraction the slew is 0.1935 ns at 96 fF. On the field
+       solution's capacitance it would be 0.2001 ns, so this margin rests on the
+       extraction (listed open).
+     - ``make measure-dr9``, shield-01
+   * - R4-3
+     - medium
+     - The pad loads may differ by 38 fF at most (32.5 ps at 0.85 ps per fF),
+       and the wires' own delay changes between corners as well. Combs of the
+       net's own wire at 1.68 µm had no room for ``disc[2]`` and ``disc[20]``,
+       which came out at 49 and 24 fF against 96 fF, a spread of 50 ps (first
+       attempt).
+     - Guarded combs (net fingers between VSS fingers 0.24 µm away) load a net
+       about three times as densely, so every net reaches 88 fF or its run's
+       own load, ``disc[1]`` aside (64 fF). Delay change spread 23.6 / 24.7 ps
+       on the extraction; 31.9 / 33.7 ps on the field solution's capacitance
+       (listed open).
+     - ``make measure-dr9``, shield-01
+   * - R4-4
+     - medium
+     - Stitching vias on the 0.2 µm walls: a via in a wall's cut would short VSS
+       to a crossing net or float, and a stub left beyond a cut floats. A Via1
+       cut in a bare 0.16 µm Metal1 wall would miss its enclosure.
+     - Vias only where two layers' kept pieces overlap, 0.5 µm inside both;
+       pieces under 1.5 µm or reaching no spoke are left out; every via is the
+       kit's cell with its own landings. No stitch in the corner square where
+       the walls of both edges cross.
+     - DRC and LVS of the sign-off run, signoff-08
+   * - R4-5
+     - medium
+     - Most of a net's C is now to VSS 1.3 µm away, so a bounce of the core's
+       VSS during an edge moves it by about 1.8 ps per 10 mV, which the
+       specification does not budget.
+     - None in this release. The walls join the core ring on TopMetal2 every
+       60 µm; the bounce at the spokes was not measured. Listed as open.
+     - None
+   * - R4-6
+     - low
+     - The south spokes on Metal4 need a Via4 and a Metal5 landing under
+       TopVia1, and a TopVia2 needs a TopMetal1 pad of 1.9 µm.
+     - Built so: Via4, TopVia1 and a 1.9 by 4.7 µm TopMetal1 pad with TopVia2
+       2.8 µm from TopVia1.
+     - DRC of the sign-off run, signoff-08
 
 Nothing in the requirements was eased. DR-1 stays open as a conflict between two
 requirements.

@@ -148,7 +148,9 @@ match. The specification (Budgets and margins, Discriminator nets) derives what 
 cannot remove and sets the limits: coupling to other nets, slew at the block's
 pin, the change of delay between the slow and fast corners, and the difference of
 fall and rise delay. After routing, ``make measure-dr9`` holds the 36 nets to these
-limits with the flow's extraction and the delays at both corners.
+limits: the coupling by a field solution of the wiring's cross-sections
+(``make measure-coupling``, runs/coupling-01.rst), the slew and delays by timing at
+both corners on the flow's extraction.
 
 In test mode ``disc[9]`` to ``disc[16]`` also feed scan-in 0 to 7 and ``disc[17]``
 scan enable, each through an AND gate with ``test_mode`` and six hold delay cells
@@ -179,14 +181,32 @@ rewires the 36 nets in the gap by a scripted ECO on release 1.0's routed databas
   Metal5 bridge, so that each gate's input sees only its own branch while Metal2 to
   Metal4 are etched (the pad's output pin carries no diffusion area in its LEF).
 
-With the loads matched the delay change spreads 16.0 ps (rise) and 16.7 ps (fall)
-over the 36 nets, against 32.5 ps. The extraction reports no coupling between the
-discriminator nets: runs on one layer stand 4.8 µm apart, beyond the extraction
-tables' last spacing of 2.52 µm, and it gives none between runs on neighbouring
-layers 2.4 µm apart or at single crossings. Coupling at those distances is real but
-not seen by the project's check; release 1.0's router-placed runs, mostly more than
-2.52 µm apart, had the same blind spot.
+With the loads matched the delay change spread 16.0 ps (rise) and 16.7 ps (fall)
+over the 36 nets. But by field solution the runs of release 1.1 coupled up to 46%
+of a net's C to the runs beside them (release 1.0 up to 42%), which its extraction
+booked to ground (coupling-01).
 
+Release 1.2 rewires the nets again by the same path (``make shield``,
+runs/shield-01.rst):
+
+* Each run lies on the layer of the pad's first segment and of the pin, Metal3 on
+  the west edge and Metal2 on the south edge, in release 1.1's track order at a
+  pitch of 2.96 µm, so that the 16 tracks of an edge fill the gap.
+* VSS walls on the run's layer and the layers above and below stand 1.48 µm off
+  both sides of every run. They are stitched by vias every 5 µm and joined to the
+  core ring's VSS strap on TopMetal2 by spokes every 60 µm (Metal5 on the west edge,
+  Metal4 on the south edge) through TopVia1, a TopMetal1 pad and TopVia2.
+* Guarded load combs beside pads and pins, with the net's fingers between VSS
+  fingers 0.24 µm away, bring the short nets to 88 fF. ``disc[1]``, at the corner,
+  reaches 64 fF; the longest nets carry up to 96 fF of their own.
+
+Coupling is then at most 2.05% (``disc[16]``), the slew 0.1935 ns, the delay change
+spreads 23.6 ps (rise) and 24.7 ps (fall), and fall less rise 3.5 ps. The field
+solution gives the short nets about 11% less capacitance than the extraction and
+the long ones up to 6% more. With its capacitance in place of the extraction's, the
+slew of ``disc[17]`` would be 0.2001 ns and the fall spread 33.7 ps, so the margins
+of these two limits rest on the extraction. Most of each net's capacitance is now
+to VSS, so a bounce of the core's VSS during an edge moves it; that is not budgeted.
 
 Hand-off views
 ==============

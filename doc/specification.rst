@@ -715,12 +715,23 @@ Discriminator nets
    and the length target of the first plan is dropped. The drift limit asks for pad
    loads within about 40 fF of each other. In release 1.0 the nets beside the
    keep-out loaded their pads with 6 to 30 fF and the long ones with 44 to 98 fF.
-   Release 1.1 matches them with metal alone, in the 50 µm gap between the pad ring
-   and the core: each net runs along the gap on a track of its own, without
-   crossing another discriminator net, neighbouring runs alternate between two
-   layers so that runs on one layer stand 4.8 µm apart, and a comb of wire beside
-   the pad and beside the block's pin brings every net to 80 fF where the gap has
-   room (one net, ``disc[20]``, reaches 65 fF).
+   Release 1.1 matched them with metal alone, in the 50 µm gap between the pad ring
+   and the core, but its runs on neighbouring tracks coupled up to 46% of C to each
+   other. The extraction cannot show this: the kit's rules book every coupling
+   between wires more than 0.42 µm apart, and between layers, to ground. The
+   coupling is therefore measured by a two-dimensional field solution of the
+   wiring's cross-sections on the kit's layer stack, taken section by section
+   along every wire of each net, with every other signal net a conductor of its
+   own and the supplies as ground.
+
+   In release 1.2 each net runs along the gap on a track of its own, on the layer
+   of its pad's first segment and its pin (Metal3 on the west edge, Metal2 on the
+   south edge), without crossing another discriminator net. The tracks stand
+   2.96 µm apart, and VSS walls on the layer of the runs and the layers above and
+   below it stand half a pitch off each run along its whole length. They are
+   stitched by vias and joined to the core ring's VSS. A load comb beside the pad
+   or the pin, whose fingers alternate with VSS fingers 0.24 µm away, brings the
+   short nets to 88 fF where the gap has room.
 
 Ring and TAP pins
    45% of the 100 ns period is outside the chip, in and out. In shift, the scan

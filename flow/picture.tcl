@@ -23,6 +23,11 @@ if {[info exists ::env(PICTURE_WIRES)]} {
     }
     gui::set_display_controls "Nets/Signal" visible true
     gui::set_display_controls "Nets/Clock" visible true
+    # supply wires too, where the window is small enough to tell them apart
+    if {[info exists ::env(PICTURE_SUPPLY)]} {
+        gui::set_display_controls "Nets/Power" visible true
+        gui::set_display_controls "Nets/Ground" visible true
+    }
     gui::set_display_controls "Instances/Physical/*" visible false
 }
 gui::set_display_controls "Instances/*" visible true

@@ -1,0 +1,139 @@
+Discriminator shield walls (shield-01)
+======================================
+
+Release 1.1 met the discriminator delay-change limit but not the coupling limit
+(Katydid-TDC specification, Budgets and margins, Discriminator nets). Measured by
+field solution (coupling-01), its long nets couple up to 46.0% of their C to other
+signal nets, release 1.0's up to 41.9%, against 5%. This run is the fix: a second
+metal-only ECO on release 1.0's routed database, built by ``make shield``
+(``tools/eco.mk``, variant ``shield``) with the planner of release 1.1
+(``flow/disc_load.py --runs single --walls``) and written into the database by
+``flow/eco_disc_load.tcl``. The figures come from the build in the project's
+worktree at a5266fc unless a line names another run.
+
+Plan and review
+---------------
+
+The wiring plan was reviewed against the requirements before it was adopted
+(design review, R4-2 to R4-6). The review showed by field solution that walls on
+three layers cut the coupling of a run to about 2%, and that they add about a
+third to a long run's C, so the longest nets come near 100 fF. It predicted a slew
+of 0.204 to 0.219 ns on them and a drift spread close to the limit, and proposed
+runs that step outward to a 4.7 µm pitch. The slew was measured first instead:
+0.1935 ns, since the pad's slew grows more slowly with the wire's resistance in
+the way. The drift fault was real and is fixed by the guarded combs below.
+
+Fix
+---
+
+* Every run lies on the layer of its pad's first segment and of its pin (Metal3
+  west, Metal2 south), so a net needs no via between pad and pin. The tracks keep
+  release 1.1's order, so no two discriminator nets cross, at a pitch of 2.96 µm
+  that fills the gap.
+* VSS walls, 0.2 µm wires on the run's layer and the layers above and below it,
+  stand 1.48 µm off both sides of every run along its length and 2 µm beyond its
+  ends. A wall on the run's layer is cut where a first segment or a pin entry
+  crosses it. Vias every 5 µm stitch the layers, and spokes across the gap (Metal5
+  west, Metal4 south, every 60 µm) join the walls to the core ring's VSS on
+  TopMetal2 through TopVia1, a TopMetal1 pad and TopVia2. Pieces that reach no
+  spoke are left out (4 of 162).
+* Load combs are guarded: the net's fingers, 0.88 µm apart, alternate with VSS
+  fingers 0.24 µm away, joined at the far end by a VSS spine and a short jumper
+  onto the nearest wall (or a spoke). Such a comb adds about 0.23 fF per µm of
+  the net's finger against 0.08 for an open comb, and couples only to VSS. The
+  target is 88 fF, above release 1.1's 80 fF, so that the short nets come nearer
+  the long ones, whose runs now carry 91 to 100 fF of their own.
+
+The cells, the netlist, the clock tree, the pins and the ring on TopMetal2 are
+release 1.0's (``[frozen]`` of ``signoff/katydid_shield.toml``).
+
+Attempts
+--------
+
+1. Walls as above with release 1.1's open combs (target 80 fF). ``disc[2]`` and
+   ``disc[20]``, whose pads lie where the higher nets' runs pass, found little
+   room: 49 and 24 fF against 96 fF on ``disc[17]``. The delay change spread
+   50.4 ps (rise) and 56.9 ps (fall) against 32.5 ps; slew 0.1935 ns, fall less
+   rise 13.1 ps. A DRC run on the gap alone (the kit's main deck on a clip of the
+   GDS) found 68 markers: a spoke placed off the 5 nm grid, and stitching vias
+   beside the crossing of the two edges' walls in the corner square. The
+   coupling of this layout was not measured by field solution. Not taken.
+2. Guarded combs, target 88 fF, spokes on a 10 nm grid, no stitches in the
+   corner square. Every limit met. The clip DRC found 22 markers: a jumper's via
+   landing reached 0.195 µm from the net's own pin entry. Rebuilt with both
+   landings of these vias along the VSS finger; the clip DRC then found none
+   (this run).
+
+Results
+-------
+
+``make shield-measure-dr9`` on this layout::
+
+   largest coupling share: 2.05% (disc[16]), limit 5%
+   slew at the slow corner: up to 0.1935 ns (disc[17]), limit 0.2 ns
+   slow to fast change of the rise delay: 0.1194 ns (disc[1]) to 0.1430 ns (disc[17]), spread 0.0236 ns, limit 0.0325 ns
+   slow to fast change of the fall delay: 1.3451 ns (disc[1]) to 1.3698 ns (disc[17]), spread 0.0247 ns, limit 0.0325 ns
+   fall less rise delay at the slow corner: 2.0910 to 2.0945 ns, spread 0.0035 ns, limit 0.0325 ns
+   fall less rise delay at the fast corner: 0.8653 to 0.8671 ns, spread 0.0018 ns, limit 0.0325 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - release 1.0 (route-21)
+     - release 1.1 (eco-01)
+     - release 1.2 (shield-01)
+   * - Largest coupling share, field solution
+     - 5%
+     - 41.9% (``disc[28]``)
+     - 46.0% (``disc[14]``)
+     - 2.05% (``disc[16]``)
+   * - Slow-to-fast change, rise / fall, spread
+     - 32.5 ps
+     - 65.7 / 77.7 ps
+     - 16.0 / 16.7 ps
+     - 23.6 / 24.7 ps
+   * - Fall less rise, slow / fast, spread
+     - 32.5 ps
+     - 23.0 / 10.6 ps
+     - 2.7 / 1.3 ps
+     - 3.5 / 1.8 ps
+   * - Slew at the block's pin, slow corner
+     - 0.2 ns
+     - 0.200 ns
+     - 0.189 ns
+     - 0.1935 ns (``disc[17]``)
+
+The extraction and the field solution do not agree on the nets' capacitance. The
+field solution gives the nets with guarded combs 6 to 13.5% less than the
+extraction (``disc[1]`` 56.5 against 63.6 fF) and the long nets up to 5.7% more
+(``disc[17]`` 101.7 against 96.2 fF). The limits on slew and delay change are
+judged on timing with the extraction, as for every release. As a cross-check the
+36 nets' capacitances in the SPEF were scaled to the field solution's totals and
+the delays measured again at both corners (a one-off run, not a make target)::
+
+   slew at the slow corner: up to 0.2001 ns (disc[17]), limit 0.2 ns
+   slow to fast change of the rise delay: 0.1146 ns (disc[1]) to 0.1466 ns (disc[17]), spread 0.0319 ns, limit 0.0325 ns
+   slow to fast change of the fall delay: 1.3395 ns (disc[1]) to 1.3732 ns (disc[17]), spread 0.0337 ns, limit 0.0325 ns
+
+On the field solution's capacitance, ``disc[17]`` misses the slew limit by 0.1 ps
+and the fall spread misses by 1.2 ps. The margins of these two limits therefore
+rest on the extraction being right. More load on ``disc[1]`` and less on
+``disc[17]`` would widen both; neither was tried.
+
+The coupling figures leave out the metal fill (coupling-01 found that fill
+raised one net of release 1.1 from 4.8% to 9.1%). In release 1.2 the fill that
+lies near a run is inside its walls.
+
+Not done
+--------
+
+* ``disc[1]`` has the least room (its pad and pin lie at the corner) and stays
+  about 24 fF short of 88 fF by the extraction (63.6 fF); it sets the low end of
+  the delay change.
+* Slew and delay change on the field solution's capacitance miss by 0.1 and
+  1.2 ps (above).
+* The VSS bounce that the walls now couple into every net was not budgeted or
+  measured (R4-5).
+* The fill's share of the coupling was not measured on this layout.
