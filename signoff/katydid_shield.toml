@@ -8,11 +8,12 @@ odb = "build/shield/final/katydid.odb"
 gds = "build/shield/gds/katydid.gds"
 
 # The ECO rewires the 36 discriminator nets and adds VSS walls beside them, joined to the core
-# ring through TopVia1, TopMetal1 and TopVia2; the ring itself on TopMetal2 stays
+# ring through TopVia1, TopMetal1 and TopVia2. No metal layer is held whole, because each TopVia2
+# brings its own landing on TopMetal2 over the ring.
 [frozen]
 start = "build/flow/final/katydid.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal2"]
+layers = []
 reason = "a metal-only change of the discriminator nets' wiring and their VSS shields in the gap between the pad ring and the core"
 
 # the heavier of the two loads: the saturating burst against the parallel March C-, each over its
