@@ -212,6 +212,7 @@ GUARD_PITCH = 880           # nm between the net's fingers
 GUARD_GAP = 440             # nm from a finger's end to the spine it does not join
 MIN_GUARD = 3000            # nm, shortest guarded comb
 GUARDED_FF_PER_UM = 0.2     # first guess for a guarded finger, before any extraction
+STACK_PAD = (150, 260)      # nm, half sizes across and along the gap of a landing between stacked vias
 JUMPER_REACH = 12000        # nm from a guarded comb's back spine to the wall it may join
 
 
@@ -757,6 +758,11 @@ def guarded_comb(disc, side, frame, layer, line_v, band, spine_u, direction, u_l
         for level in range(number, int(spoke_layer[len("Metal"):])):
             letters = ACROSS[side] + ACROSS[side]
             statements.append(f"SVIA Via{level}_{letters} {x} {y}")
+            if level > number:
+                # a landing between two stacked vias is too small alone for the layer's minimum area
+                box = frame.box(back_u - STACK_PAD[0], v_spoke - STACK_PAD[1], back_u + STACK_PAD[0],
+                                v_spoke + STACK_PAD[1])
+                statements.append(f"SWIRE Metal{level} {box.left} {box.bottom} {box.right} {box.top}")
         box = frame.box(u1, v_spoke - HALF_WIDTH, u2, v_spoke + HALF_WIDTH)
         statements.append(f"SWIRE {spoke_layer} {box.left} {box.bottom} {box.right} {box.top}")
         guard["obstacles"].setdefault(spoke_layer, db.Region()).insert(box)
