@@ -277,8 +277,11 @@ last column names the testbench run or layout check that covers it.
      - The south spokes on Metal4 need a Via4 and a Metal5 landing under
        TopVia1, and a TopVia2 needs a TopMetal1 pad of 1.9 µm.
      - Built so: Via4, TopVia1 and a 1.9 by 4.7 µm TopMetal1 pad with TopVia2
-       2.8 µm from TopVia1.
-     - DRC of the sign-off run, signoff-08
+       2.8 µm from TopVia1. The sign-off run then found the same fault one
+       level down: the landing between the stacked vias of each guarded comb's
+       spoke stood under the minimum area (M3.d, M4.d). A 0.30 by 0.52 µm
+       landing was added.
+     - DRC of the sign-off runs, signoff-08 (eight markers), signoff-09
 
 Nothing in the requirements was eased. DR-1 stays open as a conflict between two
 requirements.

@@ -49,3 +49,10 @@ signoff-06,2026-12-24,bec7650,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whol
 route-22,2026-12-24,bec7650,route,-1.297,-1.297,0.075,408,-,1041322,56053,make signoff on a clean clone of bec7650: release 1.0 byte for byte; ECO byte for byte eco-01 (GDS date stamps aside); 18 of 20 steps pass; eco-signoff-run (no frozen start built; again alone at 457f64c as signoff-07) and eco-measure-margins (input emptied by that rerun; again alone, pass)
 signoff-07,2026-12-24,457f64c,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of route-22's ECO layout (make eco-signoff-run again alone on the clone): SIGNOFF OPEN 28 pass incl. frozen and record; open slack electrical (tdo DR-1) and drc (AFil.g2)
 release-1.1,2026-12-24,457f64c,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,signoff run --release on route-22's ECO layout: SIGNOFF FAIL with the three pending checks failing (tdo setup and pad load DR-1; AFil.g2); 28 pass incl. frozen and record; mutants 26 of 30 and 20 of 20 in control; gatesim 24 of 24
+coupling-01,2026-12-25,01cf408,measure,-,-,-,-,-,-,-,coupling of the 36 discriminator nets by field solution without fill: release 1.0 up to 41.9% (disc[28]) and release 1.1 up to 46.0% (disc[14]) against 5%; 30 and 31 nets over; the extraction had reported 0.50% and 0.00%
+drc-extra-01,2026-12-25,af4f680,signoff,-,-,-,-,1,-,-,signoff run --only drc with the kit's extra rules on release 1.1's layout (katydid_eco_extra): 863 rules in 2737 s at four jobs; AFil.g2 alone (the pending row); the extra rules add no marker
+shield-01,2026-12-25,a5266fc,eco,-,-,-,-,-,1041322,56053,release 1.2 ECO on route-21: one layer a side between VSS walls on three layers and guarded load combs; coupling 2.05% (disc[16]); slew 0.1935 ns; delay change spread 23.6/24.7 ps; on the field solution's capacitance 0.2001 ns and 31.9/33.7 ps; attempt 1 (open combs) missed the delay change at 50.4/56.9 ps
+signoff-08,2026-12-25,af335ad,signoff,-1.297,-1.297,0.075,0,9,1041322,56053,whole sign-off of shield-01 with --record: SIGNOFF FAIL 27 pass; frozen 8 of 8 (0 cells changed; 36 nets and VSS rerouted); lvs antenna routing pass; drc fails M3.d and M4.d (4 each: the landing between stacked vias of the guarded combs' spokes) besides AFil.g2; open slack and electrical (tdo DR-1); its figures were not committed; a first run at a5266fc stopped after frozen failed on the TopVia2 landings (fixed in af335ad)
+route-23,2026-12-25,af335ad,route,-,-,-,-,-,1041322,56053,make signoff on a clean clone of af335ad stopped at its sign-off step once signoff-08 showed the DRC fault: release 1.0 and 1.1 rebuilt byte for byte (checksums pass); shield DEF identical to the worktree's (688801a2); own checks through the power loads ran; DR-9 on the clone: coupling 2.05%, slew 0.1935 ns, spread 23.6/24.7 ps, PASS
+drc-extra-02,2026-12-25,af335ad,signoff,-,-,-,-,9,-,-,signoff run --only drc with the kit's extra rules on shield-01's layout (katydid_shield_extra): 863 rules in 2716 s at three jobs; AFil.g2 and the same M3.d and M4.d markers as signoff-08; the extra rules add none of their own
+shield-02,2026-12-25,8ae08ea,eco,-,-,-,-,-,1041322,56053,shield-01 rebuilt with a 0.30 by 0.52 um landing between the stacked vias of each guarded comb's spoke (M3.d and M4.d in signoff-08); no Metal3 or Metal4 polygon under 0.144 um2 in the gap; DR-9 delays unchanged (slew 0.1935 ns; spread 23.6/24.7 ps)
