@@ -56,3 +56,4 @@ signoff-08,2026-12-25,af335ad,signoff,-1.297,-1.297,0.075,0,9,1041322,56053,whol
 route-23,2026-12-25,af335ad,route,-,-,-,-,-,1041322,56053,make signoff on a clean clone of af335ad stopped at its sign-off step once signoff-08 showed the DRC fault: release 1.0 and 1.1 rebuilt byte for byte (checksums pass); shield DEF identical to the worktree's (688801a2); own checks through the power loads ran; DR-9 on the clone: coupling 2.05%, slew 0.1935 ns, spread 23.6/24.7 ps, PASS
 drc-extra-02,2026-12-25,af335ad,signoff,-,-,-,-,9,-,-,signoff run --only drc with the kit's extra rules on shield-01's layout (katydid_shield_extra): 863 rules in 2716 s at three jobs; AFil.g2 and the same M3.d and M4.d markers as signoff-08; the extra rules add none of their own
 shield-02,2026-12-25,8ae08ea,eco,-,-,-,-,-,1041322,56053,shield-01 rebuilt with a 0.30 by 0.52 um landing between the stacked vias of each guarded comb's spoke (M3.d and M4.d in signoff-08); no Metal3 or Metal4 polygon under 0.144 um2 in the gap; DR-9 delays unchanged (slew 0.1935 ns; spread 23.6/24.7 ps)
+signoff-09,2026-12-25,8ae08ea,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of shield-02 with --record: SIGNOFF OPEN 27 pass; frozen 8 of 8; drc AFil.g2 alone; open slack and electrical (tdo DR-1); every check that passed in signoff-07 passes; figures in runs/signoff.csv; release 1.2 not declared (no clean make signoff or release run of 8ae08ea yet)

@@ -9,7 +9,8 @@ metal-only ECO on release 1.0's routed database, built by ``make shield``
 (``tools/eco.mk``, variant ``shield``) with the planner of release 1.1
 (``flow/disc_load.py --runs single --walls``) and written into the database by
 ``flow/eco_disc_load.tcl``. The figures come from the build in the project's
-worktree at a5266fc unless a line names another run.
+worktree at a5266fc, whose layout af335ad kept, unless a line names another run;
+8ae08ea rebuilt it with the DRC fix below.
 
 Plan and review
 ---------------
@@ -125,6 +126,80 @@ rest on the extraction being right. More load on ``disc[1]`` and less on
 The coupling figures leave out the metal fill (coupling-01 found that fill
 raised one net of release 1.1 from 4.8% to 9.1%). In release 1.2 the fill that
 lies near a run is inside its walls.
+
+Sign-off
+--------
+
+signoff-08 is the whole run of ``signoff/katydid_shield.toml`` with ``--record``
+on this layout in the worktree at af335ad (six jobs, 66 minutes beside a clean
+clone's build)::
+
+   PASS  frozen       8 of 8 items passed, 290 s
+   PASS  routing      5 of 5 items passed, 572 s
+   PASS  antenna      1 of 1 items passed, 84 s
+   PASS  lvs          27 of 27 items passed, 1269 s
+   FAIL  drc          3 of 6 items passed, 3739 s
+   OPEN  slack        60 of 63 items passed, 228 s
+   OPEN  electrical   19 of 28 items passed, 222 s
+   SIGNOFF FAIL katydid_shield (not signed off): 27 passed; failed: drc; open: slack, electrical; not applicable: rebuilt, levels, faults, record
+
+Check by check against signoff-07 (release 1.1): every check that passed there
+passes here, and the open rows did not grow (``tdo`` setup -1.297 ns at the slow
+corner, ``u_pad_tdo/pad`` 10.35 pF, AFil.g2 one window). ``drc`` fails on two
+rules that release 1.1 passed::
+
+   fail rule/M3.d: 4 of 'Min. Metal3 area (µm²) = 0.144' at (428.34, 343.67), (364.06, 358.64), (488.12, 328.25) and 1 more
+   fail rule/M4.d: 4 of 'Min. Metal4 area (µm²) = 0.144' at (358.39, 361.64), (343.67, 443.16), (328.24, 488.48) and 1 more
+
+Each marker is the landing between the two stacked vias that join a guarded comb's
+VSS spine to its spoke (Via2 and Via3 on the south edge, Via3 and Via4 on the west
+edge), 0.29 by 0.21 µm alone. The gap-only DRC clips had not shown these rules.
+Frozen: cells added 0, removed 0, resized 0, moved 0; nets rerouted 37 (the 36
+and VSS). Figures: hold +0.075 ns, power 172.5 mW, IR drop 1.00%, router
+violations 0, wire 4,596,196 µm. The run's figures were not committed, since the
+layout is to change.
+
+A first run at a5266fc was stopped after ``frozen`` failed ``layer/TopMetal2``:
+the configuration held TopMetal2 whole, and each TopVia2 of the walls' supply
+connection brings its own landing on the ring. af335ad holds no metal layer whole.
+
+The kit's extra rules, run once on this layout with ``--only drc``
+(``signoff/katydid_shield_extra.toml``, drc-extra-02, 2716 s at three jobs), found
+AFil.g2 and the same eight markers, and nothing of their own; on release 1.1's
+layout (drc-extra-01) they found AFil.g2 alone.
+
+``make signoff`` on a clean clone of af335ad (route-23) rebuilt release 1.0 and
+release 1.1 byte for byte (their checksum steps passed) and this layout with the
+worktree's DEF (SHA-256 688801a2...). Its own checks of this layout ran through
+the power loads: DR-9 as above, readout skew 0.0388 / 0.0110 ns, utilization
+51.48%, signal layers, burst 172.5 mW and parallel March 110.4 mW. It was stopped
+in its sign-off step once signoff-08 had shown the DRC fault, so it is not a
+release build.
+
+8ae08ea adds a landing of 0.30 by 0.52 µm on the middle layer of each such stack
+(``STACK_PAD`` in ``flow/disc_load.py``). In the rebuilt layout no Metal3 or Metal4
+polygon in the gap is under 0.144 µm² (an own check on the GDS with KLayout, which
+found the eight on the layout of af335ad), nothing else of the layer sits within
+0.3 µm of a landing, and the DR-9 delays are those above. signoff-09 is the whole run with ``--record`` on the rebuilt layout (ten jobs, 45
+minutes)::
+
+   PASS  frozen       8 of 8 items passed, 225 s
+   PASS  routing      5 of 5 items passed, 365 s
+   PASS  antenna      1 of 1 items passed, 61 s
+   PASS  lvs          27 of 27 items passed, 994 s
+   OPEN  drc          3 of 4 items passed, 2433 s
+   OPEN  slack        60 of 63 items passed, 120 s
+   OPEN  electrical   19 of 28 items passed, 114 s
+   SIGNOFF OPEN katydid_shield (not signed off): 27 passed; open: drc, slack, electrical; not applicable: rebuilt, levels, faults, record
+
+Check by check against signoff-07, every check that passed there passes, and the
+open rows are release 1.1's with its figures (``tdo`` -1.297 ns at the slow
+corner, 10.35 pF, AFil.g2 one window); ``record`` is not applicable, since this
+run wrote the configuration's first figures (``runs/signoff.csv``). Hold +0.075 ns,
+power 172.5 mW, IR drop 1.00%, 37 nets rerouted, 0 cells changed.
+
+Release 1.2 is not declared: ``make signoff`` on a clean clone of 8ae08ea and the
+run with the release bars have not been made.
 
 Not done
 --------
