@@ -191,8 +191,9 @@ Not done
   2.1 µm rule) did not come up again and their cause was not traced.
 * ``disc[20]`` stays at 65.4 fF: the planner found no more free room at its pad
   site, which the runs of the higher nets cross, or at its pin site (179 µm of comb
-  short). Why its pin site held less than its neighbours' was not traced. It is the
-  lightest net and sets the spread's low end.
+  short). Why its pin site held less than its neighbours' was not traced here. It is the
+  lightest net and sets the spread's low end. The trace came with release 1.2
+  (runs/shield-01.rst, Comb room at ``disc[20]``'s pin site in release 1.1).
 * The figures rest on the flow's extraction (the kit's rules); sign-off extracts
   again for its own checks. No extraction with process or temperature apart from
   the two corners' cell views was made.

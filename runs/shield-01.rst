@@ -127,6 +127,78 @@ The coupling figures leave out the metal fill (coupling-01 found that fill
 raised one net of release 1.1 from 4.8% to 9.1%). In release 1.2 the fill that
 lies near a run is inside its walls.
 
+Comb room at ``disc[20]``'s pin site in release 1.1
+---------------------------------------------------
+
+Release 1.1 left ``disc[20]`` at 65.4 fF, 178.9 µm of comb short, and its pin
+site held less comb than those of ``disc[21]`` to ``disc[23]``. The cause was
+traced by repeating the pin-site search of the planner that built release 1.1
+(``flow/disc_load.py`` at 1e07473, whose routing statements for all 36 nets it
+reproduces) with one blocker taken away at a time. The scripts were one-off and
+are not kept in the repository; nothing was built or extracted.
+
+The pin is on Metal2 at x 454.08 µm on the corner block's south edge, and the
+comb's spine must lie within 6 µm of the block (y 367.48). Two things close that
+band:
+
+* The core grid's VSS strap on TopMetal1 (x 458.18 to 460.38) runs down across the
+  gap to the ring. The planner of release 1.1 kept every comb shape 2.3 µm from
+  every drawn shape on every layer, TopMetal1 included, so the spine stopped at
+  x 455.88 and one finger fitted east of the pin.
+* ``disc[19]``'s pad lies under ``disc[20]``'s pin site, and its first Metal2
+  segment (x 441.975) crosses the whole gap to its run. Five fingers fitted west of
+  the pin, and ``disc[19]``'s pad comb, planned first because that net was
+  lighter, cut their length from 44.8 to 35.9 µm.
+
+The site held 225.6 µm, against 422 to 515 µm at ``disc[21]`` to ``disc[23]``,
+whose straps stand 9.4 to 17.8 µm from the pin. The straps alternate VDD and VSS
+every 37.8 µm while the pins are 33.6 µm apart, so a strap's offset from a pin
+repeats every nine pins. The pin sites of ``disc[18]``, ``disc[19]``, ``disc[27]``
+and ``disc[28]`` have a strap over the pin line and hold nothing, but those nets'
+pads lie under their own pins and their pad combs alone reached 80 fF.
+``disc[20]`` needed its pin site most: it has the lowest track, every higher
+net's run crosses its pad, and its pad site is the shallowest on the edge
+(456.2 µm).
+
+Without the TopMetal1 rule the search finds 527.1 µm at the pin site, more than the
+178.9 µm missing; that this would have reached 80 fF is an estimate from the plan's
+0.082 fF/µm. Without ``disc[19]``'s new wiring it finds 376.0 µm, too little alone.
+In release 1.2 the planner leaves top-layer shapes out of the comb blockers when it
+builds walls, so ``disc[20]``'s guarded comb lies under the
+strap: eight fingers, 341.0 µm, no shortfall, 95.7 fF by the extraction.
+
+Comb room of ``disc[1]`` in release 1.2
+---------------------------------------
+
+``disc[1]`` is the lightest net of this layout (63.6 fF by the extraction against
+the 88 fF target, 103.3 µm of comb short) and sets the low end of the delay
+change. The cause was traced the same way, with the planner of 8ae08ea, whose
+plan and routing the trace reproduces byte for byte (one-off scripts, not kept;
+nothing built or extracted).
+
+``disc[1]``'s pad lies beside its own pin, so its track is the outermost and its
+pin site holds nothing: the spine must sit on the 1.9 µm pin line, which its own
+run and the block's margin cover. Its whole comb is at the pad site, where two of
+the planner's rules take the room, and the walls take almost none:
+
+* ``disc[2]``'s pin site is reserved 24 µm deep (y 439.14 to 469.74) although
+  ``disc[2]``'s comb uses only the half above its pin line. A guarded comb tests
+  each side's fingers as one rectangle, so every finger of ``disc[1]`` stops at
+  21.07 µm. The upper side holds 11 fingers.
+* The lower side has 43 free finger places, but the planner trims a side to the
+  fingers still needed (five) before it looks for the VSS connection. The trimmed
+  spine lies 22.2 µm from the nearest wall, beyond the jumper's 12 µm reach, and
+  the TopMetal1 pad of a spoke must keep 3 µm from the wall spokes' pads and the
+  upper side's own, which rules out every spoke line near it. The side is dropped.
+
+A what-if plan without ``disc[2]``'s reservation for ``disc[1]`` gives it eight
+fingers of 43.7 µm (356.6 µm, no net short) and leaves every other net's routing
+and comb unchanged; by the plan's calibrated 0.236 fF/µm that is about 92 fF, an
+estimate. ``disc[19]``, its twin on the south edge, escaped because its upper side
+found no VSS connection and its lower side was then asked for 16 fingers; why the
+upper side found none was not traced. The what-if was not built, extracted or
+checked for DRC, and the release keeps the layout of 8ae08ea.
+
 Sign-off
 --------
 
@@ -204,9 +276,9 @@ run with the release bars have not been made.
 Not done
 --------
 
-* ``disc[1]`` has the least room (its pad and pin lie at the corner) and stays
-  about 24 fF short of 88 fF by the extraction (63.6 fF); it sets the low end of
-  the delay change.
+* ``disc[1]`` stays about 24 fF short of 88 fF by the extraction (63.6 fF) and
+  sets the low end of the delay change; its cause is traced above, and the
+  planner was not changed.
 * Slew and delay change on the field solution's capacitance miss by 0.1 and
   1.2 ps (above).
 * The VSS bounce that the walls now couple into every net was not budgeted or
