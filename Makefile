@@ -19,7 +19,7 @@ include tools/eco.mk
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff
 
-.PHONY: FORCE route release-1.0 release-1.1 handoff readme-pictures final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
+.PHONY: FORCE route release-1.0 release-1.1 release-1.2 handoff readme-pictures final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
 
 # Every landing, on a clean clone. Each step runs and is timed even when an earlier one failed.
 CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck floorcheck-case bist-sim bist-sim-fault xcheck
@@ -95,7 +95,7 @@ floorcheck-case: $(PLACED_DB)
 # with their bad cases, the power of both heavy loads, the whole sign-off run and the hand-off views
 signoff:
 	@bash .ci/steps place place-check equiv-place floorcheck floorcheck-case route release-1.0 release-1.1 coupling-validate \
-		shield shield-final-checks shield-pad-list-check shield-pad-list-case shield-measure-dr8 \
+		release-1.2 shield-final-checks shield-pad-list-check shield-pad-list-case shield-measure-dr8 \
 		shield-measure-dr9 shield-measure-utilization shield-check-signal-layers shield-measure-cases \
 		shield-power-loads shield-signoff-run shield-measure-margins handoff
 
@@ -108,6 +108,12 @@ release-1.0: $(FINAL_ODB)
 release-1.1:
 	$(MAKE) --no-print-directory eco
 	cd $(ECO_RESULTS) && sha256sum -c $(PROJECT_DIR)/runs/release-1.1.sha256
+
+# Release 1.2's layout, rebuilt byte for byte: the checksums of route-24's DEF, netlist, SPEF and
+# database
+release-1.2:
+	$(MAKE) --no-print-directory shield
+	cd $(SHIELD_RESULTS) && sha256sum -c $(PROJECT_DIR)/runs/release-1.2.sha256
 
 # The layout checks, measurements, sign-off run and hand-off on the ECO's layout (release 1.1):
 # eco-STEP runs STEP with the ECO's files in place of the base flow's
