@@ -228,7 +228,8 @@ last column names the testbench run or layout check that covers it.
      - Coupling measured by a validated field solution section by section along
        every wire. Release 1.2: each run between VSS walls on three layers, load
        combs whose fingers alternate with VSS fingers.
-     - coupling-01, shield-01, ``make measure-dr9``
+     - coupling-01, shield-01, ``make measure-dr9`` in the clean build of release
+       1.2 (route-24)
    * - R4-2
      - high
      - The walls add capacitance: at a 2.96 µm track pitch a long run carries
@@ -250,7 +251,8 @@ last column names the testbench run or layout check that covers it.
        attempt).
      - Guarded combs (net fingers between VSS fingers 0.24 µm away) load a net
        about three times as densely, so every net reaches 88 fF or its run's
-       own load, ``disc[1]`` aside (64 fF). Delay change spread 23.6 / 24.7 ps
+       own load, ``disc[1]`` aside (64 fF, where ``disc[2]``'s reserved pin
+       site shortens the fingers). Delay change spread 23.6 / 24.7 ps
        on the extraction; 31.9 / 33.7 ps on the field solution's capacitance
        (listed open).
      - ``make measure-dr9``, shield-01
@@ -281,7 +283,8 @@ last column names the testbench run or layout check that covers it.
        level down: the landing between the stacked vias of each guarded comb's
        spoke stood under the minimum area (M3.d, M4.d). A 0.30 by 0.52 µm
        landing was added.
-     - DRC of the sign-off runs, signoff-08 (eight markers), signoff-09
+     - DRC of the sign-off runs, signoff-08 (eight markers), signoff-09,
+       signoff-10
 
 Nothing in the requirements was eased. DR-1 stays open as a conflict between two
 requirements.

@@ -198,7 +198,8 @@ runs/shield-01.rst):
   Metal4 on the south edge) through TopVia1, a TopMetal1 pad and TopVia2.
 * Guarded load combs beside pads and pins, with the net's fingers between VSS
   fingers 0.24 µm away, bring the short nets to 88 fF. ``disc[1]``, at the corner,
-  reaches 64 fF; the longest nets carry up to 96 fF of their own.
+  reaches 64 fF, because the pin site held for ``disc[2]`` shortens its fingers;
+  the longest nets carry up to 96 fF of their own.
 
 Coupling is then at most 2.05% (``disc[16]``), the slew 0.1935 ns, the delay change
 spreads 23.6 ps (rise) and 24.7 ps (fall), and fall less rise 3.5 ps. The field
@@ -217,8 +218,8 @@ each LEF, SPEF and Liberty file in a session of its own, with one corner loaded,
 so that no view mixes the delays of two corners. ``SOURCE.txt`` names the commit
 and the checksum of the database, and ``scripts/check_handoff.py`` checks that
 every file is there and that the LEF and every Liberty file carry all 66 signal
-ports of the netlist. The release's views come from the release run
-(runs/release-1.0.rst).
+ports of the netlist. The released views are those of release 1.2's clean build
+(runs/release-1.2.rst).
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,7 @@ place-09,2026-12-23,e5b282e+,place,-0.37,-76.681,-0.554,0.0958,-,970638,52356,se
 place-10,2026-12-23,e5b282e+,place,-0.38,-70.986,-0.557,0.0965,-,994117,53285,logic kept as synthesized in placement; core clock +0.51 to +0.96; final configuration
 place-11,2026-12-23,e5b282e+,place,-4.56,-865.472,-0.551,0.0965,-,994117,53285,as place-10 without buffers joining regions; reset bound -0.38 to -4.56
 place-12,2026-12-23,8dfd7d6+,place,-0.49,-72.774,-0.560,0.0965,-,-,-,place-10 with reset trees rebuilt by location: reset bound -0.38 to -0.09 but an SRAM read register -0.49; dropped
-place-13,2026-12-23,6572966,place,0.78,-67.263,-0.586,-,-,-,53708,reset bound two core periods; stitch joins supplies; disc[7:0] timed; corner block derated 10%; wns is the core clock, ro_data -4.25 not judged before the tree and tdo -0.26 (DR-1) apart
+place-13,2026-12-23,6572966,place,0.78,-67.263,-0.586,-,-,-,53708,"reset bound two core periods; stitch joins supplies; disc[7:0] timed; corner block derated 10%; wns is the core clock, ro_data -4.25 not judged before the tree and tdo -0.26 (DR-1) apart"
 route-01,2026-12-23,70dd7d9,route,-0.663,-0.663,0.037,0,0,1022413,55817,first tree and route; only tdo misses (DR-1); electrical fails on the scan enable tree and 5 SRAM pins; readout registers within 0.076 ns
 route-02,2026-12-23,eecbd6d+,route,-0.660,-0.660,0.051,0,0,1044405,57012,scan enable tree held; slew and load repaired with 20% in hand before the tree's repair; 3 SRAM pins left over their limits
 route-03,2026-12-24,599751b,route,-1.175,-7.970,0.053,0,0,1045040,57095,slew and load repaired again after global route; SRAM pins clean but the rst_n bound broken; dropped
@@ -31,7 +31,7 @@ route-14,2026-12-24,744c082+,route,-2.097,-,-,-,-,-,-,region pieces of 80 um; on
 route-15,2026-12-24,01804d0,route,-1.923,-,-,-,-,1026303,56107,slots of 18 um; only tdo (DR-1) and its pad load miss; readout skew 0.018 ns; utilization 51.05%; the routed chip
 route-16,2026-12-24,957627f,route,-1.921,-,-,-,-,1038691,57545,scan-in paths false outside shift; discriminator nets do-not-touch; one SRAM output at 79.85 fF
 route-17,2026-12-24,86cc98a,route,-1.916,-1.916,-,-,-,1044583,57895,buffers beside SRAM outputs with loads beyond 80 um; only tdo (DR-1) and its pad load miss; readout skew 0.017 ns; utilization 51.57%; the routed chip
-signoff-02,2026-12-24,86cc98a,signoff,-1.916,-1.916,0.027,0,3420,1044583,57895,whole sign-off of route-17 with --record: 25 pass; open slack and electrical (tdo DR-1), routing top_layer, drc 8 rules; power 172.0 mW at the burst; ir 1.01%
+signoff-02,2026-12-24,86cc98a,signoff,-1.916,-1.916,0.027,0,3420,1044583,57895,"whole sign-off of route-17 with --record: 25 pass; open slack and electrical (tdo DR-1), routing top_layer, drc 8 rules; power 172.0 mW at the burst; ir 1.01%"
 route-18,2026-12-24,4ce52fa+,route,-2.030,-,-,-,-,-,-,slice 0 halo snapped into the keep-out to close the one-site filler gap (pSD.k); one SRAM address pin 3% over slew and a slice 4 path -0.037 ns; dropped
 drc-03,2026-12-24,f7b3a3f,signoff,-,-,-,-,23,1044583,57895,DRC alone on route-17 with the fill of 7b25c8d: filler width and space markers gone; AFil.g2 over the empty corner block and 22 pSD.k at a lone filler column remain
 dr9-01,2026-12-24,de58bee,route,-1.975,-1.975,0.074,429,-,1025065,55675,scan pads moved to disc[9..17] behind test_mode gates; cell-free corridor strip; discriminator nets at 2.1 um; slack and electrical open on tdo alone (DR-1); router 0 violations; DR-9 delay change 61.8/74.1 ps against 32.5 ps; utilization 51.01%
@@ -46,14 +46,17 @@ release-1.0,2026-12-24,d4c7f8d,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,sig
 signoff-05,2026-12-24,c7ee46f,signoff,-1.297,-1.297,0.075,0,3,1041322,56053,whole sign-off of the first ECO build with --record: FAIL routing and drc on 520 comb ends off the 5 nm grid (fixed in 1e07473); antenna and lvs pass; open slack electrical (tdo DR-1) and AFil.g2
 eco-01,2026-12-24,bec7650,eco,-1.297,-1.297,0.075,-,-,1041322,56053,metal-only ECO on route-21: 36 discriminator nets rewired without crossings on alternating layers with load combs to 80 fF (65.4 to 85.1); delay change spread 16.0/16.7 ps against 32.5; slew 0.189 ns; extracted coupling 0.00% (not seen beyond the tables)
 signoff-06,2026-12-24,bec7650,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of eco-01 with --record: SIGNOFF OPEN 27 pass; open slack and electrical (tdo DR-1) and drc (AFil.g2); frozen 12 of 12 with 0 cells changed and 36 nets rerouted
-route-22,2026-12-24,bec7650,route,-1.297,-1.297,0.075,408,-,1041322,56053,make signoff on a clean clone of bec7650: release 1.0 byte for byte; ECO byte for byte eco-01 (GDS date stamps aside); 18 of 20 steps pass; eco-signoff-run (no frozen start built; again alone at 457f64c as signoff-07) and eco-measure-margins (input emptied by that rerun; again alone, pass)
+route-22,2026-12-24,bec7650,route,-1.297,-1.297,0.075,408,-,1041322,56053,"make signoff on a clean clone of bec7650: release 1.0 byte for byte; ECO byte for byte eco-01 (GDS date stamps aside); 18 of 20 steps pass; eco-signoff-run (no frozen start built; again alone at 457f64c as signoff-07) and eco-measure-margins (input emptied by that rerun; again alone, pass)"
 signoff-07,2026-12-24,457f64c,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of route-22's ECO layout (make eco-signoff-run again alone on the clone): SIGNOFF OPEN 28 pass incl. frozen and record; open slack electrical (tdo DR-1) and drc (AFil.g2)
 release-1.1,2026-12-24,457f64c,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,signoff run --release on route-22's ECO layout: SIGNOFF FAIL with the three pending checks failing (tdo setup and pad load DR-1; AFil.g2); 28 pass incl. frozen and record; mutants 26 of 30 and 20 of 20 in control; gatesim 24 of 24
 coupling-01,2026-12-25,01cf408,measure,-,-,-,-,-,-,-,coupling of the 36 discriminator nets by field solution without fill: release 1.0 up to 41.9% (disc[28]) and release 1.1 up to 46.0% (disc[14]) against 5%; 30 and 31 nets over; the extraction had reported 0.50% and 0.00%
 drc-extra-01,2026-12-25,af4f680,signoff,-,-,-,-,1,-,-,signoff run --only drc with the kit's extra rules on release 1.1's layout (katydid_eco_extra): 863 rules in 2737 s at four jobs; AFil.g2 alone (the pending row); the extra rules add no marker
 shield-01,2026-12-25,a5266fc,eco,-,-,-,-,-,1041322,56053,release 1.2 ECO on route-21: one layer a side between VSS walls on three layers and guarded load combs; coupling 2.05% (disc[16]); slew 0.1935 ns; delay change spread 23.6/24.7 ps; on the field solution's capacitance 0.2001 ns and 31.9/33.7 ps; attempt 1 (open combs) missed the delay change at 50.4/56.9 ps
 signoff-08,2026-12-25,af335ad,signoff,-1.297,-1.297,0.075,0,9,1041322,56053,whole sign-off of shield-01 with --record: SIGNOFF FAIL 27 pass; frozen 8 of 8 (0 cells changed; 36 nets and VSS rerouted); lvs antenna routing pass; drc fails M3.d and M4.d (4 each: the landing between stacked vias of the guarded combs' spokes) besides AFil.g2; open slack and electrical (tdo DR-1); its figures were not committed; a first run at a5266fc stopped after frozen failed on the TopVia2 landings (fixed in af335ad)
-route-23,2026-12-25,af335ad,route,-,-,-,-,-,1041322,56053,make signoff on a clean clone of af335ad stopped at its sign-off step once signoff-08 showed the DRC fault: release 1.0 and 1.1 rebuilt byte for byte (checksums pass); shield DEF identical to the worktree's (688801a2); own checks through the power loads ran; DR-9 on the clone: coupling 2.05%, slew 0.1935 ns, spread 23.6/24.7 ps, PASS
+route-23,2026-12-25,af335ad,route,-,-,-,-,-,1041322,56053,"make signoff on a clean clone of af335ad stopped at its sign-off step once signoff-08 showed the DRC fault: release 1.0 and 1.1 rebuilt byte for byte (checksums pass); shield DEF identical to the worktree's (688801a2); own checks through the power loads ran; DR-9 on the clone: coupling 2.05%, slew 0.1935 ns, spread 23.6/24.7 ps, PASS"
 drc-extra-02,2026-12-25,af335ad,signoff,-,-,-,-,9,-,-,signoff run --only drc with the kit's extra rules on shield-01's layout (katydid_shield_extra): 863 rules in 2716 s at three jobs; AFil.g2 and the same M3.d and M4.d markers as signoff-08; the extra rules add none of their own
 shield-02,2026-12-25,8ae08ea,eco,-,-,-,-,-,1041322,56053,shield-01 rebuilt with a 0.30 by 0.52 um landing between the stacked vias of each guarded comb's spoke (M3.d and M4.d in signoff-08); no Metal3 or Metal4 polygon under 0.144 um2 in the gap; DR-9 delays unchanged (slew 0.1935 ns; spread 23.6/24.7 ps)
 signoff-09,2026-12-25,8ae08ea,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of shield-02 with --record: SIGNOFF OPEN 27 pass; frozen 8 of 8; drc AFil.g2 alone; open slack and electrical (tdo DR-1); every check that passed in signoff-07 passes; figures in runs/signoff.csv; release 1.2 not declared (no clean make signoff or release run of 8ae08ea yet)
+route-24,2026-12-25,82ecf3b,route,-1.297,-1.297,0.075,-,1,1041322,56053,make signoff on a clean clone of 82ecf3b (release 1.2): 22 of 22 steps pass in one run in 95 min 38 s at six sign-off jobs; release 1.0 and 1.1 rebuilt byte for byte; shield DEF netlist SPEF and database equal signoff-09's layout (runs/release-1.2.sha256); DR-9 coupling 2.05% slew 0.1935 ns spread 23.6/24.7 ps; margins +0.538 ns 47.9% 19.0%
+signoff-10,2026-12-25,82ecf3b,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of route-24's layout (the shield-signoff-run step): SIGNOFF OPEN 28 pass incl. frozen and record; open slack electrical (tdo DR-1) and drc (AFil.g2); every check that passed in signoff-07 passes
+release-1.2,2026-12-25,82ecf3b,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,signoff run --release on release 1.2's layout: SIGNOFF FAIL with the three pending checks failing (tdo setup and pad load DR-1; AFil.g2); 28 pass incl. frozen and record; mutants 26 of 30 and 20 of 20 in control; gatesim 24 of 24

@@ -10,7 +10,7 @@ leading time, and a formatter sends them as 16-bit words on a forwarded-clock
 port. A register ring configures the chip and an IEEE 1149.1 TAP runs the memory
 self-test. The chip has about 56,000 cells after routing, 12 SRAMs and 84 pads.
 
-![Routed layout of release 1.2 in progress (shield-01), drawn by `make readme-pictures`](doc/images/routed.png)
+![Routed layout of release 1.2, drawn by `make readme-pictures`](doc/images/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), integration notes
@@ -18,9 +18,9 @@ and the hand-off views are in [doc/integration.rst](doc/integration.rst), the te
 floor's vectors are in [doc/test_vectors.rst](doc/test_vectors.rst) and the review
 table is in [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.1 (commit 457f64c) is the current release. Release 1.2 is being built:
+Release 1.2 (commit 82ecf3b) is the current release (runs/release-1.2.rst). It is
 release 1.0's routed layout with a metal-only ECO that rewires the 36
 discriminator nets in the gap between the pad ring and the core
 (runs/shield-01.rst). Each net runs on the layer of its pad and pin between VSS
@@ -33,27 +33,24 @@ wiring's cross-sections (coupling-01), release 1.1's discriminator nets couple u
 to 46.0% of their capacitance to other signal nets and release 1.0's up to 41.9%,
 against the specification's 5%, while the flow's extraction reported 0.00% and
 0.50%: the kit's extraction rules book every coupling between wires more than
-0.42 µm apart, and between layers, to ground. The shielded layout couples at most
-2.05%, meets the slew and delay-change limits on the extraction, and passes
-frozen, LVS, antennas and routing.
+0.42 µm apart, and between layers, to ground. Release 1.2 couples at most 2.05%
+and meets the slew and delay-change limits on the extraction.
 
-Its whole sign-off run with `--record` on af335ad (signoff-08) ended in SIGNOFF
-FAIL: besides release 1.1's three open rows, DRC found eight landings between
-stacked vias of the guarded combs' supply spokes under the minimum area of Metal3
-and Metal4 (M3.d, M4.d):
+`make signoff` on a clean clone of 82ecf3b passed all 22 steps in one run of 95
+minutes (route-24). It rebuilt releases 1.0 and 1.1 byte for byte and release
+1.2's layout with the checksums of the layout that signoff-09 had recorded. Its
+whole sign-off run (signoff-10) ended in SIGNOFF OPEN with 28 checks passing,
+`frozen` and `record` among them, and only release 1.1's three rows open. Every
+check that passed for release 1.1 (signoff-07) passes. The run with the release
+bars on the same layout (release-1.2) ended so:
 
-    SIGNOFF FAIL katydid_shield (not signed off): 27 passed; failed: drc; open: slack, electrical; not applicable: rebuilt, levels, faults, record
-
-The kit's extra rules, run once on the same layout (drc-extra-02), add nothing of
-their own. 8ae08ea adds a landing of 0.30 by 0.52 µm at each of those stacks; the rebuilt layout has no Metal3 or Metal4 polygon under 0.144 µm² in the gap (an own check on the GDS) and the same DR-9 figures. Its whole sign-off run with `--record` (signoff-09, ten jobs, 45 minutes) ended in SIGNOFF OPEN: 27 passed, every check that passed in signoff-07 passes, frozen 8 of 8, and only release 1.1's three rows stay open (DRC AFil.g2 alone, `tdo` setup and pad load); its figures are in `runs/signoff.csv`. `make signoff` on a clean
-clone of af335ad rebuilt releases 1.0 and 1.1 byte for byte and release 1.2's
-layout identical to the worktree's, and was stopped before its sign-off step once
-the fault was known (route-23). Release 1.2 is declared only from one clean `make
-signoff` of the fixed commit and its release run, which have not been made.
+    SIGNOFF FAIL katydid_shield (not signed off): 28 passed; failed: drc, slack, electrical; not applicable: rebuilt, levels, faults
 
 **The design is not signed off.** Only a whole sign-off run that ends in SIGNOFF
-PASS signs it off. Release 1.1's run with the release bars ended in SIGNOFF FAIL on
-its three open rows (runs/release-1.1.rst).
+PASS signs it off. The three failing checks are the pending rows that every
+release has carried: `tdo` setup and pad load (DR-1) and the Activ density over the
+empty corner block. A release allows no open row, so the release run fails on
+them and on nothing else.
 
 ![Discriminator wiring of release 1.2 at the corner block (west, green; south, red), drawn by `make readme-pictures`](doc/images/discriminator_gap.png)
 
@@ -61,7 +58,7 @@ its three open rows (runs/release-1.1.rst).
 
 ### Closed and open
 
-The table gives the state of release 1.2's layout at 8ae08ea (shield-01, shield-02, signoff-09).
+The table gives the state of release 1.2 (route-24, signoff-10, release-1.2; the layout's ECO runs are shield-01 and shield-02).
 
 | item | state | reason |
 |---|---|---|
@@ -74,13 +71,14 @@ The table gives the state of release 1.2's layout at 8ae08ea (shield-01, shield-
 | size, goals (die area) | closed, pass | |
 | discriminator coupling (DR-9) | closed, pass (own measurement) | 2.05% at most (`disc[16]`) by field solution, metal fill left out (runs/shield-01.rst); releases 1.0 and 1.1 miss it (own pending row `dr9_coupling_1.1`) |
 | discriminator slew and delay change (DR-9) | closed, pass (own measurement) | slew 0.1935 ns, delay change spread 23.6 ps (rise) and 24.7 ps (fall), fall less rise 3.5 ps, timed on the extraction |
-| DR-9 margins on the field solution's capacitance | open, not met | with the field solution's capacitance in place of the extraction's, `disc[17]` reaches 0.2001 ns and the fall spread 33.7 ps; `disc[1]` lacks comb room (64 fF); own pending row `dr9_field_capacitance` (runs/shield-01.rst) |
+| DR-9 margins on the field solution's capacitance | open, not met | with the field solution's capacitance in place of the extraction's, `disc[17]` reaches 0.2001 ns and the fall spread 33.7 ps; own pending row `dr9_field_capacitance` (runs/shield-01.rst) |
+| comb room of `disc[1]` | open, traced | 64 fF against 88 fF, the low end of the delay change. The planner reserves `disc[2]`'s pin site 24 µm deep, which shortens every finger, and drops the comb's lower side when its trimmed spine finds no VSS connection; a what-if plan without the reservation gives about 92 fF (estimate, not built). Release 1.1's short net `disc[20]` is traced too (runs/shield-01.rst) |
 | bounce of the core's VSS on the walls | open, not budgeted | most of each discriminator net's capacitance is now to VSS; the specification gives the bounce no share (R4-5) |
 | `tdo` setup at the slow corner | **open** (sign-off slack) | -1.297 ns in every mode at the `tdo` port. The port's driver, the `tck` pad and the 30 mA pad into 10 pF take 5.58 ns of the 4.75 ns that the 45% budget leaves (DR-1, runs/route-19-closure.rst) |
 | `tdo` pad load | **open** (sign-off electrical) | `u_pad_tdo/pad` at 10.35 pF against the tri-state pad's 10 pF table: the board's 10 pF plus the pad's own 0.345 pF, and no tri-state pad of the kit has a larger table (DR-1) |
 | Activ density AFil.g2 | **open** (sign-off drc) | 13.9% against 25% in the window over the corner block, which has no layout yet and must stay free of fill; the block must bring 21% Activ of its area (runs/afil-01.rst, doc/integration.rst) |
-| the kit's extra DRC rules | closed, run once | run on release 1.1's layout (drc-extra-01) and on release 1.2's (drc-extra-02): they add no marker; the main rules' findings are as in the sign-off runs |
-| minimum area of Metal3 and Metal4 (release 1.2) | closed, pass | M3.d and M4.d, four markers each: the landing between the two stacked vias of each guarded comb's spoke, 0.06 µm² against 0.144 µm² (signoff-08). Fixed in 8ae08ea (own check of the GDS); signoff-09 on 8ae08ea finds AFil.g2 alone |
+| the kit's extra DRC rules | closed, run once | run on release 1.1's layout (drc-extra-01) and on release 1.2's before the landing fix of 8ae08ea (drc-extra-02): they add no marker; the main rules' findings are as in the sign-off runs |
+| minimum area of Metal3 and Metal4 (release 1.2) | closed, pass | M3.d and M4.d, four markers each: the landing between the two stacked vias of each guarded comb's spoke, 0.06 µm² against 0.144 µm² (signoff-08). Fixed in 8ae08ea (own check of the GDS); signoff-09 and signoff-10 find AFil.g2 alone |
 | mutant survivors 7, 9, 22 and 25 | open, above the bar | no pad shows them in any mode; the reasons are in Katydid-TDC specification, Verification (runs/mutants-03.rst) |
 | production test patterns | open, not in this hand-off | the scan vectors test chain integrity only; no stuck-at pattern set is generated (doc/test_vectors.rst) |
 
@@ -93,45 +91,46 @@ fails. The own rows `dr9_coupling_1.1` and `dr9_field_capacitance` record the co
 
 | target | specification | measured | run |
 |---|---|---|---|
-| testbench on the RTL | every run passes | 12 of 12 runs pass, and the extra run `reset_release` | signoff-09 |
-| testbench on both netlists | every run passes | 24 of 24, the twelve runs on each netlist (gatesim) | signoff-09 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (survivors 7, 9, 22, 25), 20 of 20 in control | signoff-09 |
-| RTL coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches by the design bench; runs in CI | signoff-09 |
-| slice throughput | 100 edges in 100 cycles | 100 | signoff-08 (workload run) |
-| readout throughput | 100 records in 600 cycles | 100 | signoff-08 (workload run) |
-| setup after routing, slow corner, every mode | >= 0 | -1.30 ns on `tdo` only, the known conflict DR-1; every other path met | signoff-09 |
-| margins at the slow corner, func and bist | setup on `clk` +0.05 ns, slew and load 10% in hand | +0.538 ns; slew 47.9%, load 19.0% in hand (release 1.1; not measured on release 1.2, whose clone run stopped before its margins step) | signoff-07 |
-| power at the heavier load | recorded | 172.5 mW over the burst window (estimate: corner block assumed, no glitches) | signoff-09 |
-| hold, recovery, removal, pulse width | >= 0 | met in every mode and corner (hold +0.075 ns) | signoff-09 |
-| readout data and valid against `ro_clk` | within 1.2 ns at the pads | met at every corner | signoff-09 |
-| skew of the 18 readout registers | 0.15 ns | 0.039 ns slow, 0.011 ns fast (flow's extraction) | route-23 |
-| port budgets, constraints, crossings, clocks | as specified | pass | signoff-09 |
-| electrical | within limits | only the `tdo` pad at 10.35 pF against its 10 pF table (DR-1) | signoff-09 |
-| cells | 90,000 planned; sign-off holds 135,000 at most | 42,191 logic cells at synthesis (buffers and ties aside), 56,053 after routing | signoff-09 |
-| scan chains | 8, lengths within 2% | 8 of 1,157 to 1,158 flops (0.09%), 4 lockup latches | route-22 |
-| utilization | 52% ± 1 | 51.48% | route-23 |
-| core and die | square core at 52%; die at most 7,440,000 µm² | core 1,986 x 1,988 µm, die 2,726 x 2,729 µm (7,439,400 µm², goal met) | signoff-09 |
-| discriminator nets (DR-9) | coupling 5%, slew 0.2 ns, delay change slow to fast and fall less rise within 32.5 ps | coupling 2.05% by field solution (releases 1.0 and 1.1: 41.9% and 46.0%), slew 0.1935 ns, delay change 23.6 ps rise and 24.7 ps fall, fall less rise 3.5 ps; on the field solution's capacitance 0.2001 ns and 33.7 ps fall (open) | shield-01, route-23, coupling-01 |
-| layout frozen outside the ECO | unchanged since release 1.0 | 0 cells added, removed, resized or moved; 36 discriminator nets and VSS rewired | signoff-09 |
-| equivalence and register match, final netlist | proved | pass | signoff-09 |
-| March C- on 12 macros through the TAP | passes on the final netlist | passes, and a fault in one macro is reported with its address | route-22 |
-| scan shift through every chain | passes on the final netlist | 8 chains pass; the hand-off's scan vectors play back clean | route-22 |
-| no control output unknown after reset | four-state simulation | passes on the routed netlist | route-22 |
-| power of the two heavy loads | heavier named as workload | burst 172.5 mW, parallel March 110.4 mW (estimates) | route-23 |
-| static IR drop | 1.6% at the heavier load | 1.00% at the saturating burst (estimate: corner block assumed) | signoff-09 |
-| LVS, antennas, grid, placement, macros | clean | pass | signoff-09 |
-| routing | clean, signals on Metal1 to Metal5 | no violation, open or short; nothing above Metal5 but the 66 ports on their bond pads (`make shield-check-signal-layers`) | signoff-08, route-23 |
-| DRC | clean | AFil.g2 alone (Activ 13.9% in the window over the corner block, which has no layout yet; the block must bring 21% Activ); signoff-08 also found M3.d and M4.d at eight via landings, fixed in 8ae08ea | signoff-09 |
+| testbench on the RTL | every run passes | 12 of 12 runs pass, and the extra run `reset_release` | signoff-10, release-1.2 |
+| testbench on both netlists | every run passes | 24 of 24, the twelve runs on each netlist (gatesim) | signoff-10, release-1.2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (survivors 7, 9, 22, 25), 20 of 20 in control | signoff-10, release-1.2 |
+| RTL coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches by the design bench; runs in CI | signoff-10, release-1.2 |
+| slice throughput | 100 edges in 100 cycles | 100 | signoff-10 (workload run) |
+| readout throughput | 100 records in 600 cycles | 100 | signoff-10 (workload run) |
+| setup after routing, slow corner, every mode | >= 0 | -1.30 ns on `tdo` only, the known conflict DR-1; every other path met | signoff-10, release-1.2 |
+| margins at the slow corner, func and bist | setup on `clk` +0.05 ns, slew and load 10% in hand | +0.538 ns; slew 47.9%, load 19.0% in hand, on signoff-10's extraction | route-24 |
+| power at the heavier load | recorded | 172.5 mW over the burst window (estimate: corner block assumed, no glitches) | signoff-10, release-1.2 |
+| hold, recovery, removal, pulse width | >= 0 | met in every mode and corner (hold +0.075 ns) | signoff-10, release-1.2 |
+| readout data and valid against `ro_clk` | within 1.2 ns at the pads | met at every corner | signoff-10, release-1.2 |
+| skew of the 18 readout registers | 0.15 ns | 0.039 ns slow, 0.011 ns fast (flow's extraction) | route-24 |
+| port budgets, constraints, crossings, clocks | as specified | pass | signoff-10, release-1.2 |
+| electrical | within limits | only the `tdo` pad at 10.35 pF against its 10 pF table (DR-1) | signoff-10, release-1.2 |
+| cells | 90,000 planned; sign-off holds 135,000 at most | 42,191 logic cells at synthesis (buffers and ties aside), 56,053 after routing | signoff-10, release-1.2 |
+| scan chains | 8, lengths within 2% | 8 of 1,157 to 1,158 flops (0.09%), 4 lockup latches | route-24 |
+| utilization | 52% ± 1 | 51.48% | route-24 |
+| core and die | square core at 52%; die at most 7,440,000 µm² | core 1,986 x 1,988 µm, die 2,726 x 2,729 µm (7,439,400 µm², goal met) | signoff-10, release-1.2 |
+| discriminator nets (DR-9) | coupling 5%, slew 0.2 ns, delay change slow to fast and fall less rise within 32.5 ps | coupling 2.05% by field solution (releases 1.0 and 1.1: 41.9% and 46.0%), slew 0.1935 ns, delay change 23.6 ps rise and 24.7 ps fall, fall less rise 3.5 ps; on the field solution's capacitance 0.2001 ns and 33.7 ps fall (open) | route-24, shield-01, coupling-01 |
+| layout frozen outside the ECO | unchanged since release 1.0 | 0 cells added, removed, resized or moved; 36 discriminator nets and VSS rewired | signoff-10, release-1.2 |
+| equivalence and register match, final netlist | proved | pass | signoff-10, release-1.2 |
+| March C- on 12 macros through the TAP | passes on the final netlist | passes, and a fault in one macro is reported with its address | route-24 |
+| scan shift through every chain | passes on the final netlist | 8 chains pass; the hand-off's scan vectors play back clean | route-24 |
+| no control output unknown after reset | four-state simulation | passes on the routed netlist | route-24 |
+| power of the two heavy loads | heavier named as workload | burst 172.5 mW, parallel March 110.4 mW (estimates) | route-24 |
+| static IR drop | 1.6% at the heavier load | 1.00% at the saturating burst (estimate: corner block assumed) | signoff-10, release-1.2 |
+| LVS, antennas, grid, placement, macros | clean | pass | signoff-10, release-1.2 |
+| routing | clean, signals on Metal1 to Metal5 | no violation, open or short; nothing above Metal5 but the 66 ports on their bond pads (`make shield-check-signal-layers`) | signoff-10, route-24 |
+| DRC | clean | AFil.g2 alone (Activ 13.9% in the window over the corner block, which has no layout yet; the block must bring 21% Activ); signoff-08 also found M3.d and M4.d at eight via landings, fixed in 8ae08ea | signoff-10, release-1.2, signoff-08 |
 
-shield-01 is release 1.2's ECO built in the worktree, signoff-08 its whole
-sign-off run with `--record` at af335ad, shield-02 the rebuild with the DRC fix and
-signoff-09 its whole sign-off run with `--record` at 8ae08ea (runs/shield-01.rst); route-23 is `make signoff` on a
-clean clone of af335ad, stopped before its sign-off step. coupling-01 measures
-the coupling of releases 1.0 and 1.1 (runs/coupling-01.rst). Release 1.1's runs are
-eco-01, route-22, signoff-07 and release-1.1 (runs/release-1.1.rst), release 1.0's
-route-21, signoff-04 and release-1.0 (runs/release-1.0.rst). Rows marked route-22
-were measured on release 1.1's layout, whose cells and clock tree release 1.2
-keeps. Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
+route-24 is `make signoff` on a clean clone of release 1.2, signoff-10 its whole
+sign-off run and release-1.2 the run with the release bars (runs/release-1.2.rst).
+shield-01 is release 1.2's ECO built in the worktree, signoff-08 its whole sign-off
+run with `--record` at af335ad, shield-02 the rebuild with the DRC fix and
+signoff-09 its whole sign-off run with `--record` at 8ae08ea (runs/shield-01.rst).
+coupling-01 measures the coupling of releases 1.0 and 1.1 (runs/coupling-01.rst).
+Release 1.1's runs are eco-01, route-22, signoff-07 and release-1.1
+(runs/release-1.1.rst), release 1.0's route-21, signoff-04 and release-1.0
+(runs/release-1.0.rst). Run records are in `runs/`, with one table of all runs in
+`runs/runs.csv`.
 
 
 ### Releases and how to build them
@@ -143,7 +142,7 @@ runs the steps in order and keeps going past a failure.
 |---|---|---|---|---|
 | 1.0 | d4c7f8d | `build/flow/orfs/results/ihp-sg13g2/katydid/base` | `make route`, then `make release-1.0` checks route-21's checksums (`runs/release-1.0.sha256`) | `signoff/katydid.toml` |
 | 1.1 | 457f64c | the variant `eco`, `build/eco` | `make eco`, or `make release-1.1`, which checks eco-01's checksums (`runs/release-1.1.sha256`) | `signoff/katydid_eco.toml` |
-| 1.2, in progress | 8ae08ea | the variant `shield`, `build/shield` | `make shield` | `signoff/katydid_shield.toml` |
+| 1.2 | 82ecf3b | the variant `shield`, `build/shield` | `make shield`, or `make release-1.2` (from the commit after 82ecf3b), which checks route-24's checksums (`runs/release-1.2.sha256`) | `signoff/katydid_shield.toml` |
 
 A change after a release is a stage of its own on the released database
 (`tools/eco.mk`, `flow/disc_load.py`, `flow/eco_disc_load.tcl`), with a sign-off
@@ -151,7 +150,7 @@ configuration whose `[frozen]` table starts from release 1.0's layout. All three
 configurations include the same locked limits through
 `signoff/katydid.common.toml`. `make eco-STEP` and `make shield-STEP` run any
 layout step on the files of release 1.1 or 1.2. `make signoff` rebuilds releases
-1.0 and 1.1 byte for byte and runs every check on release 1.2.
+1.0, 1.1 and 1.2 byte for byte and runs every check on release 1.2.
 
 ### RTL freeze
 
@@ -163,12 +162,13 @@ the design bench and left mutants 97 and 102 alive.
 ### Hand-off
 
 `make handoff` writes the views that chip integration and the test floor take
-into `build/handoff`, now from release 1.2's routed database: the GDS with seal
+into `build/handoff` from release 1.2's routed database: the GDS with seal
 ring and fill, the LEF abstract, Liberty of the chip's pins at three corners in
 each of the func, bist and shift modes, the final netlist, SPEF at three RC
 corners, the constraints, the corner block's views, the pad list and the scan and
-BIST vectors. Until release 1.2 is declared, the released views are release 1.1's
-(`make handoff` at 457f64c). What each holds and what production test still needs
+BIST vectors. The released views are those of route-24, the clean build of
+82ecf3b, whose `SOURCE.txt` names that commit and the database's checksum
+(runs/release-1.2.rst). What each holds and what production test still needs
 are in doc/integration.rst, Hand-off views. The pad list is generated from the
 floorplan script (`doc/pad_list.rst`).
 
@@ -183,14 +183,14 @@ mutants), the unit testbenches, the layout flow through global placement with
 scan, the checks of the placed design with their bad case, equivalence of the
 placed netlist with the RTL, the early sign-off of the constraints, the floorplan
 check with its bad case, and March C-, the fault case and the four-state reset check
-on the placed netlist. It passed at the last landing (af4f680, 349 s) and on a
-clean clone of 8ae08ea (12 steps, 364 s).
+on the placed netlist. It passed at the last landing (82ecf3b, 277 s).
 
 `make signoff` rebuilds everything from a clean checkout: placement, the clock tree,
 routing, the repair on extracted wires and the GDS with seal ring and fill of
 release 1.0's layout and the check of its checksums (`make release-1.0`), release
 1.1's ECO and the check of its checksums (`make release-1.1`), the field solver's
-validation (`make coupling-validate`), release 1.2's ECO (`make shield`), and then
+validation (`make coupling-validate`), release 1.2's ECO and the check of its
+checksums (`make release-1.2`), and then
 on release 1.2's layout the scan shift, BIST and reset checks on the routed
 netlist, the pad list checks, the measurements of the routed chip (`make
 shield-measure-dr8 shield-measure-dr9 shield-measure-utilization
@@ -199,9 +199,8 @@ the power of both heavy loads, the whole sign-off run of
 `signoff/katydid_shield.toml`, the margins on its extraction and the hand-off
 (`make handoff`). The coupling measurement in `shield-measure-dr9` takes about 23
 minutes at eight processes. The layout runs at five threads, at which it repeats
-exactly. On a clean clone of bec7650, release 1.1's `make signoff` took 91 minutes
-with six sign-off jobs (runs/release-1.1.rst); release 1.2's has not yet run to
-its end (route-23 was stopped before its sign-off step).
+exactly. On a clean clone of 82ecf3b, release 1.2's `make signoff` passed its 22
+steps in 95 minutes with six sign-off jobs (route-24, runs/release-1.2.rst).
 
 ## Tools
 
