@@ -96,7 +96,7 @@ floorcheck-case: $(PLACED_DB)
 signoff:
 	@bash .ci/steps place place-check equiv-place floorcheck floorcheck-case route release-1.0 release-1.1 coupling-validate \
 		release-1.2 shield-final-checks shield-pad-list-check shield-pad-list-case shield-measure-dr8 \
-		shield-measure-dr9 shield-measure-utilization shield-check-signal-layers shield-measure-cases \
+		shield-measure-dr9 shield-measure-dr9-field shield-measure-dr9-field-case shield-measure-utilization shield-check-signal-layers shield-measure-cases \
 		shield-power-loads shield-signoff-run shield-measure-margins handoff
 
 # Release 1.0's routed layout, rebuilt byte for byte: the checksums of route-21's DEF and netlist,

@@ -40,7 +40,7 @@ measure_timing = MEASURE_LAYOUT=$(3) MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_CORN
 	MEASURE_LIBS="$(MEASURE_LIBS_$(2))" MEASURE_SDC=$(4) MEASURE_SPEF=$(5) MEASURE_WORK=$(6) \
 	MEASURE_SKEW_LIMIT_NS=$(READOUT_SKEW_NS) openroad -exit -no_init -threads 1 $(1)
 
-.PHONY: measure measure-dr8 measure-dr9 measure-utilization measure-margins check-signal-layers power-loads
+.PHONY: measure measure-dr8 measure-dr9 measure-dr9-field measure-dr9-field-case measure-utilization measure-margins check-signal-layers power-loads
 .PHONY: measure-cases measure-dr8-case measure-dr9-case  measure-dr9-case-run measure-utilization-case
 .PHONY: measure-margins-case signal-layers-case
 
@@ -73,6 +73,33 @@ measure-dr9:
 		--delays slow=$(MEASURE_DIR)/dr9/delay_slow.log --delays fast=$(MEASURE_DIR)/dr9/delay_fast.log \
 		--coupling-report $(COUPLING_DIR)/coupling.json $(disc_limits) | tee $(MEASURE_DIR)/dr9/nets.txt; \
 		exit $${PIPESTATUS[0]}
+
+# DR-9's delays again with the discriminator nets at the field solution's capacitance in place of the
+# extraction's, from measure-dr9's coupling report. The two disagree by up to 14% a net.
+measure-dr9-field:
+	mkdir -p $(MEASURE_DIR)/dr9-field
+	python3 scripts/scale_spef.py --spef $(FINAL_SPEF_SLOW) --coupling-report $(COUPLING_DIR)/coupling.json \
+		--output $(MEASURE_DIR)/dr9-field/slow.spef > $(MEASURE_DIR)/dr9-field/scale_slow.txt || { tail -1 $(MEASURE_DIR)/dr9-field/scale_slow.txt; exit 1; }
+	python3 scripts/scale_spef.py --spef $(FINAL_SPEF_FAST) --coupling-report $(COUPLING_DIR)/coupling.json \
+		--output $(MEASURE_DIR)/dr9-field/fast.spef > $(MEASURE_DIR)/dr9-field/scale_fast.txt || { tail -1 $(MEASURE_DIR)/dr9-field/scale_fast.txt; exit 1; }
+	$(call measure_timing,scripts/measure_discriminator_delay.tcl,slow,$(MEASURE_LAYOUT),$(FINAL_SDC),$(MEASURE_DIR)/dr9-field/slow.spef,$(MEASURE_DIR)/dr9-field) \
+		> $(MEASURE_DIR)/dr9-field/delay_slow.log 2>&1 || { tail -3 $(MEASURE_DIR)/dr9-field/delay_slow.log; exit 1; }
+	$(call measure_timing,scripts/measure_discriminator_delay.tcl,fast,$(MEASURE_LAYOUT),$(FINAL_SDC),$(MEASURE_DIR)/dr9-field/fast.spef,$(MEASURE_DIR)/dr9-field) \
+		> $(MEASURE_DIR)/dr9-field/delay_fast.log 2>&1 || { tail -3 $(MEASURE_DIR)/dr9-field/delay_fast.log; exit 1; }
+	python3 scripts/measure_discriminator_nets.py --def $(FINAL_DEF) --lef $(measure_platform)/lef/sg13g2_tech.lef \
+		--delays slow=$(MEASURE_DIR)/dr9-field/delay_slow.log --delays fast=$(MEASURE_DIR)/dr9-field/delay_fast.log \
+		--coupling-report $(COUPLING_DIR)/coupling.json $(disc_limits) | tee $(MEASURE_DIR)/dr9-field/nets.txt; \
+		exit $${PIPESTATUS[0]}
+
+# Bad case: a coupling report that names a net the SPEF does not hold
+measure-dr9-field-case:
+	mkdir -p $(MEASURE_DIR)/dr9-field-case
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["nets"]["0"]["name"] = "no_such_net"; \
+		json.dump(report, open(sys.argv[2], "w"))' $(COUPLING_DIR)/coupling.json $(MEASURE_DIR)/dr9-field-case/coupling.json
+	python3 scripts/scale_spef.py --spef $(FINAL_SPEF_SLOW) --coupling-report $(MEASURE_DIR)/dr9-field-case/coupling.json \
+		--output $(MEASURE_DIR)/dr9-field-case/slow.spef > $(MEASURE_DIR)/dr9-field-case/scale.txt; test $$? -eq 1
+	grep '^scale_spef: FAIL not in the name map of .*: no_such_net$$' $(MEASURE_DIR)/dr9-field-case/scale.txt
+	@echo "measure-dr9-field-case: the scaling fails on a net that the SPEF does not hold, as it should"
 
 # Margins at the slow corner on sign-off's own extraction, in func and bist: core-clock setup, and
 # slew and load as a share of their limits. The output pads' board load is held by sign-off.
