@@ -917,8 +917,10 @@ def plan(args):
                 base_blocked += (shield_shapes[shield_layer] & window).sized(SHIELD_CLEARANCE)
         for guard_box in guard["placed"]:
             base_blocked.insert(guard_box.enlarged(CLEARANCE, CLEARANCE))
+        # a net named in --free-pin-sites may comb into the sites kept for other pins; their own combs
+        # placed before it still block it
         for other, site in pin_sites.items():
-            if other != disc:
+            if other != disc and disc not in args.free_pin_sites:
                 base_blocked += (site & window).sized(CLEARANCE)
         u_limits = (inner + 2600, gap_end - BLOCK_CLEARANCE - HALF_WIDTH)
 
@@ -1113,6 +1115,8 @@ def main():
     p.add_argument("--runs", choices=["alternate", "single"], default="alternate",
                    help="runs on two layers by turns, or on the layer of the pad's first segment")
     p.add_argument("--walls", action="store_true", help="VSS shield walls beside every run")
+    p.add_argument("--free-pin-sites", type=lambda text: {int(word) for word in text.split(",")}, default=set(),
+                   help="nets, by discriminator index, whose combs ignore the other nets' pin sites")
     p.add_argument("--route-ff-per-um", type=float, default=0.08, help="capacitance of a routed wire, fF/um")
     p.add_argument("--output", required=True)
     p.add_argument("--report", required=True)
