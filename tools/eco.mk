@@ -79,17 +79,23 @@ eco-build:
 	cd $(PROJECT_DIR) && PICTURE_WIRES=1 PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO_PICTURE) \
 		QT_QPA_PLATFORM=offscreen openroad -threads 2 -gui flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
 
-# Release 1.2: the same change path from release 1.0's routed database, with every run on the pad's
-# layer between VSS shield walls (flow/disc_load.py --walls)
+# Releases 1.2 and 1.3: the same change path from release 1.0's routed database, with every run on the
+# pad's layer between VSS shield walls (flow/disc_load.py --walls). Release 1.3 lets disc[1]'s comb into
+# the side of disc[2]'s pin site that disc[2] leaves free; make shield12 builds release 1.2's plan.
 SHIELD_VARIANT = shield
-SHIELD_PLAN_OPTIONS = --runs single --walls --track-pitch 2960
+RELEASE_12_PLAN_OPTIONS = --runs single --walls --track-pitch 2960
+SHIELD_PLAN_OPTIONS = $(RELEASE_12_PLAN_OPTIONS) --free-pin-sites 1
 SHIELD_TARGET_FF = 88
 SHIELD_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/katydid/$(SHIELD_VARIANT)
 SHIELD_GDS = $(PROJECT_DIR)/build/$(SHIELD_VARIANT)/gds/katydid.gds
 SHIELD_ODB = $(PROJECT_DIR)/build/$(SHIELD_VARIANT)/final/katydid.odb
 
-.PHONY: shield
+.PHONY: shield shield12
 
 shield:
 	$(MAKE) --no-print-directory eco ECO_VARIANT=$(SHIELD_VARIANT) ECO_TARGET_FF=$(SHIELD_TARGET_FF) \
 		ECO_PLAN_OPTIONS="$(SHIELD_PLAN_OPTIONS)"
+
+shield12:
+	$(MAKE) --no-print-directory eco ECO_VARIANT=shield12 ECO_TARGET_FF=$(SHIELD_TARGET_FF) \
+		ECO_PLAN_OPTIONS="$(RELEASE_12_PLAN_OPTIONS)"
