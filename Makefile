@@ -95,7 +95,7 @@ floorcheck-case: $(PLACED_DB)
 # with their bad cases, the power of both heavy loads, the whole sign-off run and the hand-off views
 signoff:
 	@bash .ci/steps place place-check equiv-place floorcheck floorcheck-case route release-1.0 release-1.1 coupling-validate \
-		release-1.2 shield-final-checks shield-pad-list-check shield-pad-list-case shield-measure-dr8 \
+		release-1.2 shield shield-final-checks shield-pad-list-check shield-pad-list-case shield-measure-dr8 \
 		shield-measure-dr9 shield-measure-dr9-field shield-measure-dr9-field-case shield-measure-utilization shield-check-signal-layers shield-measure-cases \
 		shield-power-loads shield-signoff-run shield-measure-margins handoff
 
@@ -109,11 +109,11 @@ release-1.1:
 	$(MAKE) --no-print-directory eco
 	cd $(ECO_RESULTS) && sha256sum -c $(PROJECT_DIR)/runs/release-1.1.sha256
 
-# Release 1.2's layout, rebuilt byte for byte: the checksums of route-24's DEF, netlist, SPEF and
-# database
+# Release 1.2's layout, rebuilt byte for byte as the variant shield12: the checksums of route-24's
+# DEF, netlist, SPEF and database
 release-1.2:
-	$(MAKE) --no-print-directory shield
-	cd $(SHIELD_RESULTS) && sha256sum -c $(PROJECT_DIR)/runs/release-1.2.sha256
+	$(MAKE) --no-print-directory shield12
+	cd $(FLOW_BUILD)/orfs/results/ihp-sg13g2/katydid/shield12 && sha256sum -c $(PROJECT_DIR)/runs/release-1.2.sha256
 
 # The layout checks, measurements, sign-off run and hand-off on the ECO's layout (release 1.1):
 # eco-STEP runs STEP with the ECO's files in place of the base flow's
