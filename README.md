@@ -71,7 +71,7 @@ The table gives the state of release 1.2 (route-24, signoff-10, release-1.2; the
 | size, goals (die area) | closed, pass | |
 | discriminator coupling (DR-9) | closed, pass (own measurement) | 2.05% at most (`disc[16]`) by field solution, metal fill left out (runs/shield-01.rst); releases 1.0 and 1.1 miss it (own pending row `dr9_coupling_1.1`) |
 | discriminator slew and delay change (DR-9) | closed, pass (own measurement) | slew 0.1935 ns, delay change spread 23.6 ps (rise) and 24.7 ps (fall), fall less rise 3.5 ps, timed on the extraction |
-| DR-9 margins on the field solution's capacitance | open, not met | with the field solution's capacitance in place of the extraction's, `disc[17]` reaches 0.2001 ns and the fall spread 33.7 ps; own pending row `dr9_field_capacitance` (runs/shield-01.rst) |
+| DR-9 margins on the field solution's capacitance | open, not met | with the field solution's capacitance in place of the extraction's, `disc[17]` reaches 0.2001 ns and the fall spread 33.7 ps (`make shield-measure-dr9-field` on route-24's coupling report); own pending row `dr9_field_capacitance` (runs/shield-01.rst) |
 | comb room of `disc[1]` | open, traced | 64 fF against 88 fF, the low end of the delay change. The planner reserves `disc[2]`'s pin site 24 µm deep, which shortens every finger, and drops the comb's lower side when its trimmed spine finds no VSS connection; a what-if plan without the reservation gives about 92 fF (estimate, not built). Release 1.1's short net `disc[20]` is traced too (runs/shield-01.rst) |
 | bounce of the core's VSS on the walls | open, not budgeted | most of each discriminator net's capacitance is now to VSS; the specification gives the bounce no share (R4-5) |
 | `tdo` setup at the slow corner | **open** (sign-off slack) | -1.297 ns in every mode at the `tdo` port. The port's driver, the `tck` pad and the 30 mA pad into 10 pF take 5.58 ns of the 4.75 ns that the 45% budget leaves (DR-1, runs/route-19-closure.rst) |
@@ -195,6 +195,9 @@ on release 1.2's layout the scan shift, BIST and reset checks on the routed
 netlist, the pad list checks, the measurements of the routed chip (`make
 shield-measure-dr8 shield-measure-dr9 shield-measure-utilization
 shield-check-signal-layers`, each with a bad case in `make shield-measure-cases`),
+DR-9's delays again on the field solution's capacitance (`make
+shield-measure-dr9-field`, which fails on the open row `dr9_field_capacitance`, and
+its bad case; added after route-24),
 the power of both heavy loads, the whole sign-off run of
 `signoff/katydid_shield.toml`, the margins on its extraction and the hand-off
 (`make handoff`). The coupling measurement in `shield-measure-dr9` takes about 23
