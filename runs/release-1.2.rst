@@ -176,13 +176,23 @@ board's driver, so ``tdo`` reads -0.918 ns here against sign-off's -1.297 ns::
    lib_shift_slow: worst slack max -0.918 worst slack min 0.246
    lib_shift_typ: worst slack max 1.217 worst slack min 0.138
 
+The kit's extra DRC rules
+-------------------------
+
+``signoff run signoff/katydid_shield_extra.toml --only drc -j 4 --out
+build/signoff/extra-1.2-release`` ran once on this layout in the worktree (drc-extra-03,
+2726 s): AFil.g2 in the same window, and no marker of the extra rules. The 1014
+markers where a bond pad meets its I/O cell lie inside black boxes and are not
+counted, as in drc-extra-01 and -02::
+
+   FAIL  drc          3 of 4 items passed, 2726 s
+           fail rule/AFil.g2: 1 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' at (800.00, 800.00) in katydid_top
+
 Not done
 --------
 
 * The release run read the worktree's layout, not the clone's; the two have the
   checksums and the GDS comparison above.
-* The kit's extra DRC rules ran on af335ad's layout (drc-extra-02), not on this
-  one, which differs from it by the eight via landings of 8ae08ea.
 * The open items of runs/shield-01.rst stand: DR-9 margins on the field
   solution's capacitance, VSS bounce through the walls, and the fill's share of
   the coupling.
