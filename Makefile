@@ -19,7 +19,7 @@ include tools/eco.mk
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff
 
-.PHONY: FORCE route release-1.0 release-1.1 release-1.2 handoff readme-pictures final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
+.PHONY: FORCE route release-1.0 release-1.1 release-1.2 release-1.3 handoff readme-pictures final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
 
 # Every landing, on a clean clone. Each step runs and is timed even when an earlier one failed.
 CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck floorcheck-case bist-sim bist-sim-fault xcheck
@@ -95,7 +95,7 @@ floorcheck-case: $(PLACED_DB)
 # with their bad cases, the power of both heavy loads, the whole sign-off run and the hand-off views
 signoff:
 	@bash .ci/steps place place-check equiv-place floorcheck floorcheck-case route release-1.0 release-1.1 coupling-validate \
-		release-1.2 shield shield-final-checks shield-pad-list-check shield-pad-list-case shield-measure-dr8 \
+		release-1.2 release-1.3 shield-final-checks shield-pad-list-check shield-pad-list-case shield-measure-dr8 \
 		shield-measure-dr9 shield-measure-dr9-field shield-measure-dr9-field-case shield-measure-utilization shield-check-signal-layers shield-measure-cases \
 		shield-power-loads shield-signoff-run shield-measure-margins handoff
 
@@ -114,6 +114,12 @@ release-1.1:
 release-1.2:
 	$(MAKE) --no-print-directory shield12
 	cd $(FLOW_BUILD)/orfs/results/ihp-sg13g2/katydid/shield12 && sha256sum -c $(PROJECT_DIR)/runs/release-1.2.sha256
+
+# Release 1.3's layout, rebuilt byte for byte: the checksums of route-25's DEF, netlist, SPEF and
+# database
+release-1.3:
+	$(MAKE) --no-print-directory shield
+	cd $(SHIELD_RESULTS) && sha256sum -c $(PROJECT_DIR)/runs/release-1.3.sha256
 
 # The layout checks, measurements, sign-off run and hand-off on the ECO's layout (release 1.1):
 # eco-STEP runs STEP with the ECO's files in place of the base flow's
@@ -172,9 +178,10 @@ README_PICTURES = doc/images/routed.png doc/images/discriminator_gap.png doc/ima
 picture_routed = 
 picture_discriminator_gap = PICTURE_AREA="310 310 1010 1010" PICTURE_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5"
 picture_discriminator_walls = PICTURE_AREA="318 900 372 940" PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" PICTURE_SUPPLY=1
+picture_discriminator_corner = PICTURE_AREA="318 398 378 478" PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" PICTURE_SUPPLY=1
 
 readme-pictures:
-	$(foreach picture,routed discriminator_gap discriminator_walls,cd $(PROJECT_DIR) && PICTURE_WIRES=1 \
+	$(foreach picture,routed discriminator_gap discriminator_walls discriminator_corner,cd $(PROJECT_DIR) && PICTURE_WIRES=1 \
 		PICTURE_DEF=$(SHIELD_RESULTS)/6_final.def PICTURE_PNG=doc/images/$(picture).png PICTURE_WIDTH=800 \
 		$(picture_$(picture)) QT_QPA_PLATFORM=offscreen openroad -threads 2 -gui flow/picture.tcl \
 		> build/picture_$(picture).log 2>&1 || exit 1;)
