@@ -251,11 +251,14 @@ last column names the testbench run or layout check that covers it.
        attempt).
      - Guarded combs (net fingers between VSS fingers 0.24 µm away) load a net
        about three times as densely, so every net reaches 88 fF or its run's
-       own load, ``disc[1]`` aside (64 fF, where ``disc[2]``'s reserved pin
-       site shortens the fingers). Delay change spread 23.6 / 24.7 ps
-       on the extraction; 31.9 / 33.7 ps on the field solution's capacitance
-       (listed open).
-     - ``make measure-dr9``, shield-01
+       own load, ``disc[1]`` aside in release 1.2 (64 fF, where ``disc[2]``'s
+       reserved pin site shortened the fingers). Delay change spread 23.6 /
+       24.7 ps on the extraction and 31.9 / 33.7 ps on the field solution's
+       capacitance. Release 1.3 lets ``disc[1]``'s comb into the free side of
+       that site: 87 to 96 fF on every net, spread 7.9 / 7.3 ps, and 17.4 /
+       17.0 ps on the field solution's capacitance.
+     - ``make measure-dr9`` and ``make measure-dr9-field``, shield-01,
+       shield-03
    * - R4-4
      - medium
      - Stitching vias on the 0.2 µm walls: a via in a wall's cut would short VSS

@@ -197,16 +197,19 @@ runs/shield-01.rst):
   core ring's VSS strap on TopMetal2 by spokes every 60 µm (Metal5 on the west edge,
   Metal4 on the south edge) through TopVia1, a TopMetal1 pad and TopVia2.
 * Guarded load combs beside pads and pins, with the net's fingers between VSS
-  fingers 0.24 µm away, bring the short nets to 88 fF. ``disc[1]``, at the corner,
-  reaches 64 fF, because the pin site held for ``disc[2]`` shortens its fingers;
-  the longest nets carry up to 96 fF of their own.
+  fingers 0.24 µm away, bring the short nets to 88 fF. In release 1.2 ``disc[1]``,
+  at the corner, reached only 64 fF, because the pin site held for ``disc[2]``
+  shortened its fingers; release 1.3 lets its comb into the side of that site
+  that ``disc[2]`` leaves free, and it reaches 94 fF. The longest nets carry up to
+  96 fF of their own.
 
-Coupling is then at most 2.05% (``disc[16]``), the slew 0.1935 ns, the delay change
-spreads 23.6 ps (rise) and 24.7 ps (fall), and fall less rise 3.5 ps. The field
-solution gives the short nets about 11% less capacitance than the extraction and
-the long ones up to 6% more. With its capacitance in place of the extraction's, the
-slew of ``disc[17]`` would be 0.2001 ns and the fall spread 33.7 ps, so the margins
-of these two limits rest on the extraction. Most of each net's capacitance is now
+In release 1.3 coupling is at most 2.05% (``disc[16]``), the slew 0.1935 ns, the
+delay change spreads 7.9 ps (rise) and 7.3 ps (fall), and fall less rise 1.1 ps
+(release 1.2: 23.6, 24.7 and 3.5 ps). The field solution gives the combed nets
+about 11% less capacitance than the extraction and the long ones up to 6% more.
+With its capacitance in place of the extraction's, the spreads are 17.4 and 17.0
+ps, but the slew of ``disc[17]`` would be 0.2001 ns, so that margin rests on the
+extraction. Most of each net's capacitance is now
 to VSS, so a bounce of the core's VSS during an edge moves it; that is not budgeted.
 
 Hand-off views
@@ -218,8 +221,8 @@ each LEF, SPEF and Liberty file in a session of its own, with one corner loaded,
 so that no view mixes the delays of two corners. ``SOURCE.txt`` names the commit
 and the checksum of the database, and ``scripts/check_handoff.py`` checks that
 every file is there and that the LEF and every Liberty file carry all 66 signal
-ports of the netlist. The released views are those of release 1.2's clean build
-(runs/release-1.2.rst).
+ports of the netlist. The released views are those of release 1.3's clean build
+(runs/release-1.3.rst).
 
 .. list-table::
    :header-rows: 1

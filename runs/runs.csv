@@ -60,3 +60,8 @@ signoff-09,2026-12-25,8ae08ea,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whol
 route-24,2026-12-25,82ecf3b,route,-1.297,-1.297,0.075,-,1,1041322,56053,make signoff on a clean clone of 82ecf3b (release 1.2): 22 of 22 steps pass in one run in 95 min 38 s at six sign-off jobs; release 1.0 and 1.1 rebuilt byte for byte; shield DEF netlist SPEF and database equal signoff-09's layout (runs/release-1.2.sha256); DR-9 coupling 2.05% slew 0.1935 ns spread 23.6/24.7 ps; margins +0.538 ns 47.9% 19.0%
 signoff-10,2026-12-25,82ecf3b,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of route-24's layout (the shield-signoff-run step): SIGNOFF OPEN 28 pass incl. frozen and record; open slack electrical (tdo DR-1) and drc (AFil.g2); every check that passed in signoff-07 passes
 release-1.2,2026-12-25,82ecf3b,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,signoff run --release on release 1.2's layout: SIGNOFF FAIL with the three pending checks failing (tdo setup and pad load DR-1; AFil.g2); 28 pass incl. frozen and record; mutants 26 of 30 and 20 of 20 in control; gatesim 24 of 24
+drc-extra-03,2026-12-25,82ecf3b,signoff,-,-,-,-,1,-,-,signoff run --only drc with the kit's extra rules on release 1.2's released layout (katydid_shield_extra) in 2726 s at four jobs: AFil.g2 alone; the extra rules add no marker
+shield-03,2026-12-25,fa85079,eco,-,-,-,-,-,1041322,56053,trial of release 1.3 as the variant shield_free: release 1.2's plan with --free-pin-sites 1; disc[1] 94.5 fF (was 63.6) and no net short; gap DRC clip clean; coupling 2.05%; slew 0.1935 ns; delay change spread 7.9/7.3 ps (was 23.6/24.7); on the field solution's capacitance spread 17.4/17.0 ps and disc[17]'s slew 0.2001 ns
+route-25,2026-12-25,33c7538,route,-1.297,-1.297,0.075,-,1,1041322,56053,make signoff on a clean clone of 33c7538 (release 1.3): 24 of 25 steps pass in one run of 148 min 53 s at six sign-off jobs; the miss is the listed dr9_field_capacitance (disc[17] slew 0.2001 ns on the field solution's capacitance); releases 1.0 to 1.2 rebuilt to their checksums; DR-9 coupling 2.05% slew 0.1935 ns spread 7.9/7.3 ps; margins +0.538 ns 47.9% 19.0%
+signoff-11,2026-12-25,33c7538,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,whole sign-off of route-25's layout (the shield-signoff-run step): SIGNOFF OPEN 28 pass incl. frozen and record; open slack electrical (tdo DR-1) and drc (AFil.g2); the same checks and figures as signoff-10
+release-1.3,2026-12-25,33c7538,signoff,-1.297,-1.297,0.075,0,1,1041322,56053,signoff run --release on release 1.3's layout: SIGNOFF FAIL with the three pending checks failing (tdo setup and pad load DR-1; AFil.g2); 28 pass incl. frozen and record; mutants 26 of 30 and 20 of 20 in control; gatesim 24 of 24

@@ -10,7 +10,7 @@ leading time, and a formatter sends them as 16-bit words on a forwarded-clock
 port. A register ring configures the chip and an IEEE 1149.1 TAP runs the memory
 self-test. The chip has about 56,000 cells after routing, 12 SRAMs and 84 pads.
 
-![Routed layout of release 1.2, drawn by `make readme-pictures`](doc/images/routed.png)
+![Routed layout of release 1.3, drawn by `make readme-pictures`](doc/images/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), integration notes
@@ -18,31 +18,33 @@ and the hand-off views are in [doc/integration.rst](doc/integration.rst), the te
 floor's vectors are in [doc/test_vectors.rst](doc/test_vectors.rst) and the review
 table is in [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 (commit 82ecf3b) is the current release (runs/release-1.2.rst). It is
-release 1.0's routed layout with a metal-only ECO that rewires the 36
-discriminator nets in the gap between the pad ring and the core
+Release 1.3 (commit 33c7538) is the current release (runs/release-1.3.rst). Like
+release 1.2, it is release 1.0's routed layout with a metal-only ECO that rewires
+the 36 discriminator nets in the gap between the pad ring and the core
 (runs/shield-01.rst). Each net runs on the layer of its pad and pin between VSS
 walls on three layers, which are joined to the core ring, and guarded load combs
-bring the short nets near the long ones' load. The RTL, the netlist, the cells,
-the clock tree and every other wire are release 1.0's.
+bring the short nets near the long ones' load. Release 1.3 adds one comb: `disc[1]`,
+which release 1.2 left at 64 fF, now reaches 94 fF in the free side of `disc[2]`'s
+pin site. The RTL, the netlist, the cells, the clock tree and every other wire are
+release 1.0's.
 
 The ECO answers a fault that release 1.1 hid. Measured by field solution of the
 wiring's cross-sections (coupling-01), release 1.1's discriminator nets couple up
 to 46.0% of their capacitance to other signal nets and release 1.0's up to 41.9%,
 against the specification's 5%, while the flow's extraction reported 0.00% and
 0.50%: the kit's extraction rules book every coupling between wires more than
-0.42 µm apart, and between layers, to ground. Release 1.2 couples at most 2.05%
-and meets the slew and delay-change limits on the extraction.
+0.42 µm apart, and between layers, to ground. Releases 1.2 and 1.3 couple at most
+2.05%. Release 1.3's delay change spreads 7.9 ps (rise) and 7.3 ps (fall) against
+the 32.5 ps limit, where release 1.2's spread 23.6 and 24.7 ps.
 
-`make signoff` on a clean clone of 82ecf3b passed all 22 steps in one run of 95
-minutes (route-24). It rebuilt releases 1.0 and 1.1 byte for byte and release
-1.2's layout with the checksums of the layout that signoff-09 had recorded. Its
-whole sign-off run (signoff-10) ended in SIGNOFF OPEN with 28 checks passing,
-`frozen` and `record` among them, and only release 1.1's three rows open. Every
-check that passed for release 1.1 (signoff-07) passes. The run with the release
-bars on the same layout (release-1.2) ended so:
+`make signoff` on a clean clone of 33c7538 passed 24 of its 25 steps in one run (route-25); the one that failed is the listed miss `dr9_field_capacitance`. It
+rebuilt releases 1.0, 1.1 and 1.2 byte for byte and release 1.3's layout as the
+worktree's trial had built it. Its whole sign-off run (signoff-11) ended in
+SIGNOFF OPEN with 28 checks passing, `frozen` and `record` among them, and only the
+three rows that every release has carried open. The run with the release bars on
+the same layout (release-1.3) ended so:
 
     SIGNOFF FAIL katydid_shield (not signed off): 28 passed; failed: drc, slack, electrical; not applicable: rebuilt, levels, faults
 
@@ -52,13 +54,20 @@ release has carried: `tdo` setup and pad load (DR-1) and the Activ density over 
 empty corner block. A release allows no open row, so the release run fails on
 them and on nothing else.
 
-![Discriminator wiring of release 1.2 at the corner block (west, green; south, red), drawn by `make readme-pictures`](doc/images/discriminator_gap.png)
+Release 1.2 (82ecf3b) was built and signed the same way: `make signoff` on a clean
+clone passed its 22 steps (route-24), its sign-off run ended in SIGNOFF OPEN with 28
+passing (signoff-10), and its release run failed on the same three rows alone
+(runs/release-1.2.rst).
+
+![Discriminator wiring of release 1.3 at the corner block (west, green; south, red), drawn by `make readme-pictures`](doc/images/discriminator_gap.png)
 
 ![Close view of the west gap: runs on Metal3 between walls (Metal4 drawn over Metal3 and Metal2), a spoke on Metal5 and a guarded comb at the top left](doc/images/discriminator_walls.png)
 
+![Release 1.3's new guarded comb on `disc[1]` (lower), in the side of `disc[2]`'s pin site below `disc[2]`'s own comb (upper), west edge beside the corner block](doc/images/discriminator_corner.png)
+
 ### Closed and open
 
-The table gives the state of release 1.2 (route-24, signoff-10, release-1.2; the layout's ECO runs are shield-01 and shield-02).
+The table gives the state of release 1.3 (route-25, signoff-11, release-1.3; the layout's ECO runs are shield-01 to shield-03).
 
 | item | state | reason |
 |---|---|---|
@@ -69,68 +78,72 @@ The table gives the state of release 1.2 (route-24, signoff-10, release-1.2; the
 | hold, recovery, removal, pulse width; readout against `ro_clk` | closed, pass | hold +0.075 ns |
 | power and IR drop | closed, pass | estimates: the corner block's power is assumed; its share of the 2% per rail is 0.75% on VDD (doc/integration.rst) |
 | size, goals (die area) | closed, pass | |
-| discriminator coupling (DR-9) | closed, pass (own measurement) | 2.05% at most (`disc[16]`) by field solution, metal fill left out (runs/shield-01.rst); releases 1.0 and 1.1 miss it (own pending row `dr9_coupling_1.1`) |
-| discriminator slew and delay change (DR-9) | closed, pass (own measurement) | slew 0.1935 ns, delay change spread 23.6 ps (rise) and 24.7 ps (fall), fall less rise 3.5 ps, timed on the extraction |
-| DR-9 margins on the field solution's capacitance | open, not met | with the field solution's capacitance in place of the extraction's, `disc[17]` reaches 0.2001 ns and the fall spread 33.7 ps (`make shield-measure-dr9-field` on route-24's coupling report); own pending row `dr9_field_capacitance` (runs/shield-01.rst) |
-| comb room of `disc[1]` | open, traced | 64 fF against 88 fF, the low end of the delay change. The planner reserves `disc[2]`'s pin site 24 µm deep, which shortens every finger, and drops the comb's lower side when its trimmed spine finds no VSS connection; a what-if plan without the reservation gives about 92 fF (estimate, not built). Release 1.1's short net `disc[20]` is traced too (runs/shield-01.rst) |
+| discriminator coupling (DR-9) | closed, pass (own measurement) | 2.05% at most (`disc[16]`) by field solution, metal fill left out (runs/shield-01.rst, runs/release-1.3.rst); releases 1.0 and 1.1 miss it (own pending row `dr9_coupling_1.1`) |
+| discriminator slew and delay change (DR-9) | closed, pass (own measurement) | slew 0.1935 ns, delay change spread 7.9 ps (rise) and 7.3 ps (fall), fall less rise 1.1 ps, timed on the extraction (release 1.2: 23.6, 24.7 and 3.5 ps) |
+| DR-9 slew on the field solution's capacitance | open, not met | with the field solution's capacitance in place of the extraction's (`make shield-measure-dr9-field`), `disc[17]`, which carries no comb, reaches 0.2001 ns against 0.2 ns; the delay change spreads 17.4 and 17.0 ps (release 1.2: 31.9 and 33.7 ps); own pending row `dr9_field_capacitance` |
+| comb room of `disc[1]` | closed in release 1.3 | release 1.2 left it at 64 fF, because the planner kept `disc[2]`'s whole pin site 24 µm deep, which shortened every finger; release 1.3 lets `disc[1]`'s comb into the side that `disc[2]` leaves free, and it reaches 94 fF. Release 1.1's short net `disc[20]` is traced too (runs/shield-01.rst) |
 | bounce of the core's VSS on the walls | open, not budgeted | most of each discriminator net's capacitance is now to VSS; the specification gives the bounce no share (R4-5) |
 | `tdo` setup at the slow corner | **open** (sign-off slack) | -1.297 ns in every mode at the `tdo` port. The port's driver, the `tck` pad and the 30 mA pad into 10 pF take 5.58 ns of the 4.75 ns that the 45% budget leaves (DR-1, runs/route-19-closure.rst) |
 | `tdo` pad load | **open** (sign-off electrical) | `u_pad_tdo/pad` at 10.35 pF against the tri-state pad's 10 pF table: the board's 10 pF plus the pad's own 0.345 pF, and no tri-state pad of the kit has a larger table (DR-1) |
 | Activ density AFil.g2 | **open** (sign-off drc) | 13.9% against 25% in the window over the corner block, which has no layout yet and must stay free of fill; the block must bring 21% Activ of its area (runs/afil-01.rst, doc/integration.rst) |
-| the kit's extra DRC rules | closed, run once | run on release 1.1's layout (drc-extra-01) and on release 1.2's before the landing fix of 8ae08ea (drc-extra-02): they add no marker; the main rules' findings are as in the sign-off runs |
-| minimum area of Metal3 and Metal4 (release 1.2) | closed, pass | M3.d and M4.d, four markers each: the landing between the two stacked vias of each guarded comb's spoke, 0.06 µm² against 0.144 µm² (signoff-08). Fixed in 8ae08ea (own check of the GDS); signoff-09 and signoff-10 find AFil.g2 alone |
+| the kit's extra DRC rules | closed, run once a release | run on release 1.1's layout (drc-extra-01), on release 1.2's before the landing fix of 8ae08ea (drc-extra-02) and on release 1.2's released layout (drc-extra-03): they add no marker; not run on release 1.3, whose layout differs from release 1.2's by one comb that the gap's DRC clip and the sign-off runs pass |
+| minimum area of Metal3 and Metal4 (release 1.2) | closed, pass | M3.d and M4.d, four markers each: the landing between the two stacked vias of each guarded comb's spoke, 0.06 µm² against 0.144 µm² (signoff-08). Fixed in 8ae08ea (own check of the GDS); signoff-09 to signoff-11 find AFil.g2 alone |
 | mutant survivors 7, 9, 22 and 25 | open, above the bar | no pad shows them in any mode; the reasons are in Katydid-TDC specification, Verification (runs/mutants-03.rst) |
 | production test patterns | open, not in this hand-off | the scan vectors test chain integrity only; no stuck-at pattern set is generated (doc/test_vectors.rst) |
 
 The open sign-off items stand with their figures in `signoff/pending`, for
-release 1.0 (`katydid:`), release 1.1 (`katydid_eco:`) and release 1.2
+release 1.0 (`katydid:`), release 1.1 (`katydid_eco:`) and releases 1.2 and 1.3
 (`katydid_shield:`); the `tdo` setup rows name the slow corner alone, where it
-fails. The own rows `dr9_coupling_1.1` and `dr9_field_capacitance` record the coupling of releases 1.0 and 1.1 and the thin DR-9 margins of release 1.2 on the field solution's capacitance.
+fails. The own rows `dr9_coupling_1.1` and `dr9_field_capacitance` record the
+coupling of releases 1.0 and 1.1 and `disc[17]`'s slew on the field solution's
+capacitance.
 
 ### Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| testbench on the RTL | every run passes | 12 of 12 runs pass, and the extra run `reset_release` | signoff-10, release-1.2 |
-| testbench on both netlists | every run passes | 24 of 24, the twelve runs on each netlist (gatesim) | signoff-10, release-1.2 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (survivors 7, 9, 22, 25), 20 of 20 in control | signoff-10, release-1.2 |
-| RTL coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches by the design bench; runs in CI | signoff-10, release-1.2 |
-| slice throughput | 100 edges in 100 cycles | 100 | signoff-10 (workload run) |
-| readout throughput | 100 records in 600 cycles | 100 | signoff-10 (workload run) |
-| setup after routing, slow corner, every mode | >= 0 | -1.30 ns on `tdo` only, the known conflict DR-1; every other path met | signoff-10, release-1.2 |
-| margins at the slow corner, func and bist | setup on `clk` +0.05 ns, slew and load 10% in hand | +0.538 ns; slew 47.9%, load 19.0% in hand, on signoff-10's extraction | route-24 |
-| power at the heavier load | recorded | 172.5 mW over the burst window (estimate: corner block assumed, no glitches) | signoff-10, release-1.2 |
-| hold, recovery, removal, pulse width | >= 0 | met in every mode and corner (hold +0.075 ns) | signoff-10, release-1.2 |
-| readout data and valid against `ro_clk` | within 1.2 ns at the pads | met at every corner | signoff-10, release-1.2 |
-| skew of the 18 readout registers | 0.15 ns | 0.039 ns slow, 0.011 ns fast (flow's extraction) | route-24 |
-| port budgets, constraints, crossings, clocks | as specified | pass | signoff-10, release-1.2 |
-| electrical | within limits | only the `tdo` pad at 10.35 pF against its 10 pF table (DR-1) | signoff-10, release-1.2 |
-| cells | 90,000 planned; sign-off holds 135,000 at most | 42,191 logic cells at synthesis (buffers and ties aside), 56,053 after routing | signoff-10, release-1.2 |
-| scan chains | 8, lengths within 2% | 8 of 1,157 to 1,158 flops (0.09%), 4 lockup latches | route-24 |
-| utilization | 52% ± 1 | 51.48% | route-24 |
-| core and die | square core at 52%; die at most 7,440,000 µm² | core 1,986 x 1,988 µm, die 2,726 x 2,729 µm (7,439,400 µm², goal met) | signoff-10, release-1.2 |
-| discriminator nets (DR-9) | coupling 5%, slew 0.2 ns, delay change slow to fast and fall less rise within 32.5 ps | coupling 2.05% by field solution (releases 1.0 and 1.1: 41.9% and 46.0%), slew 0.1935 ns, delay change 23.6 ps rise and 24.7 ps fall, fall less rise 3.5 ps; on the field solution's capacitance 0.2001 ns and 33.7 ps fall (open) | route-24, shield-01, coupling-01 |
-| layout frozen outside the ECO | unchanged since release 1.0 | 0 cells added, removed, resized or moved; 36 discriminator nets and VSS rewired | signoff-10, release-1.2 |
-| equivalence and register match, final netlist | proved | pass | signoff-10, release-1.2 |
-| March C- on 12 macros through the TAP | passes on the final netlist | passes, and a fault in one macro is reported with its address | route-24 |
-| scan shift through every chain | passes on the final netlist | 8 chains pass; the hand-off's scan vectors play back clean | route-24 |
-| no control output unknown after reset | four-state simulation | passes on the routed netlist | route-24 |
-| power of the two heavy loads | heavier named as workload | burst 172.5 mW, parallel March 110.4 mW (estimates) | route-24 |
-| static IR drop | 1.6% at the heavier load | 1.00% at the saturating burst (estimate: corner block assumed) | signoff-10, release-1.2 |
-| LVS, antennas, grid, placement, macros | clean | pass | signoff-10, release-1.2 |
-| routing | clean, signals on Metal1 to Metal5 | no violation, open or short; nothing above Metal5 but the 66 ports on their bond pads (`make shield-check-signal-layers`) | signoff-10, route-24 |
-| DRC | clean | AFil.g2 alone (Activ 13.9% in the window over the corner block, which has no layout yet; the block must bring 21% Activ); signoff-08 also found M3.d and M4.d at eight via landings, fixed in 8ae08ea | signoff-10, release-1.2, signoff-08 |
+| testbench on the RTL | every run passes | 12 of 12 runs pass, and the extra run `reset_release` | signoff-11, release-1.3 |
+| testbench on both netlists | every run passes | 24 of 24, the twelve runs on each netlist (gatesim) | signoff-11, release-1.3 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (survivors 7, 9, 22, 25), 20 of 20 in control | signoff-11, release-1.3 |
+| RTL coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches by the design bench; runs in CI | signoff-11, release-1.3 |
+| slice throughput | 100 edges in 100 cycles | 100 | signoff-11 (workload run) |
+| readout throughput | 100 records in 600 cycles | 100 | signoff-11 (workload run) |
+| setup after routing, slow corner, every mode | >= 0 | -1.30 ns on `tdo` only, the known conflict DR-1; every other path met | signoff-11, release-1.3 |
+| margins at the slow corner, func and bist | setup on `clk` +0.05 ns, slew and load 10% in hand | +0.538 ns; slew 47.9%, load 19.0% in hand, on signoff-11's extraction | route-25 |
+| power at the heavier load | recorded | 172.5 mW over the burst window (estimate: corner block assumed, no glitches) | signoff-11, release-1.3 |
+| hold, recovery, removal, pulse width | >= 0 | met in every mode and corner (hold +0.075 ns) | signoff-11, release-1.3 |
+| readout data and valid against `ro_clk` | within 1.2 ns at the pads | met at every corner | signoff-11, release-1.3 |
+| skew of the 18 readout registers | 0.15 ns | 0.039 ns slow, 0.011 ns fast (flow's extraction) | route-25 |
+| port budgets, constraints, crossings, clocks | as specified | pass | signoff-11, release-1.3 |
+| electrical | within limits | only the `tdo` pad at 10.35 pF against its 10 pF table (DR-1) | signoff-11, release-1.3 |
+| cells | 90,000 planned; sign-off holds 135,000 at most | 42,191 logic cells at synthesis (buffers and ties aside), 56,053 after routing | signoff-11, release-1.3 |
+| scan chains | 8, lengths within 2% | 8 of 1,157 to 1,158 flops (0.09%), 4 lockup latches | route-25 |
+| utilization | 52% ± 1 | 51.48% | route-25 |
+| core and die | square core at 52%; die at most 7,440,000 µm² | core 1,986 x 1,988 µm, die 2,726 x 2,729 µm (7,439,400 µm², goal met) | signoff-11, release-1.3 |
+| discriminator nets (DR-9) | coupling 5%, slew 0.2 ns, delay change slow to fast and fall less rise within 32.5 ps | coupling 2.05% by field solution (releases 1.0 and 1.1: 41.9% and 46.0%), slew 0.1935 ns, delay change 7.9 ps rise and 7.3 ps fall, fall less rise 1.1 ps (release 1.2: 23.6, 24.7 and 3.5 ps); on the field solution's capacitance 17.4 and 17.0 ps, and 0.2001 ns on `disc[17]` (open) | route-25, shield-03, coupling-01 |
+| layout frozen outside the ECO | unchanged since release 1.0 | 0 cells added, removed, resized or moved; 36 discriminator nets and VSS rewired | signoff-11, release-1.3 |
+| equivalence and register match, final netlist | proved | pass | signoff-11, release-1.3 |
+| March C- on 12 macros through the TAP | passes on the final netlist | passes, and a fault in one macro is reported with its address | route-25 |
+| scan shift through every chain | passes on the final netlist | 8 chains pass; the hand-off's scan vectors play back clean | route-25 |
+| no control output unknown after reset | four-state simulation | passes on the routed netlist | route-25 |
+| power of the two heavy loads | heavier named as workload | burst 172.5 mW, parallel March 110.4 mW (estimates) | route-25 |
+| static IR drop | 1.6% at the heavier load | 1.00% at the saturating burst (estimate: corner block assumed) | signoff-11, release-1.3 |
+| LVS, antennas, grid, placement, macros | clean | pass | signoff-11, release-1.3 |
+| routing | clean, signals on Metal1 to Metal5 | no violation, open or short; nothing above Metal5 but the 66 ports on their bond pads (`make shield-check-signal-layers`) | signoff-11, route-25 |
+| DRC | clean | AFil.g2 alone (Activ 13.9% in the window over the corner block, which has no layout yet; the block must bring 21% Activ); signoff-08 also found M3.d and M4.d at eight via landings, fixed in 8ae08ea | signoff-11, release-1.3, signoff-08 |
 
-route-24 is `make signoff` on a clean clone of release 1.2, signoff-10 its whole
-sign-off run and release-1.2 the run with the release bars (runs/release-1.2.rst).
-shield-01 is release 1.2's ECO built in the worktree, signoff-08 its whole sign-off
-run with `--record` at af335ad, shield-02 the rebuild with the DRC fix and
-signoff-09 its whole sign-off run with `--record` at 8ae08ea (runs/shield-01.rst).
-coupling-01 measures the coupling of releases 1.0 and 1.1 (runs/coupling-01.rst).
-Release 1.1's runs are eco-01, route-22, signoff-07 and release-1.1
-(runs/release-1.1.rst), release 1.0's route-21, signoff-04 and release-1.0
-(runs/release-1.0.rst). Run records are in `runs/`, with one table of all runs in
-`runs/runs.csv`.
+route-25 is `make signoff` on a clean clone of release 1.3, signoff-11 its whole
+sign-off run and release-1.3 the run with the release bars; shield-03 is release
+1.3's trial build (runs/release-1.3.rst). Release 1.2's are route-24, signoff-10
+and release-1.2 (runs/release-1.2.rst). shield-01 is release 1.2's ECO built in the
+worktree, signoff-08 its whole sign-off run with `--record` at af335ad, shield-02
+the rebuild with the DRC fix and signoff-09 its whole sign-off run with `--record`
+at 8ae08ea, whose figures `runs/signoff.csv` holds for both releases
+(runs/shield-01.rst). coupling-01 measures the coupling of releases 1.0 and 1.1
+(runs/coupling-01.rst). Release 1.1's runs are eco-01, route-22, signoff-07 and
+release-1.1 (runs/release-1.1.rst), release 1.0's route-21, signoff-04 and
+release-1.0 (runs/release-1.0.rst). Run records are in `runs/`, with one table of
+all runs in `runs/runs.csv`.
 
 
 ### Releases and how to build them
@@ -142,15 +155,16 @@ runs the steps in order and keeps going past a failure.
 |---|---|---|---|---|
 | 1.0 | d4c7f8d | `build/flow/orfs/results/ihp-sg13g2/katydid/base` | `make route`, then `make release-1.0` checks route-21's checksums (`runs/release-1.0.sha256`) | `signoff/katydid.toml` |
 | 1.1 | 457f64c | the variant `eco`, `build/eco` | `make eco`, or `make release-1.1`, which checks eco-01's checksums (`runs/release-1.1.sha256`) | `signoff/katydid_eco.toml` |
-| 1.2 | 82ecf3b | the variant `shield`, `build/shield` | `make shield`, or `make release-1.2` (from the commit after 82ecf3b), which checks route-24's checksums (`runs/release-1.2.sha256`) | `signoff/katydid_shield.toml` |
+| 1.2 | 82ecf3b | the variant `shield12`, `build/shield12` (`shield` at 82ecf3b) | `make release-1.2`, which builds it and checks route-24's checksums (`runs/release-1.2.sha256`); at 82ecf3b, `make shield` | `signoff/katydid_shield.toml` |
+| 1.3 | 33c7538 | the variant `shield`, `build/shield` | `make shield`, or `make release-1.3`, which checks route-25's checksums (`runs/release-1.3.sha256`) | `signoff/katydid_shield.toml` |
 
 A change after a release is a stage of its own on the released database
 (`tools/eco.mk`, `flow/disc_load.py`, `flow/eco_disc_load.tcl`), with a sign-off
 configuration whose `[frozen]` table starts from release 1.0's layout. All three
 configurations include the same locked limits through
 `signoff/katydid.common.toml`. `make eco-STEP` and `make shield-STEP` run any
-layout step on the files of release 1.1 or 1.2. `make signoff` rebuilds releases
-1.0, 1.1 and 1.2 byte for byte and runs every check on release 1.2.
+layout step on the files of release 1.1 or 1.3. `make signoff` rebuilds releases
+1.0 to 1.3 byte for byte and runs every check on release 1.3.
 
 ### RTL freeze
 
@@ -162,13 +176,13 @@ the design bench and left mutants 97 and 102 alive.
 ### Hand-off
 
 `make handoff` writes the views that chip integration and the test floor take
-into `build/handoff` from release 1.2's routed database: the GDS with seal
+into `build/handoff` from release 1.3's routed database: the GDS with seal
 ring and fill, the LEF abstract, Liberty of the chip's pins at three corners in
 each of the func, bist and shift modes, the final netlist, SPEF at three RC
 corners, the constraints, the corner block's views, the pad list and the scan and
-BIST vectors. The released views are those of route-24, the clean build of
-82ecf3b, whose `SOURCE.txt` names that commit and the database's checksum
-(runs/release-1.2.rst). What each holds and what production test still needs
+BIST vectors. The released views are those of route-25, the clean build of
+33c7538, whose `SOURCE.txt` names that commit and the database's checksum
+(runs/release-1.3.rst). What each holds and what production test still needs
 are in doc/integration.rst, Hand-off views. The pad list is generated from the
 floorplan script (`doc/pad_list.rst`).
 
@@ -190,20 +204,21 @@ routing, the repair on extracted wires and the GDS with seal ring and fill of
 release 1.0's layout and the check of its checksums (`make release-1.0`), release
 1.1's ECO and the check of its checksums (`make release-1.1`), the field solver's
 validation (`make coupling-validate`), release 1.2's ECO and the check of its
-checksums (`make release-1.2`), and then
-on release 1.2's layout the scan shift, BIST and reset checks on the routed
+checksums (`make release-1.2`), release 1.3's ECO and the check of its checksums
+(`make release-1.3`), and then on release 1.3's layout the scan shift, BIST and reset checks on the routed
 netlist, the pad list checks, the measurements of the routed chip (`make
 shield-measure-dr8 shield-measure-dr9 shield-measure-utilization
 shield-check-signal-layers`, each with a bad case in `make shield-measure-cases`),
 DR-9's delays again on the field solution's capacitance (`make
 shield-measure-dr9-field`, which fails on the open row `dr9_field_capacitance`, and
-its bad case; added after route-24),
+its bad case),
 the power of both heavy loads, the whole sign-off run of
 `signoff/katydid_shield.toml`, the margins on its extraction and the hand-off
 (`make handoff`). The coupling measurement in `shield-measure-dr9` takes about 23
 minutes at eight processes. The layout runs at five threads, at which it repeats
-exactly. On a clean clone of 82ecf3b, release 1.2's `make signoff` passed its 22
-steps in 95 minutes with six sign-off jobs (route-24, runs/release-1.2.rst).
+exactly. On a clean clone of 33c7538, release 1.3's `make signoff` passed 24 of 25
+steps, the listed miss aside, in 149 minutes with six sign-off jobs beside other
+runs (route-25, runs/release-1.3.rst).
 
 ## Tools
 
