@@ -197,7 +197,8 @@ mutants), the unit testbenches, the layout flow through global placement with
 scan, the checks of the placed design with their bad case, equivalence of the
 placed netlist with the RTL, the early sign-off of the constraints, the floorplan
 check with its bad case, and March C-, the fault case and the four-state reset check
-on the placed netlist. It passed at the last landing (82ecf3b, 277 s).
+on the placed netlist. It passed at the last landing (82ecf3b, 277 s) and on a clean
+clone of 0efaa2d (12 steps, 335 s).
 
 `make signoff` rebuilds everything from a clean checkout: placement, the clock tree,
 routing, the repair on extracted wires and the GDS with seal ring and fill of
