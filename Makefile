@@ -104,8 +104,11 @@ signoff:
 
 # Release 2.0's layout: the base flow's routed chip with the discriminator wiring of the change stage.
 # The base layout's database as sign-off reads it is where the change stage's frozen check starts.
+# runs/release-2.0.sha256 holds the checksums of the DEF, netlist, SPEF and database that the change
+# stage wrote in the worktree (shield-05, written by sha256sum); a build that differs fails here.
 release-2.0: $(FINAL_ODB)
 	$(MAKE) --no-print-directory shield
+	cd $(SHIELD_RESULTS) && sha256sum -c $(PROJECT_DIR)/runs/release-2.0.sha256
 
 # The layout checks, measurements, sign-off run and hand-off on release 2.0's layout: shield-STEP runs
 # STEP with the change stage's files in place of the base flow's
