@@ -208,14 +208,15 @@ runs/shield-01.rst):
   that ``disc[2]`` leaves free, and it reaches 94 fF. The longest nets carry up to
   96 fF of their own.
 
-In release 1.3 coupling is at most 2.05% (``disc[16]``), the slew 0.1935 ns, the
-delay change spreads 7.9 ps (rise) and 7.3 ps (fall), and fall less rise 1.1 ps
-(release 1.2: 23.6, 24.7 and 3.5 ps). The field solution gives the combed nets
-about 11% less capacitance than the extraction and the long ones up to 6% more.
-With its capacitance in place of the extraction's, the spreads are 17.4 and 17.0
-ps, but the slew of ``disc[17]`` would be 0.2001 ns, so that margin rests on the
-extraction. Most of each net's capacitance is now
-to VSS, so a bounce of the core's VSS during an edge moves it; that is not budgeted.
+In release 2.0 coupling is at most 2.07% (``disc[16]``), the slew 0.1897 ns, the
+delay change spreads 5.7 ps (rise) and 5.4 ps (fall), and fall less rise 1.2 ps
+(release 1.3: 2.05%, 0.1935 ns, 7.9, 7.3 and 1.1 ps). On release 1.3 the field
+solution gave the combed nets about 11% less capacitance than the extraction and
+the long ones up to 6% more. With its capacitance in place of the extraction's, the slew is 0.1947 ns
+(``disc[35]``) and the spreads are 14.4 and 14.5 ps, so every limit holds on either
+capacitance (release 1.3 reached 0.2001 ns on ``disc[17]`` there). Most of each
+net's capacitance is now to VSS, so a bounce of the core's VSS during an edge moves
+it; that is not budgeted.
 
 Hand-off views
 ==============
@@ -226,8 +227,8 @@ each LEF, SPEF and Liberty file in a session of its own, with one corner loaded,
 so that no view mixes the delays of two corners. ``SOURCE.txt`` names the commit
 and the checksum of the database, and ``scripts/check_handoff.py`` checks that
 every file is there and that the LEF and every Liberty file carry all 66 signal
-ports of the netlist. The released views are those of release 1.3's clean build
-(runs/release-1.3.rst).
+ports of the netlist. The released views are those of release 2.0's clean build
+(route-30, runs/release-2.0.rst), whose ``SOURCE.txt`` names commit 46dfc04.
 
 .. list-table::
    :header-rows: 1

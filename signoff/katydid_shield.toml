@@ -1,5 +1,6 @@
-# Release 1.2: release 1.0's routed layout with the discriminator nets between VSS shield walls
-# (tools/eco.mk, make shield). The same locked limits and design settings as releases 1.0 and 1.1.
+# Releases 1.2 and 1.3 (on release 1.0's routed layout) and release 2.0 (on the gated RTL's base
+# layout): the routed layout with the discriminator nets between VSS shield walls (tools/eco.mk,
+# make release-2.0). The same locked limits and design settings as releases 1.0 and 1.1.
 include = "signoff/katydid.common.toml"
 
 [files]
@@ -17,7 +18,7 @@ layers = []
 reason = "a metal-only change of the discriminator nets' wiring and their VSS shields in the gap between the pad ring and the core"
 
 # the heavier of the two loads: the saturating burst against the parallel March C-, each over its
-# own window (measure-01)
+# own window (measure-01; release 2.0: 146.0 against 65.9 mW, make shield-power-loads)
 [power]
 workload = "test=workload"
 from_ns = "burst_start_ns"
