@@ -98,6 +98,55 @@ def placement_keep_out(def_path, dbu):
     return keep_out.merged()
 
 
+def routing_corridor(path, margin, units, dbu):
+    """Footprint of a change stage's written routing (nets, combs, walls and spokes), widened by the
+    margin on every side. Metal fill stays out of it on every metal layer, so that no floating metal
+    lies over or under the walled runs. Points, segments and rectangles are in DEF units."""
+    path = Path(path)
+    if not path.is_file():
+        raise SystemExit(f"no routing at {path} for the fill corridor")
+    grow = um(margin, dbu)
+    scale = 1.0 / (units * dbu)
+    corridor = db.Region()
+    count = 0
+
+    def point(x, y):
+        return round(int(x) * scale), round(int(y) * scale)
+
+    with path.open() as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0] in ("#", "NET", "COMB", "SHIELD"):
+                continue
+            try:
+                if words[0] == "SWIRE":
+                    x1, y1 = point(words[2], words[3])
+                    x2, y2 = point(words[4], words[5])
+                elif words[0] == "SVIA":
+                    x1, y1 = point(words[2], words[3])
+                    x2, y2 = x1, y1
+                elif words[0] == "NEW":
+                    rest = words[2:]
+                    if rest[0] == "TAPER":
+                        rest = rest[1:]
+                    if rest[0] != "(" or rest[3] != ")":
+                        raise ValueError("no first point")
+                    x1, y1 = point(rest[1], rest[2])
+                    x2, y2 = x1, y1
+                    if len(rest) > 4 and rest[4] == "(":
+                        x2 = x1 if rest[5] == "*" else point(rest[5], 0)[0]
+                        y2 = y1 if rest[6] == "*" else point(0, rest[6])[1]
+                else:
+                    raise ValueError(f"unknown statement {words[0]}")
+            except (IndexError, ValueError) as error:
+                raise SystemExit(f"{path}:{number}: cannot read {line.strip()!r} ({error})")
+            corridor.insert(db.Box(min(x1, x2) - grow, min(y1, y2) - grow, max(x1, x2) + grow, max(y1, y2) + grow))
+            count += 1
+    if count == 0:
+        raise SystemExit(f"{path} holds no routing for the fill corridor")
+    return corridor.merged()
+
+
 def lef_outline(lef, name):
     """Outline of a macro in its own coordinates, from SIZE and ORIGIN in its LEF."""
     text = Path(lef).read_text()
@@ -213,7 +262,8 @@ def fill_metal(name):
     drawn = read(top, layer) + read(top, layer, 2)
     blocked = ((drawn + chip.black_boxes).sized(um(keep_off, dbu))
                + chip.trans.sized(um(1.0 if layer < 100 else 4.9, dbu))
-               + read(top, layer, NOFILL) + read(top, layer, SLIT) + read(top, NO_METAL_FILLER))
+               + read(top, layer, NOFILL) + read(top, layer, SLIT) + read(top, NO_METAL_FILLER)
+               + chip.corridor)
     area = chip.area - blocked
     found = grid.give(metal_fill(grid, grid.take(area), layer, sizes, patched, chip.frame))
     note = ""
@@ -324,6 +374,12 @@ def main():
                                     / "base" / "6_final.def"),
                         help="routed DEF whose placement blockage is the corner keep-out, which gets no Activ or "
                              "GatPoly fill")
+    parser.add_argument("--no-fill-routing",
+                        help="routing written by a change stage (flow/disc_load.py plan --output), whose footprint "
+                             "widened by --no-fill-margin gets no metal fill")
+    parser.add_argument("--no-fill-margin", type=float, default=5.0,
+                        help="margin in um around the routing of --no-fill-routing")
+    parser.add_argument("--def-units", type=int, default=1000, help="DEF units per um of --no-fill-routing")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
@@ -361,7 +417,12 @@ def main():
     CHIP = SimpleNamespace(top=top, dbu=dbu, inside_seal=inside_seal, area=area, outlines=outlines,
                            black_boxes=black_boxes, trans=read(top, TRANS),
                            keep_out=placement_keep_out(args.keep_out_def, dbu),
-                           frame=Grid(dbu).take(area).bbox(), windows=density_windows(top.bbox(), dbu))
+                           frame=Grid(dbu).take(area).bbox(), windows=density_windows(top.bbox(), dbu),
+                           corridor=(routing_corridor(args.no_fill_routing, args.no_fill_margin, args.def_units, dbu)
+                                     if args.no_fill_routing else db.Region()))
+    if args.no_fill_routing:
+        print(f"no metal fill in {CHIP.corridor.area() * dbu * dbu:.0f} um2 around the routing of {args.no_fill_routing} "
+              f"(margin {args.no_fill_margin:g} um)")
 
     with tempfile.TemporaryDirectory(dir=Path(args.output).resolve().parent) as scratch:
         CHIP.scratch = scratch

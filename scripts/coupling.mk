@@ -14,9 +14,11 @@ measure_coupling = $(PYTHON_EXE) scripts/measure_coupling.py $(addprefix --lef ,
 
 .PHONY: measure-coupling measure-coupling-fill measure-coupling-case
 
-# The metal fill of the GDS floats between the wires. The routine run leaves it out, which the
-# report says, since with fill it takes some hundred times longer; measure-coupling-fill reads it.
-COUPLING_GDS ?=
+# The metal fill of the GDS floats between the wires, and the routine run reads it from the layout's
+# GDS. Release 2.0's change stage keeps fill out of the solver's window around the walled runs, so it
+# adds no time there; on a layout with fill beside the runs (the base layout) it takes some hundred
+# times longer. COUPLING_GDS= leaves the fill out, which the report then says.
+COUPLING_GDS ?= $(FINAL_GDS)
 
 measure-coupling:
 	mkdir -p $(COUPLING_DIR)
