@@ -28,6 +28,8 @@ ECO_INPUTS = $(ECO_START).def $(ECO_START).gds $(ECO_START).spef $(ECO_START).od
 	$(PROJECT_DIR)/flow/disc_load.py $(PROJECT_DIR)/flow/eco_disc_load.tcl $(PROJECT_DIR)/tools/eco.mk \
 	$(PROJECT_DIR)/scripts/def_to_odb.tcl $(PROJECT_DIR)/flow/fill.py
 ECO_STAMP = $(ECO_DIR)/inputs.sha
+# No metal fill within the field solver's 25 um window around the stage's routing and walls
+ECO_NO_FILL_MARGIN = 25
 
 eco_plan = $(PYTHON_EXE) $(PROJECT_DIR)/flow/disc_load.py plan --def $(ECO_START).def --gds $(ECO_START).gds \
 	--spef $(ECO_START).spef --target $(ECO_TARGET_FF) $(ECO_PLAN_OPTIONS)
@@ -39,7 +41,8 @@ eco_apply = ECO_START=$(ECO_START).odb ECO_RULES=$(ECO_RC_RULES) laypnr -exit -t
 eco:
 	@for file in $(ECO_INPUTS); do test -s $$file || { echo "eco: $$file is missing; run make route first"; exit 1; }; done
 	@mkdir -p $(ECO_DIR)
-	@{ sha256sum $(ECO_INPUTS); echo "plan: --target $(ECO_TARGET_FF) $(ECO_PLAN_OPTIONS)"; } > $(ECO_STAMP).new
+	@{ sha256sum $(ECO_INPUTS); echo "plan: --target $(ECO_TARGET_FF) $(ECO_PLAN_OPTIONS)"; \
+		echo "no fill margin: $(ECO_NO_FILL_MARGIN)"; } > $(ECO_STAMP).new
 	@if cmp -s $(ECO_STAMP).new $(ECO_STAMP) && test -s $(ECO_ODB) -a -s $(ECO_GDS); then \
 		rm $(ECO_STAMP).new; echo "eco: inputs unchanged, $(ECO_ODB) stands"; \
 	else \
@@ -73,7 +76,8 @@ eco-build:
 		-r $(IHP_KLAYOUT)/tech/scripts/sealring.py -rd width=$$height -rd height=$$width \
 		-rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_GDS_DIR)/katydid_sealed.gds
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/fill.py --input $(ECO_GDS_DIR)/katydid_sealed.gds --output $(ECO_GDS) \
-		--keep-out-def $(ECO_RESULTS)/6_final.def > $(ECO_GDS_DIR)/fill.log
+		--keep-out-def $(ECO_RESULTS)/6_final.def --no-fill-routing $(ECO_DIR)/pass2/routing.txt \
+		--no-fill-margin $(ECO_NO_FILL_MARGIN) > $(ECO_GDS_DIR)/fill.log
 	mkdir -p $(dir $(ECO_ODB))
 	SIGNOFF_DEF=$(ECO_RESULTS)/6_final.def SIGNOFF_ODB=$(ECO_ODB) openroad -exit -no_init -threads 4 \
 		$(PROJECT_DIR)/scripts/def_to_odb.tcl > $(ECO_DIR)/final/def_to_odb.log 2>&1
