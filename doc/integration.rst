@@ -218,6 +218,16 @@ capacitance (release 1.3 reached 0.2001 ns on ``disc[17]`` there). Most of each
 net's capacitance is now to VSS, so a bounce of the core's VSS during an edge moves
 it; that is not budgeted.
 
+Metal fill stays out of the discriminator wiring. The filled GDS carries no metal
+fill on Metal1 to TopMetal2 within 25 µm of any run, comb, wall or spoke of the 36
+nets (``flow/fill.py --no-fill-routing``, 0.30 mm² on each layer), which is the
+field solver's window, and DR-9 is measured on the filled GDS. Floating fill over
+and under the walled runs, as the fill of release 2.0's first build put it there,
+raised ``disc[35]`` from 98.9 to 108.7 fF and its slew on the field solution's
+capacitance to 0.2064 ns, over the 0.2 ns limit (runs/release-2.0.rst). Chip
+integration must not add metal fill in that corridor; the fill's keep-out is not
+drawn as a layer in the GDS.
+
 Hand-off views
 ==============
 

@@ -234,3 +234,29 @@ Not done
 * Removal in shift from ``rst_n`` to the gated flops is met by +0.15 ns at the fast
   corner by placement alone; the flow does not repair shift-mode reset paths
   (runs/route-26-gated.rst).
+
+Metal fill over and under the runs (fill-01)
+--------------------------------------------
+
+The coupling and delay figures above leave the metal fill out. A field solution of
+``disc[35]`` with the floating fill of the filled GDS in place (``--gds``, the
+worktree's GDS, equal to the clone's; 1418 s at eight processes, 32,120 fill shapes
+within the window) gave::
+
+   disc net        routed um covered um sections    C fF coupled fF   share  largest aggressors
+     35 _1959_         992.9      992.9    14726  108.72      1.533   1.41%  _1958_ 1.240 fF, _1957_ 0.177 fF, _1956_ 0.070 fF
+
+against 98.94 fF and 0.66% without the fill. DR-9's delays on the field solution's
+capacitance with that net's figure in place (the other 35 nets without fill)::
+
+   slew at the slow corner: up to 0.2064 ns (disc[35]), limit 0.2 ns
+   slow to fast change of the rise delay: 0.1292 ns (disc[18]) to 0.1501 ns (disc[35]), spread 0.0209 ns, limit 0.0325 ns
+   measure_discriminator_nets: FAIL disc[35] reaches the corner block with a slew of 0.2064 ns at the slow corner, more than 0.2 ns
+
+No fill lies in a run's channel on its own layer, but the fill on the layers above
+and below the wall layers (Metal4 and Metal5 over the south runs, Metal1 and
+Metal5 beside the west runs) sees the run through the gaps between the walls and
+adds about 10% to its capacitance. The coupling stays far under 5%, but the slew
+misses. A run of ``disc[17]`` with fill was stopped unfinished after 50 minutes.
+Release 2.0 as built at 46dfc04 misses DR-9 with its fill in place.
+

@@ -21,6 +21,14 @@ table is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Release 2.0
 
+**State at this commit:** the build of 46dfc04 described below puts floating metal
+fill over and under the walled discriminator runs. Measured with that fill,
+`disc[35]` rises from 98.9 to 108.7 fF and its slew on the field solution's
+capacitance to 0.2064 ns, over DR-9's 0.2 ns (runs/release-2.0.rst). dd063c1 and
+4cf0809 keep metal fill out of the runs' corridor and measure DR-9 on the filled
+GDS; their clean `make signoff` is running and not recorded here yet, so DR-9 is
+open with fill in place at 46dfc04.
+
 Release 2.0 (commit 46dfc04) is the current release (runs/release-2.0.rst). It
 saves power by clock gating: 7,886 of the 9,500 flops are clocked through 298
 clock gates, one for each register bank that shares a load enable, in place of
