@@ -77,6 +77,11 @@ shield-04,2026-12-25,c79f6c1+,eco,-,-,-,-,0,1008200,51654,"trial of release 2.0'
 shield-05,2026-12-25,4161891,eco,-,-,-,-,-,995264,49653,make release-2.0 on route-29 (12 min 24 s): coupling 2.07% (disc[16]); slew 0.1897 ns and 0.1947 ns on the field solution's capacitance (disc[35]); delay change spread 5.7/5.4 ps and 14.4/14.5 ps; fall less rise 1.2/0.5 ps; every DR-9 limit met on both capacitances
 signoff-12,2026-12-25,4161891,signoff,-1.330,-1.330,0.078,0,1,995264,49653,whole sign-off of release 2.0's layout with --record (41 min 36 s): SIGNOFF OPEN 27 pass; open slack and electrical (tdo DR-1) and drc (AFil.g2) only; mutants pass with the extra runs (twelve runs alone 24 of 30 and 14 of 20); power 146.0 mW at the burst
 drc-extra-04,2026-12-25,4161891,signoff,-,-,-,-,1,995264,49653,signoff run --only drc with the kit's extra rules on release 2.0's candidate layout (katydid_shield_extra) in 2023 s at four jobs: AFil.g2 alone; the extra rules add no marker
-route-30,2026-12-25,46dfc04,route,-1.330,-1.330,0.078,-,1,995264,49653,"make signoff on a clean clone of release 2.0 beside a read-only copy of the locked files, empty home, eight sign-off jobs: 24 of 24 steps pass in 90 min 34 s; DEF, netlist, SPEF and database equal shield-05's (runs/release-2.0.sha256); GDS equal to the worktree's object by object (strmcmp); DR-9, DR-8, utilization, margins, power 146.0/58.1/47.0 mW as in the worktree"
+route-30,2026-12-25,46dfc04,route,-1.330,-1.330,0.078,-,1,995264,49653,"make signoff on a clean clone of 46dfc04 (release 2.0 before the fill corridor) beside a read-only copy of the locked files, empty home, eight sign-off jobs: 24 of 24 steps pass in 90 min 34 s; DEF, netlist, SPEF and database equal shield-05's (runs/release-2.0.sha256); GDS equal to the worktree's object by object (strmcmp); DR-9, DR-8, utilization, margins, power 146.0/58.1/47.0 mW as in the worktree"
 signoff-13,2026-12-25,46dfc04,signoff,-1.330,-1.330,0.078,0,1,995264,49653,"whole sign-off run of route-30 (make signoff's shield-signoff-run, 32 min 16 s): SIGNOFF OPEN 28 pass, record among them; open only tdo (DR-1) and AFil.g2"
-release-2.0,2026-12-25,46dfc04,signoff,-1.330,-1.330,0.078,0,1,995264,49653,"signoff run --release in the clean clone's root on its own build (34 min 26 s): SIGNOFF FAIL 27 pass; lock compares 17 locked files; fails on the three pending rows and on mutants (24 of 30 by the twelve locked runs, bar 26; control 14 of 20 at its bar)"
+release-2.0a,2026-12-25,46dfc04,signoff,-1.330,-1.330,0.078,0,1,995264,49653,"signoff run --release in the clean clone's root on its own build (34 min 26 s): SIGNOFF FAIL 27 pass; lock compares 17 locked files; fails on the three pending rows and on mutants (24 of 30 by the twelve locked runs, bar 26; control 14 of 20 at its bar)"
+fill-01,2026-12-25,46dfc04,measure,-,-,-,-,-,995264,49653,"field solution of disc[35] with the floating metal fill of route-30's GDS (1418 s at eight processes): 108.72 fF against 98.94 fF without fill, coupling 1.41%; DR-9 slew on the field capacitance 0.2064 ns (limit 0.2 ns): the first fill misses DR-9"
+drc-extra-05,2026-12-25,4cf0809,signoff,-,-,-,-,1,995264,49653,"signoff run --only drc with the kit's extra rules on the worktree's layout with the fill corridor (no metal fill within 25 um of the discriminator routing; 1759 s at four jobs): AFil.g2 alone"
+route-31,2026-12-25,4cf0809,route,-1.330,-1.330,0.078,-,1,995264,49653,"make signoff on a clean clone of release 2.0 (4cf0809) beside a read-only copy of the locked files, empty home, eight sign-off jobs: 24 of 24 steps pass in 87 min 58 s min; DEF, netlist, SPEF and database equal shield-05's; GDS equal to the worktree's object by object; DR-9 with the fill read: 2.07%, 0.1897 ns (0.1947 ns on the field capacitance), every net's C as without fill"
+signoff-14,2026-12-25,4cf0809,signoff,-1.330,-1.330,0.078,0,1,995264,49653,"whole sign-off run of route-31 (make signoff's shield-signoff-run): 31 min 44 s; SIGNOFF OPEN 28 pass, record among them; open only tdo (DR-1) and AFil.g2, as signoff-13"
+release-2.0,2026-12-25,4cf0809,signoff,-1.330,-1.330,0.078,0,1,995264,49653,"signoff run --release in the clean clone's root on its own build (33 min 50 s): SIGNOFF FAIL 27 pass; lock compares 17 locked files; fails on the three pending rows and on mutants (24 of 30 by the twelve locked runs, bar 26; control 14 of 20 at its bar)"
