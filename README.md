@@ -237,8 +237,9 @@ scan, the checks of the placed design with their bad case, equivalence of the
 placed netlist with the RTL, the early sign-off of the constraints, the floorplan
 check with its bad case, and March C-, the fault case and the four-state reset check
 on the placed netlist. It passed on clean clones of d585594, the first clock-gated
-RTL (12 steps, 611 s), and of 720476f (12 steps, 535 s, of which the bench step
-with the mutants takes 391 s).
+RTL (12 steps, 611 s), of 720476f (12 steps, 535 s, of which the bench step
+with the mutants takes 391 s) and of f037c74, which declares release 2.0 (12
+steps, 476 s).
 
 `make signoff` on main rebuilds release 2.0 from a clean checkout: placement, the
 clock tree, routing, the repair on extracted wires and the GDS with seal ring and
