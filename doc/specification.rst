@@ -649,8 +649,10 @@ has 0.15 to 0.4 ns less than the same logic into D. Enable paths are timed as
 clock-gating checks at the slow corner in func and bist. The pairing rules stay
 in the data. The order buffer's insert position and the boundary retire test are
 in the enables of their banks, which takes 600 and 64 multiplexers out of the
-netlist, and route-29 meets setup on them with 2.26 ns or more to spare on the
-core clock.
+netlist. On release 2.0's layout the order buffers' entry gates have 1.85 ns or
+more to spare on the core clock, and the tightest enable check, at the head bank
+of slice 4's hit capture, 0.75 ns, against 0.58 ns for the tightest data setup
+(margins-01).
 
 Gated and ungated leaves of one domain belong to one tree, which the tree builder
 balances through the gates, and a scan chain may pass between them without a

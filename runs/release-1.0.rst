@@ -166,3 +166,14 @@ The ECO flow that a later change would take (``[frozen]`` against this layout) w
 not exercised. The kit's extra DRC rules were not run by the release, which leaves
 them out above 10,000 cells, and the corner block has no layout, so LVS, DRC and
 power treat it as a black box with assumed figures.
+
+Correction (margins-01)
+-----------------------
+
+The ``measure_margins`` line above that reads "setup on clk ... worst 0.538 ns"
+gives the first path of the timer's first path group, a recovery check at
+``u_core.u_out_fifo.g_entry[3].data[39]$_DFF_PN0_/RESET_B``, and not data setup.
+The pass stands, because its count of endpoints under 0.05 ns covered every group.
+Release 1.0's database was not measured again. On release 1.3's, which shares
+its base layout, data setup on ``clk`` has +0.694 ns and the clock-gating
+enables +2.725 ns at the slow corner in func and bist (runs/margins-01.rst).

@@ -112,3 +112,14 @@ The project's own checks of route-22 (the ECO's layout)::
 slew 0.1889 ns); DR-8 0.039 and 0.011 ns, utilization 51.48%, signal layers clean,
 and every bad case of ``eco-measure-cases`` failed as it should.
 
+
+Correction (margins-01)
+-----------------------
+
+The ``measure_margins`` line above that reads "setup on clk ... worst 0.538 ns"
+gives the first path of the timer's first path group, a recovery check at
+``u_core.u_out_fifo.g_entry[3].data[39]$_DFF_PN0_/RESET_B``, and not data setup.
+The pass stands, because its count of endpoints under 0.05 ns covered every group.
+Release 1.1's database was not measured again. On release 1.3's, which shares
+its base layout, data setup on ``clk`` has +0.694 ns and the clock-gating
+enables +2.725 ns at the slow corner in func and bist (runs/margins-01.rst).

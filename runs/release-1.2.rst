@@ -196,3 +196,14 @@ Not done
 * The open items of runs/shield-01.rst stand: DR-9 margins on the field
   solution's capacitance, VSS bounce through the walls, and the fill's share of
   the coupling.
+
+Correction (margins-01)
+-----------------------
+
+The ``measure_margins`` line above that reads "setup on clk ... worst 0.538 ns"
+gives the first path of the timer's first path group, a recovery check at
+``u_core.u_out_fifo.g_entry[3].data[39]$_DFF_PN0_/RESET_B``, and not data setup.
+The pass stands, because its count of endpoints under 0.05 ns covered every group.
+Release 1.2's database was not measured again. On release 1.3's, which shares
+its base layout, data setup on ``clk`` has +0.694 ns and the clock-gating
+enables +2.725 ns at the slow corner in func and bist (runs/margins-01.rst).

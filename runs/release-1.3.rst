@@ -198,3 +198,19 @@ Not done
   release 1.2's layout at three processes was stopped after 4 hours 47 minutes
   without a result.
 * VSS bounce through the walls stays unbudgeted (R4-5).
+
+Correction (margins-01)
+-----------------------
+
+The ``measure_margins`` line above that reads "setup on clk ... worst 0.538 ns"
+gives the first path of the timer's first path group, a recovery check at
+``u_core.u_out_fifo.g_entry[3].data[39]$_DFF_PN0_/RESET_B``, and not data setup.
+The pass stands, because its count of endpoints under 0.05 ns covered every group.
+Measured again on this record's release run (``build/signoff/release-1.3``,
+its export and extraction), release 1.3 has at the slow corner in func and bist:
+
+* data setup on ``clk`` +0.694 ns at ``u_core.u_slice_4.u_edge_arbiter.edge_pol$_DFF_PN0_/D``;
+* recovery +0.538 ns at the FIFO register above;
+* clock-gating enables +2.725 ns at ``u_core.u_out_fifo.g_entry[2].u_clock_gate.u_cell/GATE``.
+
+The figures are in runs/margins-01.rst.

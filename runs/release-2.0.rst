@@ -430,3 +430,21 @@ Not done
   (runs/route-26-gated.rst).
 * Releases 1.2 and 1.3 carry the same kind of fill over and under their walled
   runs; their DR-9 figures leave it out and were not measured again.
+
+Correction (margins-01)
+-----------------------
+
+Both ``measure_margins`` lines above that read "setup on clk ... worst 2.255 ns"
+give the first path of the timer's first path group, a recovery check at
+``u_core.u_slice_4.u_hit_capture.g_disc[2].head[10]$_DFF_PN0_/RESET_B``, and not
+data setup. The passes stand, because the count of endpoints under 0.05 ns
+covered every group. Measured by check type on the same database (0be021968814bec4)
+and signoff-12's extraction of it, release 2.0 has at the slow corner in func and
+bist:
+
+* data setup on ``clk`` +0.576 ns at ``u_core.u_slice_4.u_hit_capture.g_disc[5].head[3]$_DFF_PN0_/D``;
+* recovery +2.255 ns at the register above;
+* clock-gating enables +0.750 ns at ``u_core.u_slice_4.u_hit_capture.g_disc[5].u_gate_head.u_cell/GATE``;
+* no endpoint on ``clk`` under 0.05 ns.
+
+The run is runs/margins-01.rst.

@@ -103,3 +103,13 @@ The route-17 margins were measured afterwards on signoff-02's extraction with th
 same script. The setup figure is the worst path that ends on ``clk``, recovery
 checks included; the slew and load figures leave out the output pads' board side,
 which sign-off holds to the pads' tables.
+
+Correction (margins-01)
+-----------------------
+
+The row "setup on clk, func and bist" (+1.129 ns on route-17, +0.878 ns on
+route-19) is the first path of the timer's first path group. Where that group
+is the asynchronous one, the figure is a recovery check and not data setup, and
+the data setup margin can be smaller. Neither layout was measured again. The
+script now prints data setup, recovery and the clock-gating enables apart
+(runs/margins-01.rst).

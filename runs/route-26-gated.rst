@@ -143,3 +143,15 @@ AND-OR-invert gates with their neighbours, so one multiplexer that goes saves 7 
 them, the later clock at the gated leaves (more hold buffers) and a few upsized
 flops take back a third of the saving. The miss stands as a listed item with this
 figure.
+
+Correction (margins-01)
+-----------------------
+
+The "setup on ``clk`` 2.255 ns or more at every endpoint" of route-29 above is the
+worst recovery check, at ``u_core.u_slice_4.u_hit_capture.g_disc[2].head[10]$_DFF_PN0_/RESET_B``.
+On release 2.0's database, which is route-29 with the discriminator wiring of
+the change stage, data setup on ``clk`` has +0.576 ns at
+``u_core.u_slice_4.u_hit_capture.g_disc[5].head[3]$_DFF_PN0_/D`` and the
+clock-gating enables +0.750 ns at that slice's ``g_disc[5].u_gate_head``, at the
+slow corner in func and bist (runs/margins-01.rst). route-29's own database was
+not measured again.

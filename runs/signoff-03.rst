@@ -125,3 +125,13 @@ Not run
 ``make signoff`` was not run end to end on a clone of this commit; the layout and
 each step were run one by one in the main tree from committed files. CI passed on
 a clean clone of commit 2591162 (12 steps, 6 minutes 24 s).
+
+Correction (margins-01)
+-----------------------
+
+The rows "setup on ``clk``" above (+1.129 ns on route-17, +0.538 ns on route-20)
+and the ``measure_margins`` line give the first path of the timer's first path
+group, which is a recovery check, as the text says for route-20, and not data
+setup. route-17 and route-20 were not measured again. Release 1.3, on
+route-20's base layout, has +0.694 ns of data setup on ``clk``, +0.538 ns of
+recovery and +2.725 ns at the clock-gating enables (runs/margins-01.rst).

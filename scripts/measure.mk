@@ -43,7 +43,7 @@ measure_timing = MEASURE_LAYOUT=$(3) MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_CORN
 .PHONY: measure measure-dr8 measure-dr9 measure-dr9-field measure-dr9-field-case measure-utilization measure-margins check-signal-layers power-loads
 .PHONY: power-windows power-split-case
 .PHONY: measure-cases measure-dr8-case measure-dr9-case  measure-dr9-case-run measure-utilization-case
-.PHONY: measure-margins-case signal-layers-case
+.PHONY: measure-margins-case measure-margins-gating-case signal-layers-case
 
 measure: measure-dr8 measure-dr9 measure-utilization
 
@@ -102,8 +102,9 @@ measure-dr9-field-case:
 	grep '^scale_spef: FAIL not in the name map of .*: no_such_net$$' $(MEASURE_DIR)/dr9-field-case/scale.txt
 	@echo "measure-dr9-field-case: the scaling fails on a net that the SPEF does not hold, as it should"
 
-# Margins at the slow corner on sign-off's own extraction, in func and bist: core-clock setup, and
-# slew and load as a share of their limits. The output pads' board load is held by sign-off.
+# Margins at the slow corner on sign-off's own extraction, in func and bist: the worst data setup,
+# recovery and clock-gating check on the core clock, and slew and load as a share of their limits.
+# The output pads' board load is held by sign-off.
 MARGIN_SETUP_NS = 0.05
 MARGIN_LIMIT_PCT = 10
 MARGIN_SPEF ?= build/signoff/katydid/parasitics/slow_1p08V_125C.spef
@@ -213,7 +214,8 @@ power-window-%: $(FINAL_ODB)
 measure-cases: measure-dr8-case measure-dr9-case measure-coupling-case measure-utilization-case \
 	signal-layers-case measure-margins-case
 
-# The bad case's wires against a load limit that no pin meets
+# The bad case's wires against a load limit that no pin meets. Its registers have neither data nor
+# reset connected and it has no clock gate, so each of the three groups on clk must be missed too.
 measure-margins-case:
 	mkdir -p $(MEASURE_DIR)/case
 	cat $(MEASURE_CASE)/layout.sdc > $(MEASURE_DIR)/case/margins.sdc
@@ -221,7 +223,25 @@ measure-margins-case:
 	$(call measure_margins,$(MEASURE_CASE)/layout.def,func,$(MEASURE_DIR)/case/margins.sdc,$(MEASURE_CASE)/layout.spef,$(MEASURE_DIR)/case) \
 		> $(MEASURE_DIR)/case/margins.log 2>&1; \
 		status=$$?; grep '^measure_margins: ' $(MEASURE_DIR)/case/margins.log; \
-		test $$status -ne 0 && grep -q '^measure_margins: FAIL .*max_capacitance' $(MEASURE_DIR)/case/margins.log
+		test $$status -ne 0 && grep -q '^measure_margins: FAIL .*max_capacitance' $(MEASURE_DIR)/case/margins.log \
+		&& grep -q '^measure_margins: FAIL no data setup path on clk; no recovery path on clk; no clock gating path on clk;' \
+			$(MEASURE_DIR)/case/margins.log
+
+# Bad case on the routed chip: func with every clock gate's enable cut by a false path. The data
+# setup and recovery figures must still be printed and the missing gating group must fail the run.
+margins_gating_cut = set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp_*"] \
+	-filter "lib_pin_name == GATE || lib_pin_name == SCE"]
+
+measure-margins-gating-case:
+	mkdir -p $(MEASURE_DIR)/case
+	cat constraints/func.sdc > $(MEASURE_DIR)/case/margins_gating.sdc
+	echo '$(margins_gating_cut)' >> $(MEASURE_DIR)/case/margins_gating.sdc
+	$(call measure_margins,$(FINAL_ODB),func,$(MEASURE_DIR)/case/margins_gating.sdc,$(MARGIN_SPEF),$(MEASURE_DIR)/case) \
+		> $(MEASURE_DIR)/case/margins_gating.log 2>&1; \
+		status=$$?; grep '^measure_margins: ' $(MEASURE_DIR)/case/margins_gating.log | grep -v parasitics; \
+		test $$status -ne 0 && grep -q '^measure_margins: FAIL no clock gating path on clk$$' $(MEASURE_DIR)/case/margins_gating.log \
+		&& grep -q '^measure_margins: data setup on clk in func at slow: worst [0-9]' $(MEASURE_DIR)/case/margins_gating.log \
+		&& grep -q '^measure_margins: recovery on clk in func at slow: worst [0-9]' $(MEASURE_DIR)/case/margins_gating.log
 
 measure-dr8-case:
 	mkdir -p $(MEASURE_DIR)/case
