@@ -936,6 +936,20 @@ that wire, written near the tail of the queue, must still leave ahead of a young
 one on another slice, and for each slice QUEUE_DROP plus PAIR_ERROR must equal
 the trailing edges played, with QUEUE_DROP above 0.
 
+A release counts only the twelve runs of the design bench, so three of them end
+with the steps of an extra run, played after a reset of their own and from that
+run's seed. ``pairing`` ends with ``pending_pairs`` and ``backlog`` with
+``drop_counts``. ``bist_reload`` ends with one calibration word loaded and read
+back in every slice, a March C- through the TAP, and each word read back as 0, as
+in ``bist_after_traffic``. ``resets`` ends with ``rst_n`` alone and CORE_RESET
+alone at their minimum lengths, with an edge on every wire in each cycle around
+the release. After ``rst_n`` the readout pads are checked cycle by cycle and the
+first ring frame must go out at once, and threshold 0 of every wire is then loaded
+and 12 pulses are checked against the model. After CORE_RESET every counter must
+read 0 with every slice idle. Every MBIST_STATUS read also checks that a macro
+without a fail flag has a first failing access of 0, since an accepted start
+clears it and only a failing access loads it.
+
 Clock-gating runs
 -----------------
 
@@ -1017,22 +1031,30 @@ catch them. They stay listed as survivors for the following reasons.
        the ring handshake, whose synchronizers pass a request several cycles after
        the release. In test mode the slice's reset comes straight from the
        ``rst_n`` pad.
+       ``resets`` offers an edge on every wire in each cycle around the release
+       of ``rst_n`` and of CORE_RESET, and passes with the mutant on.
    * - Formatter word count left out of reset
      - The count selects the second and third word of a record only while
        ``ro_valid`` is high. ``ro_valid`` rises only when a record is taken from
        the FIFO, and the same edge sets the count to 0, so a count left over from
        before the reset is overwritten before it is used.
-   * - A slice's queue fail flag stuck at 0, its result gate's enable inverted, or
-       its calibration result gate always open
+   * - A slice's queue fail flag stuck at 0, or its result gate's enable inverted
      - Each changes only what happens after a macro fails a compare. The kit's
        SRAM model never fails, a March starts only while every slice is idle,
        and the BIST enable cuts the functional ports for the whole run, so no
-       sequence at the pads gives a failing read. The fault case on the final
-       netlist (``bist-sim-fault``) reaches them, but it is not a bench run.
+       sequence at the pads in the specified use gives a failing read. The BIST
+       testbench with a stuck bit in the queue macro catches both, but it is not
+       a run of the design bench. Only a change of ``test_mode`` during a March,
+       which this specification excludes, makes the March read a word it did not
+       write.
    * - The gate of a slice's access stage always open
      - The access stage then loads in every cycle, but the word stage takes it
        only when its valid bit is set, which is exactly when the gate opens
-       anyway, so the extra loads reach no other register.
+       anyway, so the extra loads reach no other register. A proof of the module
+       against its mutated copy from reset (``make mutant-proofs``) shows every
+       output equal with ``test_mode`` low. With ``test_mode`` high every gate is
+       open in both. Only a change of ``test_mode`` in mid-operation shows the
+       mutant at the module's outputs.
    * - Bit 0 of ``cb_cfg`` stuck at 1 at the ``clk`` register
      - ``cb_cfg`` reaches only the corner block. Its behavioural view takes the
        pins but gives them no effect, so no pad of the chip shows the bit, and the

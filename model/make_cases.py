@@ -36,6 +36,7 @@ OP_SWEEP = 0x0C
 OP_PHASE = 0x0D
 OP_REBASE = 0x0E
 OP_END = 0x0F
+OP_RELEASE = 0x11
 
 PAD_BUNCH = 36
 PAD_RST = 37
@@ -403,6 +404,25 @@ def random_traffic(case, start, length, rate, **kwargs):
     return flatten(random_pulses(case, start, length, rate, **kwargs))
 
 
+def fold(case, steps, seed):
+    """Play another run's steps after this run's own.
+
+    The steps begin with a reset of their own and get the seed of the run they come from, so
+    their stimulus is that run's. A later fold goes after the last one, and the vectors ahead of
+    it stay as they were. The readout is not checked until the steps' own traffic, because
+    ro_clk stops at once when rst_n falls.
+    """
+    case.op(OP_MODE, MODE_IGNORE)
+    case.rng = random.Random(seed)
+    steps(case)
+
+
+def gating_steps():
+    # make_gating_cases imports this module, so it is imported only when a run folds its steps
+    import make_gating_cases
+    return make_gating_cases
+
+
 def thin_until_safe(case, pulses, bunch=(), allow=()):
     """Drop pulses of random traffic until the model says the exact order is certain.
 
@@ -546,6 +566,9 @@ def case_pairing():
     chip = case.traffic(sorted(tr))
     assert any(model.unpack_record(w)[3] == model.CUT_WIDTH for w in chip.output)
     case.check_counters(chip)
+
+    # both pending entries of every discriminator and R4 in every slice (pending_pairs)
+    fold(case, gating_steps().pending_pairs_steps, 44)
     case.end()
     return case
 
@@ -946,6 +969,9 @@ def case_bist_reload():
         tr.append((c + 3 + i % 5, case.fine_for(3 * wire), 3 * wire, 0))
     chip = case.traffic(tr)
     case.check_counters(chip)
+
+    # a March writes every calibration macro, so a loaded word of each slice reads 0 after it
+    fold(case, gating_steps().march_clears_tables_steps, 42)
     case.end()
     return case
 
@@ -1079,8 +1105,112 @@ def case_resets():
     case.read(ID, 0x4B54)
     case.read(TABLE_LOADED, 0)
     case.sync()
+
+    # rst_n alone, with edges in every cycle around the release of the slices' resets, the
+    # readout pads checked cycle by cycle and the first ring frame at once
+    case.phase()
+    low_cycles = -(-RESET_LOW_NS * 1000 // PERIOD_PS)
+    begin = case.now + 100
+    rise = begin + low_cycles + 1
+    case.wait(begin - 20)
+    case.op(OP_MODE, MODE_IGNORE)
+    case.pad(begin, PAD_RST, 0, 0)
+    case.pad(rise, PAD_RST, 1, 16)
+    edges = release_edges(case, rise - 4, rise + 6)
+    for c, f, d, l in edges:
+        case.pad(c, d, l, f)
+    case.flush()
+    case.op(OP_RELEASE, rise)
+    case.op(OP_MODE, MODE_EXACT)
+    case.origin = rise + 2
+    case.config = model.Config()
+    case.history = []
+    case.history_bunch = []
+    case.words = []
+    assert_stopped(case, [e for e in edges if e[0] >= case.origin])
+    case.ring(ID, expect=0x4B54, first=True)
+    case.read(TABLE_LOADED, 0)
+    case.read(RUN, 0)
+    case.sync()
+
+    # none of those edges reached a queue, a counter or the readout
+    case.phase()
+    case.blocks = {}
+    for s in range(6):
+        for ld in (0, 3):
+            case.blocks[(s, ld)] = (RELEASE_BIN, 1)
+            case.config.cal[s][(ld << 5) | RELEASE_BIN] = (-256 + 8 * RELEASE_BIN + 4) & 0xFFFF
+            case.write(CAL_ADDR, (s << 8) | (ld << 5) | RELEASE_BIN)
+            case.write(CAL_DATA, case.config.cal[s][(ld << 5) | RELEASE_BIN])
+    case.start()
+    t = case.now + 200
+    tr = []
+    for i in range(12):
+        wire = (5 * i) % 12
+        tr.append((t + 29 * i, RELEASE_BIN, 3 * wire, 1))
+        tr.append((t + 29 * i + 7, RELEASE_BIN, 3 * wire, 0))
+    chip = case.traffic(tr)
+    case.check_counters(chip)
+
+    # CORE_RESET alone, with edges in every cycle around its release; RUN stays set, but
+    # TABLE_LOADED is clear, so none is captured or counted
+    case.phase()
+    case.op(OP_MODE, MODE_IGNORE)
+    start = case.now + 100
+    span = 2 * FRAME_CYCLES + 200
+    case.wait(start - 10)
+    edges = release_edges(case, start, start + span)
+    for c, f, d, l in edges:
+        case.pad(c, d, l, f)
+    case.flush()
+    case.write(CORE_RESET, 1)
+    case.write(CORE_RESET, 0)
+    case.sync()
+    case.op(OP_MODE, MODE_EXACT)
+    case.wait(start + span + 20, late_check=False)
+    case.idle(400)
+    # the release falls somewhere in the span, and the model captures nothing after it
+    for release in range(start, start + span, 50):
+        case.origin = release + 2
+        assert_stopped(case, [e for e in edges if e[0] >= case.origin])
+    case.read(TABLE_LOADED, 0)
+    case.read(RUN, 0x3F)
+    case.read(STATUS, 0x3F, mask=0x3F)
+    for s in range(6):
+        for k in range(6):
+            case.read(counter_address(s, k), 0)
+    case.sync()
     case.end()
     return case
+
+
+# fine code of the bins loaded after the release tests
+RELEASE_BIN = 4
+
+
+def release_edges(case, first, last):
+    """Each wire has an edge in every cycle from `first` to `last`, on its three thresholds in
+    turn. All pads end low."""
+    edges = []
+    level = [0] * 36
+    for c in range(first, last + 1):
+        for wire in range(12):
+            disc = 3 * wire + (c + wire) % 3
+            level[disc] ^= 1
+            edges.append((c, case.rng.randint(0, 31), disc, level[disc]))
+    for disc in range(36):
+        if level[disc]:
+            edges.append((last + 1, case.rng.randint(0, 31), disc, 0))
+    return edges
+
+
+def assert_stopped(case, edges):
+    """After any reset of the clk domain TABLE_LOADED is clear, so the model takes these edges with
+    every slice stopped. Edges before the segment meet the clk domain in reset. Neither kind is
+    captured or counted."""
+    chip = case.run_model(edges, mask=0, history=False)
+    assert not chip.output and not any(any(values) for values in chip.counters()), \
+        "%s: an edge after a reset was captured" % case.name
 
 
 def case_backlog():
@@ -1124,6 +1254,9 @@ def case_backlog():
     case.op(OP_MODE, MODE_IGNORE)
     case.read(STATUS, 0x3F, mask=0x13F)
     case.sync()
+
+    # capture drops past bit 10 and age drops past bit 13 (drop_counts)
+    fold(case, gating_steps().drop_counts_steps, 45)
     case.end()
     return case
 

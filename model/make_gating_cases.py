@@ -355,6 +355,31 @@ def case_bist_after_traffic():
     return case
 
 
+def march_clears_tables_steps(case):
+    """One word loaded in every slice and read back, March C- through the TAP, and each word
+    read back again as 0."""
+    case.phase()
+    case.reset()
+    case.blocks = {}
+    for s in range(6):
+        ld = (s + 2) % 6
+        first = case.rng.randint(0, 31)
+        case.blocks[(s, ld)] = (first, 1)
+        word = case.rng.randint(1, 0xFFFE)
+        case.config.cal[s][(ld << 5) | first] = word
+        case.write(CAL_ADDR, (s << 8) | (ld << 5) | first)
+        case.write(CAL_DATA, word)
+    for (s, ld), (first, _) in case.blocks.items():
+        case.write(CAL_ADDR, (s << 8) | (ld << 5) | first)
+        case.read(CAL_DATA, case.config.cal[s][(ld << 5) | first])
+    case.read(STATUS, 0x3F, mask=0x13F)
+    case.sync()
+    case.tap(TAP_BIST_START)
+    case.tap(TAP_BIST_WAIT, arg=400)
+    case.tap(TAP_BIST_STATUS, 1)
+    read_back_cleared(case)
+
+
 def read_back_cleared(case):
     """March C- ends on zeros, so a word of every slice that held a loaded value now reads 0."""
     for s in range(6):
@@ -583,8 +608,7 @@ def lost_trailing(case, wire, threshold, start):
     return [(start, case.fine_for(base), base, 1)] + lost + [(start + 12, case.fine_for(base), base, 0)]
 
 
-def case_pending_pairs():
-    case = GatingCase("pending_pairs", 44)
+def pending_pairs_steps(case):
     case.phase()
     case.reset()
     load_shared_bins(case)
@@ -608,6 +632,11 @@ def case_pending_pairs():
         assert counts[3] >= 2, "slice %d: %d pairing errors" % (s, counts[3])
     case.read_epoch(chip)
     case.check_counters(chip)
+
+
+def case_pending_pairs():
+    case = GatingCase("pending_pairs", 44)
+    pending_pairs_steps(case)
     case.end()
     return case
 
@@ -623,8 +652,7 @@ def counts(case, first, second, minimum, total):
     case.op(OP_COUNTS, COUNT_BANK | (first << 8) | (second << 16), minimum, total)
 
 
-def case_drop_counts():
-    case = GatingCase("drop_counts", 45)
+def drop_counts_steps(case):
     case.phase()
     case.reset()
     case.configure(age_limit=AGE_SHORT)
@@ -662,6 +690,11 @@ def case_drop_counts():
     for s in (0, 1):
         for k in (1, 3, 4, 5):
             counts(case, counter_address(s, k), NO_COUNTER, 0, 0)
+
+
+def case_drop_counts():
+    case = GatingCase("drop_counts", 45)
+    drop_counts_steps(case)
     case.end()
     return case
 

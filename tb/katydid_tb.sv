@@ -879,6 +879,12 @@ module katydid_tb;
               tap_bist_status();
               if (((bist_status[14:0] ^ c[14:0]) & (c[46:32] != 0 ? c[46:32] : 15'h7FFF)) !== 15'h0)
                 fail($sformatf("MBIST_STATUS %h, expected done/refused/busy/fail %h", bist_status[14:0], c[14:0]));
+
+              // a start clears the first-fail fields, and only a failing access loads one
+              for (int m = 0; m < 12; m++)
+                if (c[3 + m] == 1'b0 && (c[46:32] == 0 || c[35 + m] == 1'b1) && bist_status[15 + 9 * m +: 9] !== 9'h0)
+                  fail($sformatf("MBIST_STATUS first failing access of passing macro %0d is %h, expected 0",
+                                 m, bist_status[15 + 9 * m +: 9]));
             end
             6: begin
               start = bench_cycle;
