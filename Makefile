@@ -12,6 +12,7 @@ include tools/scan_sim.mk
 include scripts/measure.mk
 include scripts/coupling.mk
 include scripts/pads.mk
+include scripts/mutants.mk
 include tools/handoff_vectors.mk
 include tools/handoff.mk
 include tools/eco.mk
@@ -93,14 +94,15 @@ floorcheck-case: $(PLACED_DB)
 # Everything from a clean checkout: placement and its checks, the routed chip and its GDS, the
 # discriminator wiring of release 2.0, the project's own checks on the routed netlist and the pad
 # list, the measurements of the routed chip with their bad cases, the power of both heavy loads and
-# of the three windows, the whole sign-off run and the hand-off views. Releases 1.0 to 1.3 are built
-# by make signoff in a clean clone of their own commits (README).
+# of the three windows, the whole sign-off run, the hand-off views and the proof that mutant 96
+# changes no output of its module. Releases 1.0 to 1.3 are built by make signoff in a clean clone of
+# their own commits (doc/releases.rst).
 signoff:
 	@bash .ci/steps place place-check equiv-place floorcheck floorcheck-case route coupling-validate \
 		release-2.0 shield-final-checks shield-pad-list-check shield-pad-list-case shield-measure-dr8 \
 		shield-measure-dr9 shield-measure-dr9-field shield-measure-dr9-field-case shield-measure-utilization \
 		shield-check-signal-layers shield-measure-cases shield-power-loads shield-power-windows \
-		shield-power-split-case shield-signoff-run shield-measure-margins handoff
+		shield-power-split-case shield-signoff-run shield-measure-margins handoff mutant-proofs
 
 # Release 2.0's layout: the base flow's routed chip with the discriminator wiring of the change stage.
 # The base layout's database as sign-off reads it is where the change stage's frozen check starts.
