@@ -105,8 +105,8 @@ Results
      - 26 of 30
    * - Mutants in control logic
      - 14 of 20
-     - 16 of 20
-     - 16 of 20
+     - 16 of 20 (17 of 20 with the first-fail check, ``bench21``)
+     - 16 of 20 (17 of 20, ``bench21``)
      - 14 of 20
    * - Line coverage
      - 99.6%
@@ -150,11 +150,29 @@ Results
      - Slice 3's second-entry take stuck at 1
      - ``pairing``, phase 6 (PAIR_ERROR of slice 3)
 
-The control survivors are 93, 96, 106 and 108, as before, and 104 is set aside by the
-RAM-pin rule and redrawn, as at the release. ``fold-mut`` ran the same check on the
-working tree while an uncommitted testbench check of MBIST_STATUS's first-fail
-fields was in it, which caught 93 in ``tap_bist`` (17 of 20). That check is not part
-of this record.
+In ``fold-mut-clean`` the control survivors are 93, 96, 106 and 108, as before, and
+104 is set aside by the RAM-pin rule and redrawn, as at the release.
+
+The bench's MBIST_STATUS step then gained a check of the first-fail fields, which
+must read 0 for every macro whose fail flag is expected low (runs/mutants-survivors.rst).
+With it, ``tap_bist``'s passing March catches 93. The committed bench (53243ee, run in
+the worktree at 226de41 as ``bench21``, ``--only design,bench,coverage,mutants,gatesim
+-j 4``, 36 min) gives::
+
+   PASS  coverage     3 of 3 items passed, 257 s
+           note: lines: 99.6% by the design's own bench alone, which is what binds at a release
+           note: branches: 99.0% by the design's own bench alone, which is what binds at a release
+   PASS  bench        17 of 17 items passed, 264 s
+           note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      24 of 24 items passed, 1868 s
+   PASS  mutants      2 of 2 items passed, 2160 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+so the twelve runs alone catch 29 of 30 over all modules and 17 of 20 in control,
+and so do the twelve with the extra runs (``mutants.csv``: 93 caught by
+``test=tap_bist``). The survivors are 23 over all modules and 96, 106 and 108 in
+control.
 
 Run times
 ---------
@@ -223,6 +241,8 @@ Not done
 --------
 
 Mutant 23 stays a survivor, so the specification's reason for it stands, now with
-``resets`` as the run that shows it. The whole sign-off and ``make ci`` were not run,
-and the CI time is estimated from ``fold-mut-clean``, whose bench, coverage and
-mutants checks took 7 min 16 s at ``-j 8``.
+``resets`` as the run that passes with it on. No proof of the whole chip was made
+for it, and it is listed as a weakness of the bench. Sign-off's bench check reads
+40 to 41 s for the twelve runs when the machine is loaded, against its 40 s
+guideline, while each run alone adds up to 39.5 s. The whole sign-off and ``make ci``
+were not run for this record; they are in the release record (runs/release-2.1.rst).

@@ -85,3 +85,8 @@ drc-extra-05,2026-12-25,4cf0809,signoff,-,-,-,-,1,995264,49653,"signoff run --on
 route-31,2026-12-25,4cf0809,route,-1.330,-1.330,0.078,-,1,995264,49653,"make signoff on a clean clone of release 2.0 (4cf0809) beside a read-only copy of the locked files, empty home, eight sign-off jobs: 24 of 24 steps pass in 87 min 58 s min; DEF, netlist, SPEF and database equal shield-05's; GDS equal to the worktree's object by object; DR-9 with the fill read: 2.07%, 0.1897 ns (0.1947 ns on the field capacitance), every net's C as without fill"
 signoff-14,2026-12-25,4cf0809,signoff,-1.330,-1.330,0.078,0,1,995264,49653,"whole sign-off run of route-31 (make signoff's shield-signoff-run): 31 min 44 s; SIGNOFF OPEN 28 pass, record among them; open only tdo (DR-1) and AFil.g2, as signoff-13"
 release-2.0,2026-12-25,4cf0809,signoff,-1.330,-1.330,0.078,0,1,995264,49653,"signoff run --release in the clean clone's root on its own build (33 min 50 s): SIGNOFF FAIL 27 pass; lock compares 17 locked files; fails on the three pending rows and on mutants (24 of 30 by the twelve locked runs, bar 26; control 14 of 20 at its bar)"
+margins-01,2026-12-25,6c1abc2+,measure,-,-,-,-,-,995264,49653,"measure-margins by check type on release 2.0's database (0be021968814bec4) and signoff-12's extraction, slow corner, func and bist (31 s, one thread): data setup on clk +0.576 ns (slice 4 hit capture g_disc[5].head[3]/D), clock-gating enables +0.750 ns (g_disc[5].u_gate_head/GATE), recovery +2.255 ns (g_disc[2].head[10]/RESET_B), 0 endpoints under 0.05 ns; the +2.255 ns and release 1.3's +0.538 ns printed as setup were recovery; release 1.3: data setup +0.694 ns, gating +2.725 ns; both bad cases fail as they should"
+mutants-04,2026-12-25,6a7f6ef+,bench,-,-,-,-,-,-,-,"signoff run --only design,bench,coverage,mutants -j 8 (fold-mut-clean) with pending_pairs, drop_counts and the March read-back folded into pairing, backlog and bist_reload and two reset phases added to resets: twelve runs alone 29 of 30 and 16 of 20 (24 and 14 before), survivor 23 (no pad shows it); coverage 99.6/99.0% by the twelve runs; twelve runs 39.5 s against 36.3 s; 5 min 30 s"
+fold-gatesim,2026-12-25,6a7f6ef+,gatesim,-,-,-,-,-,-,-,"signoff run --only design,gatesim -j 8 with the folded runs: 24 of 24 (twelve runs on the synthesis netlist and on release 2.0's final netlist, three random starts and all ones), 13 min 37 s"
+mutants-survivors,2026-12-25,6a7f6ef+,bench,-,-,-,-,-,-,-,"control survivors 93, 96, 106, 108 on release 2.0's draw: 93 caught by tap_bist once MBIST_STATUS reads compare the first-fail fields; 96 proved invisible at every output of cal_lookup with test_mode low (make mutant-proofs, abc pdr, 1 s; visible case fails at step 6); 106 and 108 caught by the BIST testbench with a stuck bit in slice 3's queue only; a test_mode pulse during a March also caught 93, 106, 108 but uses the pin outside its specified use and was not kept"
+bench21,2026-12-25,226de41,bench,-,-,-,-,-,-,-,"signoff run --only design,bench,coverage,mutants,gatesim -j 4 in the worktree at 226de41 (36 min): twelve runs alone 29 of 30 and 17 of 20 (survivors 23; 96, 106, 108), 93 caught by tap_bist's first-fail check; coverage 99.6/99.0% by the twelve runs; gatesim 24 of 24; bench 41 s under load"
