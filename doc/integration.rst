@@ -237,8 +237,10 @@ each LEF, SPEF and Liberty file in a session of its own, with one corner loaded,
 so that no view mixes the delays of two corners. ``SOURCE.txt`` names the commit
 and the checksum of the database, and ``scripts/check_handoff.py`` checks that
 every file is there and that the LEF and every Liberty file carry all 66 signal
-ports of the netlist. The released views are those of release 2.0's clean build
-(route-30, runs/release-2.0.rst), whose ``SOURCE.txt`` names commit 46dfc04.
+ports of the netlist. The released views are those of release 2.1's clean build
+(route-32, runs/release-2.1.rst), whose ``SOURCE.txt`` names commit 226de41 and
+database 0a79e65880bfd690. Release 2.1's layout is release 2.0's, and its GDS
+keeps metal fill out of the discriminator corridor.
 
 .. list-table::
    :header-rows: 1

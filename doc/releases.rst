@@ -7,9 +7,10 @@ signoff`` on a clean clone of the release's commit, which runs the steps in orde
 and keeps going past a failure. Release 1.0 is the base flow's layout. Releases
 1.1 to 1.3 keep that layout and rewire only the 36 discriminator nets, each with a
 change stage of its own on the routed database. Release 2.0 is a new layout of the
-clock-gated RTL, with release 1.3's discriminator wiring rebuilt on it. No release
-is signed off: every whole sign-off run ended in SIGNOFF OPEN and every run with
-the release bars in SIGNOFF FAIL.
+clock-gated RTL, with release 1.3's discriminator wiring rebuilt on it. Release 2.1
+keeps release 2.0's RTL and layout and strengthens the testbench. No release is
+signed off: every whole sign-off run ended in SIGNOFF OPEN and every run with the
+release bars in SIGNOFF FAIL.
 
 The run names below are those of the run records in ``runs/``, and
 ``runs/runs.csv`` gives the commit of each run.
@@ -55,6 +56,11 @@ Building a release
      - the variant ``shield`` on the gated RTL's base layout, ``build/shield``
      - ``make release-2.0``, which builds the base layout and its wiring and checks
        shield-05's checksums (``runs/release-2.0.sha256``); route-30 repeated them
+     - ``signoff/katydid_shield.toml``
+   * - 2.1
+     - 226de41
+     - release 2.0's layout, ``build/shield``
+     - ``make release-2.0``, whose checksums route-32 repeated
      - ``signoff/katydid_shield.toml``
 
 The targets in this table are those of the release's own commit, except the
@@ -602,3 +608,63 @@ of release 2.0 are those of route-31, the clean build of 4cf0809, whose
 (runs/release-2.0.rst). Release 1.3's are route-25's (runs/release-1.3.rst). What
 each view holds and what production test still needs are in the Katydid-TDC
 integration notes, Hand-off views.
+
+Release 2.1
+===========
+
+Release 2.1 (commit 226de41, runs/release-2.1.rst) keeps release 2.0's RTL and
+layout. Its clean build (route-32) wrote the DEF, netlist, SPEF and database with
+the checksums of ``runs/release-2.0.sha256``, and its GDS equals release 2.0's
+object by object. The release changes the testbench, the margin measurement and
+the documents.
+
+The twelve runs of the design bench now catch, at the release bars, the mutants
+that release 2.0's extra runs caught. ``pairing``, ``backlog`` and ``bist_reload``
+end with the steps of ``pending_pairs``, ``drop_counts`` and the March read-back of
+``bist_after_traffic``, ``resets`` ends with ``rst_n`` alone and CORE_RESET alone
+with edges in each cycle around the release, and every MBIST_STATUS read checks
+the first-fail fields of the macros that pass (runs/mutants-04.rst,
+runs/mutants-survivors.rst). The twelve runs take 39.5 s, against 36.3 s before.
+No new test failed on the frozen RTL. ``make mutant-proofs``, the last step of
+``make signoff``, proves mutant 96 invisible at every output of its module with
+``test_mode`` low.
+
+The margin script reports the worst data setup, recovery and clock-gating check on
+``clk`` separately (runs/margins-01.rst). On release 2.0's layout, and so on 2.1's,
+data setup has +0.576 ns, the gate enables +0.750 ns and recovery +2.255 ns, the
+figure that earlier records called setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at the release bars
+     - release 2.0 (release-2.0)
+     - release 2.1 (release-2.1)
+   * - mutants over all modules, twelve runs alone
+     - 24 of 30
+     - 29 of 30
+   * - mutants in control, twelve runs alone
+     - 14 of 20
+     - 17 of 20
+   * - line and branch coverage, twelve runs alone
+     - 99.6%, 99.0%
+     - 99.6%, 99.0%
+   * - verdict
+     - FAIL on mutants, drc, slack, electrical
+     - FAIL on drc, slack, electrical, the three pending rows
+   * - survivors
+     - 4, 7, 8, 23, 29, 30; 93, 96, 103, 106, 108, 110
+     - 23; 96, 106, 108
+
+``make signoff`` on a clean clone of 226de41 passed all 25 of its steps in
+101 minutes with eight sign-off jobs (route-32), every own figure equal to route-31's.
+Its whole sign-off run (signoff-15) ended in SIGNOFF OPEN with 28 checks passing
+and only the three rows open. The run with the release
+bars, in the clone's root on the clone's own build (release-2.1), ended so::
+
+   SIGNOFF FAIL katydid_shield (not signed off): 28 passed; failed: drc, slack, electrical; not applicable: rebuilt, levels, faults
+
+Every failing check is one of the three rows that every release has carried:
+``tdo`` setup and pad load (DR-1) and the Activ density over the empty corner
+block. ``lock`` now compares the limits file alone.

@@ -30,8 +30,8 @@ The RTL and the draw are unchanged. Every run below used the draw's own
      - ``~queue_failed`` inverted in slice 3's queue result enable
      - As 106
 
-A failing compare from the pads (tried, not adopted)
----------------------------------------------------
+A failing compare from the pads, tried and not adopted
+------------------------------------------------------
 
 The kit's SRAM model never fails, and a March starts only with every slice idle, so
 we looked for a way to make the March itself read a word that it did not write.

@@ -90,3 +90,7 @@ mutants-04,2026-12-25,6a7f6ef+,bench,-,-,-,-,-,-,-,"signoff run --only design,be
 fold-gatesim,2026-12-25,6a7f6ef+,gatesim,-,-,-,-,-,-,-,"signoff run --only design,gatesim -j 8 with the folded runs: 24 of 24 (twelve runs on the synthesis netlist and on release 2.0's final netlist, three random starts and all ones), 13 min 37 s"
 mutants-survivors,2026-12-25,6a7f6ef+,bench,-,-,-,-,-,-,-,"control survivors 93, 96, 106, 108 on release 2.0's draw: 93 caught by tap_bist once MBIST_STATUS reads compare the first-fail fields; 96 proved invisible at every output of cal_lookup with test_mode low (make mutant-proofs, abc pdr, 1 s; visible case fails at step 6); 106 and 108 caught by the BIST testbench with a stuck bit in slice 3's queue only; a test_mode pulse during a March also caught 93, 106, 108 but uses the pin outside its specified use and was not kept"
 bench21,2026-12-25,226de41,bench,-,-,-,-,-,-,-,"signoff run --only design,bench,coverage,mutants,gatesim -j 4 in the worktree at 226de41 (36 min): twelve runs alone 29 of 30 and 17 of 20 (survivors 23; 96, 106, 108), 93 caught by tap_bist's first-fail check; coverage 99.6/99.0% by the twelve runs; gatesim 24 of 24; bench 41 s under load"
+route-32,2026-12-25,226de41,route,-1.330,-1.330,0.078,-,1,995264,49653,"make signoff on a clean clone of release 2.1 (226de41) beside a read-only copy of the locked files, empty home, eight sign-off jobs: 25 of 25 steps pass in 101 min 15 s (release run and CI beside it); DEF, netlist, SPEF and database have release 2.0's checksums, GDS equal to the worktree's by strmcmp; every own figure equals route-31's; margins by check type on signoff-15's extraction: data setup +0.576 ns, gate enables +0.750 ns, recovery +2.255 ns; mutant 96 proof passes"
+signoff-15,2026-12-25,226de41,signoff,-1.330,-1.330,0.078,0,1,995264,49653,"whole sign-off run of route-32 (make signoff's shield-signoff-run, -j 8): 41 min 29 s; SIGNOFF OPEN 28 pass, record among them; open only tdo (DR-1) and AFil.g2, as signoff-14; mutants with the extra runs 29 of 30 and 17 of 20"
+release-2.1,2026-12-25,226de41,signoff,-1.330,-1.330,0.078,0,1,995264,49653,"signoff run --release -j 4 in the clean clone's root on its own build (51 min 48 s): SIGNOFF FAIL 28 pass; lock compares the limits file; fails only on the three pending rows (tdo setup and pad load, AFil.g2); mutants pass at the release bars, 29 of 30 and 17 of 20 by the twelve runs (survivors 23; 96, 106, 108); coverage 99.574/99.012%"
+ci-21,2026-12-25,b40008b,ci,-,-,-,-,-,-,-,"make ci (.ci/run) on a clean clone of b40008b (226de41's code with the bench's records): 12 of 12 steps pass in 479 s, bench with coverage and mutants 359 s, with make signoff beside it"
