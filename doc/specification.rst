@@ -1003,8 +1003,10 @@ and after ``trst_n``. Every read must return the whole code.
 Mutants that no pad shows
 -------------------------
 
-A few mutants change no value at any pad of the chip in any mode, so no run can
-catch them. They stay listed as survivors for the following reasons.
+A few mutants change no value at any pad of a fault-free chip in its specified
+use, so no run of the design bench can catch them. They stay listed as survivors
+for the following reasons, and the table says where a faulty macro or a use
+outside the specification would show one.
 
 .. list-table::
    :header-rows: 1
