@@ -28,9 +28,10 @@ REGION_PIECE = 80.0
 REGION_SLOT = 18.0
 SLICES = 6
 
-# Growth from the synthesized netlist to the routed one: every flop but the TAP's becomes a
-# scan flop, and the clock tree, hold and slew repair and the scan hold delay add 15% of the
-# cell area (1,054,838 um2 routed against 914,264 um2 of scanned cells, measure-01).
+# Growth from the synthesized netlist to the routed one: every flop but the TAP's and the 18
+# readout registers becomes a scan flop (the estimate below swaps those too),
+# and the clock tree, hold and slew repair and the scan hold delay add 15% of the cell area
+# (1,054,838 um2 routed against 914,264 um2 of scanned cells, measure-01).
 TREE_AND_REPAIR = 0.15
 
 SITE_X = 0.48

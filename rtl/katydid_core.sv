@@ -51,6 +51,7 @@ module katydid_core #(
   logic [13:0]  offset;
   logic [13:0]  age_limit;
   logic [15:0]  ring_cb_cfg;
+  logic         settings_toggle;
 
   // Clock domain settings
   logic [5:0]   run_request;
@@ -80,6 +81,7 @@ module katydid_core #(
   logic [5:0]   head_valid;
   logic [49:0]  head_record [6];
   logic [5:0]   head_pop;
+  logic         head_sample;
   logic         heads_idle;
   logic [5:0]   slice_idle;
   logic [15:0]  cal_rdata [6];
@@ -159,20 +161,21 @@ module katydid_core #(
   );
 
   ring_regs u_ring_regs (
-    .clk        (ring_clock),
-    .rst_n      (ring_rst_n),
-    .test_mode  (test_mode),
-    .access     (local_access),
-    .write      (frame_write),
-    .address    (frame_address),
-    .write_data (frame_data),
-    .read_data  (local_read_data),
-    .core_reset (core_reset),
-    .run        (run),
-    .modulus    (modulus),
-    .offset     (offset),
-    .age_limit  (age_limit),
-    .cb_cfg     (ring_cb_cfg)
+    .clk             (ring_clock),
+    .rst_n           (ring_rst_n),
+    .test_mode       (test_mode),
+    .access          (local_access),
+    .write           (frame_write),
+    .address         (frame_address),
+    .write_data      (frame_data),
+    .read_data       (local_read_data),
+    .core_reset      (core_reset),
+    .run             (run),
+    .modulus         (modulus),
+    .offset          (offset),
+    .age_limit       (age_limit),
+    .cb_cfg          (ring_cb_cfg),
+    .settings_toggle (settings_toggle)
   );
 
   ring_bridge u_ring_bridge (
@@ -193,6 +196,7 @@ module katydid_core #(
     .offset             (offset),
     .age_limit          (age_limit),
     .cb_cfg             (ring_cb_cfg),
+    .settings_toggle    (settings_toggle),
     .run_request        (run_request),
     .modulus_q          (modulus_q),
     .offset_q           (offset_q),
@@ -264,6 +268,7 @@ module katydid_core #(
     .head_valid         (head_valid[0]),
     .head_forced        (),
     .head_record        (head_record[0]),
+    .head_sample        (head_sample),
     .head_pop           (head_pop[0]),
     .idle               (slice_idle[0]),
     .cal_we             (cal_we[0]),
@@ -310,6 +315,7 @@ module katydid_core #(
     .head_valid         (head_valid[1]),
     .head_forced        (),
     .head_record        (head_record[1]),
+    .head_sample        (head_sample),
     .head_pop           (head_pop[1]),
     .idle               (slice_idle[1]),
     .cal_we             (cal_we[1]),
@@ -356,6 +362,7 @@ module katydid_core #(
     .head_valid         (head_valid[2]),
     .head_forced        (),
     .head_record        (head_record[2]),
+    .head_sample        (head_sample),
     .head_pop           (head_pop[2]),
     .idle               (slice_idle[2]),
     .cal_we             (cal_we[2]),
@@ -402,6 +409,7 @@ module katydid_core #(
     .head_valid         (head_valid[3]),
     .head_forced        (),
     .head_record        (head_record[3]),
+    .head_sample        (head_sample),
     .head_pop           (head_pop[3]),
     .idle               (slice_idle[3]),
     .cal_we             (cal_we[3]),
@@ -448,6 +456,7 @@ module katydid_core #(
     .head_valid         (head_valid[4]),
     .head_forced        (),
     .head_record        (head_record[4]),
+    .head_sample        (head_sample),
     .head_pop           (head_pop[4]),
     .idle               (slice_idle[4]),
     .cal_we             (cal_we[4]),
@@ -494,6 +503,7 @@ module katydid_core #(
     .head_valid         (head_valid[5]),
     .head_forced        (),
     .head_record        (head_record[5]),
+    .head_sample        (head_sample),
     .head_pop           (head_pop[5]),
     .idle               (slice_idle[5]),
     .cal_we             (cal_we[5]),
@@ -529,6 +539,7 @@ module katydid_core #(
     .test_mode    (test_mode),
     .head_valid   (head_valid),
     .head_record  (head_record),
+    .head_sample  (head_sample),
     .head_pop     (head_pop),
     .heads_idle   (heads_idle),
     .floor_time   (floor_time),

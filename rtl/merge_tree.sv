@@ -11,6 +11,7 @@ module merge_tree (
   input  logic        test_mode,
   input  logic [5:0]  head_valid,
   input  logic [49:0] head_record [6],
+  output logic        head_sample,
   output logic [5:0]  head_pop,
   output logic        heads_idle,
   input  logic [23:0] floor_time [6],
@@ -59,6 +60,7 @@ module merge_tree (
   // Round control
   assign fifo_room_count = {1'b0, fifo_count} + {5'd0, fifo_write};
   assign start = ~stage1 & ~stage2 & ~stage3 & (~record_valid | record_taken) & (fifo_room_count <= 6'd14);
+  assign head_sample = start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -15,6 +15,7 @@ module order_buffer #(
   input  logic        record_valid,
   input  logic [49:0] record,
   input  logic [23:0] watermark,
+  input  logic        head_sample,
   input  logic        head_pop,
   output logic        full,
   output logic        empty,
@@ -40,6 +41,7 @@ module order_buffer #(
   logic                         eligible_second;
   logic                         eligible_record;
   logic                         next_eligible;
+  logic                         sampled_forced;
   logic                         forced_pop;
   logic                         forced_enable;
   logic                         forced_clock;
@@ -167,8 +169,17 @@ module order_buffer #(
 
   // Counters
   // Each counter adds its own enable, so it holds in the open cycle after
-  // reset.
-  assign forced_pop = head_pop & head_forced;
+  // reset. A pop counts as forced by the head's state when its merge round
+  // sampled it, because a forced head can turn eligible before the pop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sampled_forced <= 1'b0;
+    end else if (head_sample) begin
+      sampled_forced <= head_forced;
+    end
+  end
+
+  assign forced_pop = head_pop & sampled_forced;
   assign forced_enable = forced_pop & ~&count_order_forced;
   assign records_enable = head_pop & ~&count_records;
 

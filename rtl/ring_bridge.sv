@@ -21,6 +21,7 @@ module ring_bridge (
   input  logic [13:0] offset,
   input  logic [13:0] age_limit,
   input  logic [15:0] cb_cfg,
+  input  logic        settings_toggle,
   output logic [5:0]  run_request,
   output logic [13:0] modulus_q,
   output logic [13:0] offset_q,
@@ -69,6 +70,11 @@ module ring_bridge (
   logic [15:0] cal_rdata_all [8];
   logic [15:0] counter_all [8][8];
   logic        settings_enable;
+  logic        settings_toggle_sync;
+  logic        settings_seen;
+  logic        settings_written;
+  logic        run_stopped;
+  logic        run_stopped_q;
   logic        settings_clock;
   logic        cal_clock;
   logic        reset_done;
@@ -173,11 +179,33 @@ module ring_bridge (
     );
   end
 
-  // The settings are static while any slice runs, so they are copied only while every run
-  // request is low and never change under a running slice. The gate stays open for as long as
-  // every request is low, not just for a write, because a setting written while a slice ran must
-  // still reach clk once the slices stop.
-  assign settings_enable = (run_request == 6'd0);
+  // Static settings copy
+  // The ring side toggles settings_toggle one ring_clk cycle after each static write. The copy
+  // loads in the cycle after the synchronized toggle changes, in the cycle after the last
+  // synchronized run request falls and in the first cycle out of reset, and only while every
+  // run request is low. The ring data has then been still for at least a synchronizer delay,
+  // so a copy never takes the bits of one write at different times.
+  sync_2ff u_settings_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (settings_toggle),
+    .q     (settings_toggle_sync)
+  );
+
+  assign run_stopped = (run_request == 6'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settings_seen <= 1'b0;
+      run_stopped_q <= 1'b0;
+    end else begin
+      settings_seen <= settings_toggle_sync;
+      run_stopped_q <= run_stopped;
+    end
+  end
+
+  assign settings_written = settings_toggle_sync ^ settings_seen;
+  assign settings_enable = (run_stopped & (settings_written | ~run_stopped_q)) | ~reset_done;
 
   clock_gate u_gate_settings (
     .clk         (clk),
@@ -200,8 +228,10 @@ module ring_bridge (
     end
   end
 
-  // Calibration access, refused while the slice runs or BIST is busy
-  assign slice_busy = {2'b00, run_request | ~slice_idle};
+  // Calibration access, refused while the slice is not idle or BIST is busy
+  // A running slice is never idle, and a RUN bit alone, with TABLE_LOADED clear, does not
+  // refuse, since the host loads the tables in that state.
+  assign slice_busy = {2'b00, ~slice_idle};
   assign refused = bist_busy | slice_busy[cal_slice];
   assign cal_access = access & (frame_address == 8'h12);
 

@@ -13,7 +13,8 @@ module ring_regs (
   output logic [13:0] modulus,
   output logic [13:0] offset,
   output logic [13:0] age_limit,
-  output logic [15:0] cb_cfg
+  output logic [15:0] cb_cfg,
+  output logic        settings_toggle
 );
 
   logic store;
@@ -22,6 +23,7 @@ module ring_regs (
   logic offset_clock;
   logic age_limit_clock;
   logic cb_cfg_clock;
+  logic settings_written;
 
   assign store = access & write;
   assign in_reset = ~rst_n;
@@ -101,6 +103,19 @@ module ring_regs (
       cb_cfg <= '0;
     end else begin
       cb_cfg <= write_data;
+    end
+  end
+
+  // Static write strobe for the clk side, one cycle after the data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settings_written <= 1'b0;
+      settings_toggle <= 1'b0;
+    end else begin
+      settings_written <= store & (address >= 8'h03) & (address <= 8'h06);
+      if (settings_written) begin
+        settings_toggle <= ~settings_toggle;
+      end
     end
   end
 

@@ -124,7 +124,9 @@ module tap_regs (
     .q     (start_ack_sync)
   );
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The request rises on the falling tck edge in Update-DR, the edge at which IEEE 1149.1
+  // updates a data register, so trst_n cancels it only before clk has sampled it.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start <= 1'b0;
     end else if (start_ack_sync) begin

@@ -68,6 +68,7 @@ module tdc_slice_tb;
     .head_valid         (head_valid),
     .head_forced        (head_forced),
     .head_record        (head_record),
+    .head_sample        (round == 2'd0),
     .head_pop           (head_pop),
     .idle               (idle),
     .cal_we             (cal_we),
