@@ -87,9 +87,9 @@ reason = "an outside pin, synchronized and edge-detected in clk; the scan mux ah
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_ring_bridge.req", "u_core.u_ring_bridge.ack", "u_core.u_ring_regs.run", "u_core.u_tap_regs.bist_start", "u_core.u_mbist_ctrl.start_ack", "u_core.u_mbist_ctrl.busy", "u_core.u_mbist_ctrl.done", "u_core.u_mbist_ctrl.refused"]
+from = ["u_core.u_ring_bridge.req", "u_core.u_ring_bridge.ack", "u_core.u_ring_regs.run", "u_core.u_ring_regs.settings_toggle", "u_core.u_tap_regs.bist_start", "u_core.u_mbist_ctrl.start_ack", "u_core.u_mbist_ctrl.busy", "u_core.u_mbist_ctrl.done", "u_core.u_mbist_ctrl.refused"]
 gated_by = ["disc[17]", "test_mode"]
-reason = "handshake levels of the ring bridge and the BIST start, and the slices' run requests, each through two flops; the scan mux ahead of stage 2 is held by scan enable (disc[17] in test mode)"
+reason = "handshake levels of the ring bridge and the BIST start, the slices' run requests and the static write strobe, each through two flops; the scan mux ahead of stage 2 is held by scan enable (disc[17] in test mode)"
 
 [[crossing]]
 scheme = "reset"
@@ -124,6 +124,6 @@ from = ["u_core.u_slice_*.u_slice_bist.cal_failed", "u_core.u_slice_*.u_slice_bi
 reason = "BIST results held stable once busy falls, read in tck after the synchronized done"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from = ["u_core.u_ring_regs.modulus", "u_core.u_ring_regs.offset", "u_core.u_ring_regs.age_limit", "u_core.u_ring_regs.cb_cfg"]
-reason = "static settings, written only while every RUN bit is 0 and copied into clk only while every synchronized RUN bit is 0"
+reason = "static settings, copied into clk through a gate opened by the synchronized write strobe, which the ring side raises a cycle after the write, by the fall of the last synchronized run request or by the reset release, so the ring value has been still for a synchronizer delay at every copy"
