@@ -75,7 +75,9 @@ Katydid-TDC integration notes, Pads.
      - ``sg13g2_IOPadIn``
      - north
      - 1
-     - Bunch-counter reset, asynchronous, acts on its rising edge
+     - Bunch-counter reset, asynchronous. It is sampled on ``clk`` and acts
+       on its rising edge, so it must stay high and low for at least two
+       ``clk`` periods (16.7 ns) each.
    * - ``test_mode``
      - in
      - ``sg13g2_IOPadIn``
@@ -280,12 +282,23 @@ Let e\ :sub:`c` be the ``clk`` rising edge that starts cycle c.
 * Capture. ``hit_capture`` registers the report at e\ :sub:`c+2` together with
   ``tfree``\ (c + 1), so the raw coarse time is ``tfree``\ (c + 1) and the
   calibrated time is {``tfree``\ (c + 1), 8'h00} + the sign-extended word.
+  The edge meets its pending entries in cycle c + 2. It is dropped if both are
+  full in that cycle and neither is granted in it, and it can be granted from
+  cycle c + 3.
 * Bunch reset. With e\ :sub:`k` the first edge that samples ``bunch_rst`` high,
   ``bunch_count`` holds OFFSET in cycle k + 2 and tb = ``tfree``\ (k + 2). A level
-  held high loads once. A load in the cycle of a rollover wins and makes one
-  boundary with v = OFFSET.
+  held high loads once. A ``bunch_rst`` that is already high when the ``clk``
+  domain leaves reset counts as first sampled at e\ :sub:`a+2`, so it loads with
+  tb = 3. A load in the cycle of a rollover wins and makes one boundary with
+  v = OFFSET.
 * Rollover. The cycle after ``bunch_count`` = MODULUS − 1 holds 0, and tb is
   ``tfree`` of that cycle.
+* Age limit. An edge is dropped and counted in AGE_DROP when ``tfree``, in the
+  cycle in which the edge reaches the pair engine, lies more than AGE_LIMIT
+  cycles after the edge's calibrated coarse time. An edge of raw coarse time x
+  that finds its wire's queue empty reaches the pair engine in the first cycle
+  in which ``tfree`` is at least x + 9 and has its wire's parity (even for the
+  slice's wire 0, odd for wire 1).
 * Record lead. The bunch lead in T/256 units is
   256 × v + 256 × (``tfree``\ (c + 1) − tb) + word, taken modulo 2^22, with the
   boundary chosen by the calibrated coarse time.
@@ -348,7 +361,11 @@ come back when the data field starts to leave (15 ``ring_clk`` cycles after the
 start bit reached the far end), the frame leaves with ack 0 and its data
 unchanged, and the access was not done. The ring side then drops its request and
 waits for the acknowledge to fall before the next one. A ``clk`` domain in reset
-therefore answers nothing.
+therefore answers nothing. These rules hold only while ``clk`` runs at its rated
+frequency, which it must do whenever the ring reaches a ``clk``-domain register.
+With ``clk`` stopped, such an access may still be done once ``clk`` restarts,
+after its frame has returned ack 0. A CAL_DATA write that the host repeats after
+that ack 0 then stores its word at two successive addresses.
 
 As an example, the host writes 10,692 to MODULUS of the first chip. The frame is
 32'h8206_5388::
@@ -368,7 +385,7 @@ Registers
 =========
 
 Addresses are 8 bits. Unmapped addresses read 0, ignore writes and answer with
-ack 1.
+ack 1. Bits outside a register's fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +420,11 @@ ack 1.
      - ring
      - RW
      - 10,692
-     - Bits [13:0], bunch counter modulus, 64 to 16,383
+     - Bits [13:0], bunch counter modulus, 64 to 16,383. A value below the
+       current count is reached only after the count wraps from 16,383 to 0,
+       which makes no boundary, so that epoch lasts up to 16,384 + MODULUS
+       cycles and repeats its bunch leads. After lowering MODULUS the host sets
+       a RUN bit only after the next ``bunch_rst``.
    * - 8'h04
      - OFFSET
      - ring
@@ -461,7 +482,7 @@ ack 1.
    * - 8'h16
      - CAL_PULSE
      - clk
-     - W
+     - W (reads 0)
      - none
      - Any write pulses ``cb_cal_pulse`` for one cycle
    * - 8'h20 + 8s + k
@@ -473,8 +494,12 @@ ack 1.
        4 ORDER_FORCED, 5 RECORDS
 
 MODULUS, OFFSET, AGE_LIMIT and CB_CFG are static. The host changes them only
-while every RUN bit is 0, and the ``clk`` domain takes a new value only while
-every synchronized RUN bit is 0. Besides the ranges in the table, MODULUS must be
+while every RUN bit is 0. The ring side raises a strobe one ``ring_clk`` cycle
+after each write of these registers, and the ``clk`` domain copies all four in
+the cycle after the synchronized strobe arrives, after the last synchronized RUN
+bit falls and after a reset, each time only while every synchronized RUN bit is
+0. The ring values have then been still for a synchronizer delay, so a copy
+never mixes the bits of two values. Besides the ranges in the table, MODULUS must be
 at least AGE_LIMIT + 5,120 and should be a multiple of three. Values outside these
 rules are not checked.
 
@@ -487,7 +512,9 @@ with local index w[7:5] and fine code w[4:0]. Words 192 to 255 are not used. A
 write to CAL_DATA stores the word and then adds 1 to the word field of CAL_ADDR,
 wrapping from 255 to 0 inside the same slice, so a table loads with one CAL_ADDR
 write and 192 CAL_DATA writes. A read returns the word at CAL_ADDR and leaves
-CAL_ADDR as it is. Slice values 6 and 7 select no macro and read 0.
+CAL_ADDR as it is. Slice values 6 and 7 select no macro. A CAL_DATA access there
+is refused only while BIST is busy. Otherwise a write stores nothing but advances
+the word field, and a read returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +563,7 @@ SAMPLE/PRELOAD are not provided.
    * - MBIST_CTRL
      - 4'b1000
      - 1
-     - Update-DR with 1 requests a BIST run
+     - Captures 0. Update-DR with 1 requests a BIST run
    * - MBIST_STATUS
      - 4'b1001
      - 123
@@ -694,7 +721,8 @@ Requests that meet
    * - TAP reset while a BIST start is on its way or a run is busy
      - The run goes on, or the request is lost. ``trst_n`` cancels a start
        request that ``clk`` has not yet sampled, which is the case when it falls
-       before the first rising ``clk`` edge after the Update-DR edge. A TAP
+       before the first rising ``clk`` edge after the Update-DR edge, the falling
+       ``tck`` edge in Update-DR. A TAP
        reset never starts a run.
    * - ``clk``-domain reset while a BIST start is on its way or a run is busy
      - The run is aborted, the results and TABLE_LOADED are cleared, and the

@@ -96,7 +96,8 @@ row of the following table is one register stage.
      - Port B reads wire 0 on even cycles of ``tfree`` and wire 1 on odd ones,
        and only words written in an earlier cycle. DOUT is registered beside the
        macro. An edge older than AGE_LIMIT cycles is dropped here and counted
-       (AGE_DROP).
+       (AGE_DROP). The exact test is given in Katydid-TDC interface,
+       Cycle-exact timing.
    * - pair
      - One-cycle state update of that wire by the pairing rules. It may emit one
        record. The stage stalls, with the dequeue, while the order buffer is
@@ -146,7 +147,8 @@ tree until records reach them. Before it converts a record with lead L,
 than L's coarse part. It also retires boundaries older than the watermark when no
 record waits. The bunch lead is then (v + L.coarse − tb) mod 2^14 with the 8 fine
 bits passed on. A ``bunch_rst`` that finds three or more boundaries pending is
-ignored (no load, no epoch change) and counted in BUNCH_IGNORED. A rollover is
+ignored (no load, no epoch change) and counted in BUNCH_IGNORED. The first
+boundary is current from the release on and is never pending. A rollover is
 always entered, because the table keeps one place for it. That holds while at most
 one rollover is pending. A cluster can stay open for up to 4,096 cycles behind the
 edge being paired, so the watermark, and with it the oldest pending boundary, can
@@ -162,7 +164,7 @@ epoch 2.
 The receiver learns the epochs from markers. ``epoch_table`` remembers the epoch
 of the last record it wrote to the output FIFO (none after reset). Ahead of a
 record of another epoch it writes a marker that carries v and n, so the first
-record after a reset is always preceded by the marker of epoch 0. Epochs without
+record after a reset is always preceded by a marker. Epochs without
 records get no marker, and the receiver sees the jump in n. Markers are written in
 record order at the root, so no record can pass its marker.
 
@@ -189,8 +191,10 @@ Pairing
 =======
 
 The pair engine keeps for each wire the open flags open[2:0] (a threshold has
-its leading edge but not its trailing edge), the flags fallen[2:1] (a threshold
-above 0 closed inside the active cluster), active, the cluster lead and the level.
+its leading edge but not its trailing edge), the seen flags seen[2:0] (a
+threshold's own leading edge has arrived, not only a higher one that implies it),
+the flags fallen[2:1] (a threshold above 0 closed inside the active cluster),
+active, the cluster lead and the level.
 Each edge brings a threshold k, a polarity and a calibrated time t. The first rule
 that matches is applied.
 
@@ -210,31 +214,31 @@ that matches is applied.
    * - R1
      - Leading, open[k] = 0, not active
      - Open a cluster with lead t and level k + 1. Set open[j] for every j ≤ k,
-       because the pulse must have crossed the lower thresholds, and mark only
-       threshold k as seen.
+       because the pulse must have crossed the lower thresholds, and set
+       seen[k] alone.
    * - R1a
-     - Leading, open[k] = 1, threshold k not seen
-     - The leading edge of a threshold that a higher one implied. Mark it seen
+     - Leading, open[k] = 1, seen[k] = 0
+     - The leading edge of a threshold that a higher one implied. Set seen[k]
        and keep the older of lead and t as lead. No error is counted.
    * - R2
      - Leading, open[k] = 0, active, fallen[k] = 0
-     - Set open[k] and raise level to at least k + 1.
+     - Set open[k] and seen[k] and raise level to at least k + 1.
    * - R3
      - Leading, k > 0, open[k] = 0, active, fallen[k] = 1
      - A second pulse on top of the first. Emit {lead, t − lead}, then start a
-       new cluster with lead t and level k + 1, set open[k], clear fallen and
-       keep the lower thresholds open.
+       new cluster with lead t and level k + 1, set open[k] and seen[k], clear
+       fallen and keep the other open and seen flags.
    * - R4
-     - Leading, open[k] = 1, threshold k seen
+     - Leading, open[k] = 1, seen[k] = 1
      - The trailing edge of k was lost. Count PAIR_ERROR. For k = 0 emit
        {lead, t − lead} and open a new cluster at t with level 1 and only
-       open[0] set. For k > 0 ignore the edge.
+       open[0] and seen[0] set. For k > 0 ignore the edge.
    * - R5
      - Trailing, k > 0, open[k] = 1
-     - Clear open[k], set fallen[k].
+     - Clear open[k] and seen[k], set fallen[k].
    * - R6
      - Trailing, k = 0, open[0] = 1
-     - Emit {lead, t − lead} and clear the wire's state.
+     - Emit {lead, t − lead} and clear open, seen and fallen.
    * - R7
      - Trailing, open[k] = 0
      - Ignore the edge, count PAIR_ERROR.
@@ -243,7 +247,7 @@ Every emitted record carries the wire and the cluster's level at the time of
 emission. A width is t − lead, and because R0 cuts first, a width outside a cut
 record is always below 20'hFFFFF. One record is emitted per slot at
 most. When a slice is stopped and its queue is empty, its open clusters are
-discarded without a record.
+discarded without a record, which clears open, seen and fallen.
 
 The following examples give calibrated times in cycles on one wire.
 
@@ -322,10 +326,12 @@ An order buffer offers its head as eligible when the head's lead is older than W
 It offers it as forced when the buffer is full and the pair engine has a record
 waiting, and ORDER_FORCED counts every forced exit. ``merge_tree`` works in rounds
 of four cycles. In the first cycle it samples every head that is eligible or
-forced. Three registered levels of ``merge_node`` then forward the older of two
-records, the lower slice index winning a tie. The pairs are (0, 1), (2, 3) and
-(4, 5), then ((0, 1), (2, 3)) with a plain register on (4, 5), then the root, so
-every slice passes the same number of stages. At the end of the round the winning
+forced, and a head sampled as forced counts in ORDER_FORCED when it leaves at the
+end of the round, even if W has passed it meanwhile. Three registered levels of
+``merge_node`` then forward the older of two records, the lower slice index
+winning a tie. The pairs are (0, 1), (2, 3) and (4, 5), then ((0, 1), (2, 3))
+with a plain register on (4, 5), then the root, so every slice passes the same
+number of stages. At the end of the round the winning
 slice pops its head and the record goes to ``epoch_table``. A round starts only
 when ``out_fifo`` has two free places, one for the record and one for a marker.
 
@@ -357,8 +363,9 @@ stalled engines stop dequeuing. The edge queues then fill and drop new edges,
 counted in QUEUE_DROP, and edges that have waited longer than AGE_LIMIT are
 dropped at dequeue, counted in AGE_DROP. The pending entries in front of the queue
 never stall, because the enqueue stage drops rather than waits. A burst that
-overloads the readout therefore loses edges in counted places and keeps the order
-of the records it does send.
+overloads the readout therefore loses edges only in counted places. A record it
+does send leaves out of lead order only by a forced exit from a full order
+buffer, which ORDER_FORCED counts.
 
 
 Clocks and modes
@@ -424,7 +431,8 @@ signed off at the slow corner (1.08 V, 125 C, maximum RC) and the fast one (1.32
 The TAP stays on ``tck`` in every mode. Every crossing between ``clk``,
 ``ring_clk`` and ``tck`` goes through ``sync_2ff``, either as a level (RUN, reset release, the
 BIST start request) or as a qualified crossing whose data is held stable while a
-synchronized request or done flag travels (ring access, BIST results).
+synchronized request or done flag travels (ring access, static settings, BIST
+results).
 
 
 Resets
@@ -592,8 +600,9 @@ takes a new value, and it includes every synchronous clear of the bank.
      - Ring registers and the ``clk``-side configuration copies; the ring
        bridge's read data and calibration fields; the ring port's frame fields
        and response; the TAP's data and control shift registers
-     - A register write; every synchronized RUN bit 0, as the copies follow
-       the ring registers whenever the slices are stopped; the access step that
+     - A register write; a synchronized static write, the fall of the last
+       synchronized RUN bit or the reset release, each with every synchronized
+       RUN bit 0; the access step that
        loads them; a frame boundary; Capture-DR or Shift-DR
    * - ``mbist_ctrl``
      - Address; element and operation state
@@ -667,9 +676,12 @@ Test
 Scan
 ----
 
-Every flop except the TAP's becomes a scan flop (``sg13g2_sdfrbpq_1``) after the
-floorplan, and eight chains are stitched by placement after global placement, with
-lengths within 2% of each other. In ``test_mode`` scan-in k comes from the pad of
+Every flop except the TAP's and the 18 readout registers becomes a scan flop
+(``sg13g2_sdfrbpq_1``) after the floorplan, and eight chains are stitched by
+placement after global placement, with lengths within 2% of each other. The
+readout registers (``ro_phase``, ``ro_valid_q`` and ``ro_data_q``) stay plain
+flops on their clock-tree leaf beside the pads, on which the skew of DR-8 rests.
+In ``test_mode`` scan-in k comes from the pad of
 ``disc[9 + k]`` (k = 0 to 7), scan enable is the pad of ``disc[17]``, each through
 an AND gate with ``test_mode`` beside its pad, and scan-out k leaves on
 ``ro_data[k]`` through a mux selected by ``test_mode``. These nine pads lie on the

@@ -207,9 +207,10 @@ The scan vectors test chain integrity alone: the scan-in and scan enable pads
 and their gating with ``test_mode``, the shift path through every scan flop and
 lockup latch, the scan-out muxes and pads, and the reset bypass that lets
 ``rst_n`` clear the chains in test mode. Scan enable never falls, so no capture
-cycle is run and the functional logic is not tested. The TAP flops are not on a
-chain, the SRAM arrays are left to the memory BIST, and shifting at 20 MHz says
-nothing about speed at 120.24 MHz.
+cycle is run and the functional logic is not tested. The TAP flops and the 18
+readout registers (``ro_phase``, ``ro_valid_q`` and ``ro_data_q``) are not on a
+chain, so the scan vectors do not test them. The SRAM arrays are left to the
+memory BIST, and shifting at 20 MHz says nothing about speed at 120.24 MHz.
 
 No stuck-at or transition pattern set is generated. Before the chip has a fault
 coverage figure, production test still needs such a set from an ATPG tool, with

@@ -36,7 +36,7 @@ those three alone.
 | mutants at a release | closed, pass | 29 of 30 and 17 of 20 in control by the twelve runs (bars 26 and 14). Survivors 23, 96, 106 and 108 are listed with their reasons in the specification (Verification, Mutants that no pad shows) |
 | standard-cell area | **open**, missed after three attempts | 995,264 µm², 4.4% under release 1.3 against 5% |
 | bounce of the core's VSS on the discriminator walls | open, not budgeted | the specification gives it no share (R4-5) |
-| production test patterns | open, not in this hand-off | the scan vectors test chain integrity only |
+| production test patterns | open, not in this hand-off | the scan vectors test chain integrity only, and not the 18 readout registers, which are on no chain |
 | releases 1.0 and 1.1 | open, rows `katydid:` and `katydid_eco:` | the same three checks on their own layouts |
 | discriminator coupling of releases 1.0 and 1.1 | open, own row `dr9_coupling_1.1` | 41.9% and 46.0% by field solution against 5% (coupling-01), fixed from release 1.2 on |
 | every other check, the sign-off command's and the project's own | closed, pass | removal in shift from `rst_n` to the gated flops has only +0.15 ns at the fast corner |
@@ -67,7 +67,7 @@ data setup +0.576 ns, clock-gating enables +0.750 ns, recovery +2.255 ns; slew 2
 <tr><td>static IR drop</td><td>1.6% at the heavier load</td><td>0.84% on VDD, 0.80% on VSS at the burst</td><td>signoff-15, release-2.1</td><td>226de41</td></tr>
 <tr><td>standard-cell area</td><td>at least 5% below release 1.3</td><td>995,264 µm², -4.4% (missed)</td><td>route-29, route-32</td><td>fd9d2c4, 226de41</td></tr>
 <tr><td>cells</td><td>90,000 planned; sign-off holds 135,000 at most</td><td>36,597 at synthesis, 49,653 after routing</td><td>signoff-15, route-29</td><td>226de41, fd9d2c4</td></tr>
-<tr><td>scan chains</td><td>8, lengths within 2%</td><td>8 of 1,166 to 1,167 flops, 4 lockup latches; scan shift passes through every chain</td><td>route-32</td><td>226de41</td></tr>
+<tr><td>scan chains</td><td>8, lengths within 2%</td><td>8 of 1,166 to 1,167 flops, 4 lockup latches; scan shift passes through every chain. The 18 readout registers are on no chain, so the scan vectors do not test them</td><td>route-32</td><td>226de41</td></tr>
 <tr><td>utilization</td><td>52% ± 1</td><td>52.09%</td><td>route-32</td><td>226de41</td></tr>
 <tr><td>core and die</td><td>square core at 52%; die at most 7,440,000 µm²</td><td>core 1,948.32 x 1,950.48 µm, die 2,688.40 x 2,690.92 µm (7,234,270 µm²)</td><td>signoff-15, release-2.1</td><td>226de41</td></tr>
 <tr><td>discriminator nets (DR-9)</td><td>coupling 5%, slew 0.2 ns, delay change within 32.5 ps, on the worse of both capacitances</td><td>with the metal fill in place: coupling 2.07%; slew 0.1897 ns (0.1947 ns on the field solution's capacitance); delay change 5.7 and 5.4 ps (14.4 and 14.5 ps); fall less rise 1.2 ps</td><td>route-32</td><td>226de41</td></tr>
