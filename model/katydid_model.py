@@ -238,6 +238,7 @@ class Slice:
         self.max_order = 0
         self.made = []
         self.forced_at = []
+        self.forced_passed = []
         self.occupancy = []
         self.floor = 0
 
@@ -452,6 +453,9 @@ class Chip:
                     slice_.counts["order_forced"] += 1
                     slice_.forced_at.append(record.made)
                     record.forced = True
+                    # sampled as forced, but the watermark passed it before the pop
+                    if record.lead < self.watermark:
+                        slice_.forced_passed.append(record.made)
                 slice_.counts["records"] += 1
                 self.records_in_order.append(record)
                 self.out_fifo.extend(self.convert(record, cycle))

@@ -675,6 +675,35 @@ def case_order():
     case.drain(quiet=600, timeout=40000)
     case.store_counters(1)
     case.op(OP_CHECK, 0, 1, 2 << 4)
+
+    # A head sampled as forced at the start of a merge round is a forced exit, even when the
+    # watermark passes it before the pop. Slice a's third record fills its order buffer while the
+    # watermark nears its first, and slice b holds a record of the same coarse time that is a
+    # little older, so a forced exit leaves ahead of it. The third pulse ends one cycle later in
+    # each step, which moves the full buffer across the round in which the watermark passes. The
+    # drain above takes longer than planned, so these pads count from a rebase, and the counter
+    # reads above outlast an epoch, so a marker comes first.
+    case.phase()
+    tr = []
+    for step, third in enumerate(range(178, 202)):
+        a, b = step % 6, (step + 3) % 6
+        start = 200 + 451 * step
+        tr += [(start, 12, 6 * b, 1), (start + 3, 12, 6 * b, 0)]
+        tr += [(start, 15, 6 * a, 1), (start + 3, 15, 6 * a, 0)]
+        tr += [(start + 20, 13, 6 * a + 3, 1), (start + 23, 13, 6 * a + 3, 0)]
+        tr += [(start + third - 3, 13, 6 * a, 1), (start + third, 13, 6 * a, 0)]
+    tr.sort()
+    chip = model.simulate(case.config, tr)
+    assert any(sl.forced_passed for sl in chip.slices), "order: no forced head passed before its pop"
+    case.op(OP_MODE, MODE_COLLECT)
+    case.flush()
+    case.op(OP_REBASE, 0)
+    for c, f, d, l in tr:
+        case.op(OP_PAD, c, (f << 16) | (l << 8) | d)
+    case.now += 50 + tr[-1][0]
+    case.drain(quiet=600, timeout=20000)
+    case.store_counters(3)
+    case.op(OP_CHECK, 0, 3, 1 << 4)
     case.end()
     return case
 
@@ -787,6 +816,29 @@ def case_ring_cal():
     case.read(MODULUS, 9000)
     case.read(RUN, 0)
     case.sync()
+
+    # RUN alone runs no slice, so calibration access is served, and the word is used once
+    # TABLE_LOADED is set
+    case.phase()
+    case.reset()
+    case.write(RUN, 0x3F)
+    case.read(STATUS, 0x7F)
+    case.write(CAL_ADDR, 0x105)
+    case.write(CAL_DATA, 0x1234)
+    case.read(CAL_ADDR, 0x106)
+    case.read(STATUS, 0x7F)
+    case.write(CAL_ADDR, 0x105)
+    case.read(CAL_DATA, 0x1234)
+    case.read(STATUS, 0x7F)
+    case.write(TABLE_LOADED, 0x02)
+    case.sync()
+    case.config.cal[1][5] = 0x1234
+    t = case.now + 200
+    case.traffic([(t, 5, 6, 1), (t + 9, 5, 6, 0)], mask=0x02)
+    case.read(counter_address(1, 5), 1)
+    case.read(STATUS, 0x7D)
+    case.sync()
+    case.op(OP_MODE, MODE_IGNORE)
 
     # full calibration table of slice 2, read back in part
     case.phase()
@@ -1075,6 +1127,15 @@ def case_resets():
     case.read(STATUS, 0x000, mask=0x100)
     case.read(TABLE_LOADED, 0x3F)
     case.sync()
+    case.tap(TAP_BIST_STATUS, 1)
+
+    # trst_n just after the clk edge that sampled the request lets the run go on
+    case.tap(TAP_BIST_CANCEL, 1, arg=TRST_LOW_NS)
+    case.tap(TAP_BIST_STATUS, 0b100 | (0b101 << 32))
+    case.read(STATUS, 0x100, mask=0x100)
+    case.read(TABLE_LOADED, 0)
+    case.sync()
+    case.tap(TAP_BIST_WAIT, arg=400)
     case.tap(TAP_BIST_STATUS, 1)
     case.write(CORE_RESET, 1)
     case.sync()

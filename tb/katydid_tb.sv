@@ -489,12 +489,12 @@ module katydid_tb;
     bist_window_shown = 1;
   endtask
 
-  // The request is set on the tck edge that leaves Update-DR. Pause-DR is held until that edge
-  // falls at least 3 ns ahead of the next clk edge, and trst_n falls 1 ns after it, so the clk
-  // domain cannot have sampled the request.
-  task automatic tap_bist_start_cancelled(input int low_ns);
+  // The request is set on the falling tck edge in Update-DR. Pause-DR is held until that edge
+  // comes at least 3 ns ahead of the next clk edge. trst_n then falls 1 ns after it, before clk
+  // can sample the request, or with late set 0.2 ns after that clk edge, which has sampled it.
+  task automatic tap_bist_start_cancelled(input int low_ns, input bit late);
     logic unused;
-    longint setting_ps;
+    longint update_ps;
     longint clk_phase_ps;
     tap_ir(4'b1000);
     tap_step(1'b1, 1'b0, unused);
@@ -503,16 +503,21 @@ module katydid_tb;
     tap_step(1'b1, 1'b1, unused);
     tap_step(1'b0, 1'b0, unused);
     forever begin
-      setting_ps = now_ps() + 3 * TCK_PERIOD_PS;
-      clk_phase_ps = (setting_ps - FIRST_EDGE_PS) % period_ps;
+      update_ps = now_ps() + 2 * TCK_PERIOD_PS + TCK_PERIOD_PS / 2;
+      clk_phase_ps = (update_ps - FIRST_EDGE_PS) % period_ps;
       if (clk_phase_ps >= 500 && period_ps - clk_phase_ps >= 3000)
         break;
       tap_step(1'b0, 1'b0, unused);
     end
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    #1ns;
+    @(negedge tck_drive);
+    if (now_ps() != update_ps)
+      fail("Update-DR edge out of step");
+    if (late)
+      #((period_ps - clk_phase_ps + 200) * 1ps);
+    else
+      #1ns;
     trst_drive = 1'b0;
     #(low_ns * 1ns);
     trst_drive = 1'b1;
@@ -643,13 +648,15 @@ module katydid_tb;
   longint bound_tb [0:63];
   int     bound_v [0:63];
 
-  // Records that left as eligible are in lead order, so at most ORDER_FORCED records may
-  // stand out of order: the longest ordered subsequence must hold all the others.
+  // A record that left as eligible is older than every record still upstream, so a record
+  // that leaves ahead of an older one, of any slice, must be a forced exit of its own slice.
   task automatic check_collected(input int bank, input int base, input bit workload);
     longint keys [$];
-    longint tails [$];
+    longint oldest_after;
     int per_slice [0:5];
-    int forced;
+    int ahead [0:5];
+    int forced [0:5];
+    int ahead_total;
     int epoch;
     bit marker_seen;
     logic [3:0] wire_no;
@@ -657,14 +664,11 @@ module katydid_tb;
     logic [21:0] lead;
     logic [19:0] width;
     longint coarse;
-    int lo;
-    int hi;
-    int mid;
-    for (int s = 0; s < 6; s++)
+    for (int s = 0; s < 6; s++) begin
       per_slice[s] = 0;
-    forced = 0;
-    for (int s = 0; s < 6; s++)
-      forced += captured[bank][8'h20 + 8 * s + 4] - captured[base][8'h20 + 8 * s + 4];
+      ahead[s] = 0;
+      forced[s] = captured[bank][8'h20 + 8 * s + 4] - captured[base][8'h20 + 8 * s + 4];
+    end
     marker_seen = 0;
     epoch = 0;
     foreach (collected[i]) begin
@@ -687,32 +691,32 @@ module katydid_tb;
         keys.push_back((coarse * 256 + lead[7:0]) * 8 + wire_no / 2);
       end
     end
+
+    // records with an older one behind them, from the last record back
+    ahead_total = 0;
+    for (int i = keys.size() - 1; i >= 0; i--) begin
+      if (i < keys.size() - 1 && keys[i] > oldest_after) begin
+        ahead[keys[i] % 8]++;
+        ahead_total++;
+      end
+      else
+        oldest_after = keys[i];
+    end
+
     for (int s = 0; s < 6; s++)
-      $display("NOTE slice %0d: %0d records at the pads, counters %0d %0d %0d %0d %0d %0d", s, per_slice[s],
-               captured[bank][8'h20 + 8 * s], captured[bank][8'h21 + 8 * s], captured[bank][8'h22 + 8 * s],
-               captured[bank][8'h23 + 8 * s], captured[bank][8'h24 + 8 * s], captured[bank][8'h25 + 8 * s]);
-    for (int s = 0; s < 6; s++)
+      $display("NOTE slice %0d: %0d records at the pads, %0d ahead of an older one, counters %0d %0d %0d %0d %0d %0d",
+               s, per_slice[s], ahead[s], captured[bank][8'h20 + 8 * s], captured[bank][8'h21 + 8 * s],
+               captured[bank][8'h22 + 8 * s], captured[bank][8'h23 + 8 * s], captured[bank][8'h24 + 8 * s],
+               captured[bank][8'h25 + 8 * s]);
+    $display("NOTE %0d records collected, %0d ahead of an older one", keys.size(), ahead_total);
+    for (int s = 0; s < 6; s++) begin
       if (per_slice[s] != captured[bank][8'h20 + 8 * s + 5] - captured[base][8'h20 + 8 * s + 5])
         fail($sformatf("slice %0d sent %0d records, RECORDS rose by %0d", s, per_slice[s],
                        captured[bank][8'h20 + 8 * s + 5] - captured[base][8'h20 + 8 * s + 5]));
-    foreach (keys[i]) begin
-      lo = 0;
-      hi = tails.size();
-      while (lo < hi) begin
-        mid = (lo + hi) / 2;
-        if (tails[mid] <= keys[i])
-          lo = mid + 1;
-        else
-          hi = mid;
-      end
-      if (lo == tails.size())
-        tails.push_back(keys[i]);
-      else
-        tails[lo] = keys[i];
+      if (ahead[s] > forced[s])
+        fail($sformatf("slice %0d sent %0d records ahead of an older one, ORDER_FORCED rose by %0d", s,
+                       ahead[s], forced[s]));
     end
-    $display("NOTE %0d records collected, %0d in lead order, %0d forced", keys.size(), tails.size(), forced);
-    if (keys.size() - tails.size() > forced)
-      fail($sformatf("%0d records out of lead order with %0d forced exits", keys.size() - tails.size(), forced));
     if (workload)
       for (int s = 0; s < 6; s++)
         if (captured[bank][8'h20 + 8 * s] - captured[base][8'h20 + 8 * s] == 0)
@@ -896,7 +900,7 @@ module katydid_tb;
               figure_bist_window();
             end
             7: tap_trst(a[23:8], c[0]);
-            8: tap_bist_start_cancelled(a[23:8]);
+            8: tap_bist_start_cancelled(a[23:8], c[0]);
             default: fail("unknown TAP step");
           endcase
         end
