@@ -231,7 +231,7 @@ def statement_points(statement):
     return words[1], points, "TAPER" in words
 
 
-def find_pin_entry(parsed, pin_layer, block_u, v_pin):
+def find_pin_entry(parsed, pin_layer, block_u, v_pin, frame):
     """The router's tapered wires on the pin's layer that reach the block's pin from the gap, and
     the point where they leave the block's edge. The router may enter straight along the pin's line
     or step along the block's edge inside it, so the wires are followed from the pin outward."""
@@ -254,8 +254,26 @@ def find_pin_entry(parsed, pin_layer, block_u, v_pin):
     outside = sorted((u, abs(v - v_pin), v) for statement, points in wires if statement in reached
                      for u, v in points if u < block_u)
     if not outside:
-        return set(), None, None
+        return entry_from_above(parsed, pin_layer, block_u, v_pin, frame)
     return reached, outside[0][0], outside[0][2]
+
+
+def entry_from_above(parsed, pin_layer, block_u, v_pin, frame):
+    """The router may reach the pin on the layer above and drop onto it through a via inside the
+    pin. The same tapered wire is then drawn on the pin's layer, as the router draws it for the
+    other nets, and the via and the wire above are left out."""
+    above = "Metal%d" % (int(pin_layer[len("Metal"):]) + 1)
+    via = "Via%s_" % pin_layer[len("Metal"):]
+    drops = {uvs[0] for statement, layer, uvs, taper in parsed
+             if layer == pin_layer and statement.split()[-1].startswith(via) and len(uvs) == 1
+             and uvs[0][0] >= block_u and uvs[0][1] == v_pin}
+    for statement, layer, uvs, taper in parsed:
+        if taper and layer == above and len(uvs) == 2 and "RECT" not in statement \
+                and not statement.split()[-1].startswith("Via") and uvs[0][1] == uvs[1][1] == v_pin \
+                and drops & set(uvs) and min(u for u, _ in uvs) < block_u:
+            points = " ".join("( %d %d )" % frame.point(u, v) for u, v in sorted(uvs))
+            return {f"NEW {pin_layer} TAPER {points}"}, min(u for u, _ in uvs), v_pin
+    return set(), None, None
 
 
 def route(args, pads, nets, block_origin, frames):
@@ -266,6 +284,10 @@ def route(args, pads, nets, block_origin, frames):
     block_v = {"west": block_origin[1], "south": block_origin[0]}
     inner = args.ring_inner
     result = {}
+    u_max = min(block_u.values()) - args.track_margin
+    bridge_end = u_max + args.track_pitch // 2
+    if args.walls:
+        bridge_end = u_max + args.track_pitch // 2 + BRIDGE_OFFSET + 100
     for side in ("west", "south"):
         frame = frames[side]
         layers = SIDE_LAYERS[side]
@@ -287,10 +309,10 @@ def route(args, pads, nets, block_origin, frames):
             if layers["released_across"] != layers["across"]:
                 # the new first segment starts inside the pad's pin on its own layer, along the pin's middle
                 v_pad = (pads[disc][0] if side == "south" else pads[disc][1]) + args.pad_pin_middle
-            entry_wires, pin_entry, v_entry = find_pin_entry(parsed, layers["pin"], block_u[side], v_pin)
+            entry_wires, pin_entry, v_entry = find_pin_entry(parsed, layers["pin"], block_u[side], v_pin, frame)
             if pin_entry is None:
                 fail(f"disc[{disc}]: no entry into the block's pin")
-            keep, anchor_end, branch = [], None, []
+            keep, anchor_end, branch, ties = [], None, [], []
             for statement, layer, uvs, taper in parsed:
                 us = [u for u, _ in uvs]
                 vs = [v for _, v in uvs]
@@ -306,6 +328,22 @@ def route(args, pads, nets, block_origin, frames):
                     anchor_end = max(us) if anchor_end is None else max(anchor_end, max(us))
                 elif side == "west" and min(us) >= block_u[side] and all(abs(v - v_pad) <= 10000 for v in vs):
                     branch.append(statement)                  # towards the scan gate beside the pad
+                elif side == "west" and max(us) > bridge_end and all(abs(v - v_pad) <= 10000 for v in vs) \
+                        and layer != layers["across"] and len(uvs) == 2 and vs[0] == vs[1] and not is_via \
+                        and not taper and "RECT" not in statement:
+                    # The router left the first segment inside the gap and crosses the runs above
+                    # them. The wire is cut back to the bridge's inner riser, which is extended to it.
+                    branch.append("NEW %s %s" % (layer, " ".join("( %d %d )" % frame.point(pu, vs[0])
+                                                                 for pu in (bridge_end, max(us)))))
+                    ties.append((layer, vs[0]))
+            for layer, v_tie in ties:
+                low, high = min(v_pad, v_tie), max(v_pad + BRIDGE_RISE, v_tie)
+                keep.append("NEW Metal4 %s" % " ".join("( %d %d )" % frame.point(bridge_end, pv) for pv in (low, high)))
+                if layer != "Metal4":
+                    keep.append("NEW %s ( %d %d ) %s" % ("Metal4" if layer == "Metal5" else layer,
+                                                        *frame.point(bridge_end, v_tie),
+                                                        "Via4_YX" if layer == "Metal5" else "Via3_XY"))
+            keep += sorted(entry_wires - {statement for statement, _, _, _ in parsed})
             branch = prune_branch(branch, keep)
             if branch:
                 # the first segment is drawn again below, with a bridge on Metal5 ahead of the branch
@@ -323,12 +361,13 @@ def route(args, pads, nets, block_origin, frames):
                     and min(frame.uv(x, y)[0] for x, y in statement_points(statement)[1]) >= inner + 1000)]
                 anchor_end = inner + 1000
             keep += branch
+            if branch and not ties and anchor_end is not None and anchor_end < bridge_end:
+                fail(f"disc[{disc}]: the scan gate's branch leaves the first segment inside the gap")
             info[disc] = {"keep": keep, "v_pad": v_pad, "v_pin": v_entry, "v_site": v_pin, "anchor_end": anchor_end,
-                          "pin_entry": pin_entry, "branch": bool(branch)}
+                          "pin_entry": pin_entry, "branch": bool(branch), "tied": bool(ties)}
         # Tracks: from the highest pad down, each run takes the place nearest the core that keeps
         # the pitch from every run beside it; a run's pad lies beyond every lower net's pin, so
         # the runs never cross.
-        u_max = min(block_u.values()) - args.track_margin
         for disc in sorted(members, reverse=True):
             low = min(info[disc]["v_pad"], info[disc]["v_pin"]) - args.track_pitch
             high = max(info[disc]["v_pad"], info[disc]["v_pin"]) + args.track_pitch
@@ -360,11 +399,9 @@ def route(args, pads, nets, block_origin, frames):
             # branch over a Metal5 bridge, from half a track beyond its run to half a track beyond
             # the last track. The outermost run has no run between it and the branch.
             bridge_start = u + args.track_pitch // 2
-            bridge_end = u_max + args.track_pitch // 2
             if args.walls:
                 # the shield walls stand half a pitch off each run: the risers go between them
                 bridge_start = u + BRIDGE_OFFSET
-                bridge_end = u_max + args.track_pitch // 2 + BRIDGE_OFFSET + 100
             if entry["branch"] and bridge_start >= bridge_end:
                 path(layers["across"], (inner + 1000, v_pad), (entry["anchor_end"], v_pad))
             elif entry["branch"]:
@@ -374,7 +411,8 @@ def route(args, pads, nets, block_origin, frames):
                     path("Metal4", (bridge_u, v_pad), (bridge_u, v_pad + BRIDGE_RISE))
                     via("Metal4", bridge_u, v_pad + BRIDGE_RISE, "Via4_YX")
                 path("Metal5", (bridge_start, v_pad + BRIDGE_RISE), (bridge_end, v_pad + BRIDGE_RISE))
-                path(layers["across"], (bridge_end, v_pad), (entry["anchor_end"], v_pad))
+                if not entry["tied"]:
+                    path(layers["across"], (bridge_end, v_pad), (entry["anchor_end"], v_pad))
             elif entry["anchor_end"] is None:
                 path(layers["across"], (inner - 100, v_pad), (u, v_pad))    # from inside the pad's pin
             elif entry["anchor_end"] < u:
