@@ -962,6 +962,17 @@ read 0 with every slice idle. Every MBIST_STATUS read also checks that a macro
 without a fail flag has a first failing access of 0, since an accepted start
 clears it and only a failing access loads it.
 
+Three runs check rules at the edge of the handshakes. ``ring_cal`` loads and reads
+back a calibration word with every RUN bit set and TABLE_LOADED clear, where no
+slice runs and no access may be refused, and then checks the record that uses the
+word. ``order`` moves a full order buffer, one cycle per step, across the merge
+round in which W passes its head. Wherever the testbench collects records, it
+checks for each slice that the records leaving ahead of an older record of any
+slice are no more than the rise of its ORDER_FORCED. ``resets`` places the falling
+``tck`` edge in Update-DR at least 3 ns ahead of a ``clk`` edge. With ``trst_n``
+falling 1 ns after the ``tck`` edge no run may start, and with ``trst_n`` falling
+0.2 ns after the ``clk`` edge the run must go on to done.
+
 Clock-gating runs
 -----------------
 
