@@ -716,6 +716,9 @@ module katydid_tb;
       if (ahead[s] > forced[s])
         fail($sformatf("slice %0d sent %0d records ahead of an older one, ORDER_FORCED rose by %0d", s,
                        ahead[s], forced[s]));
+      // every forced exit is one of the slice's records
+      if (forced[s] > per_slice[s])
+        fail($sformatf("slice %0d sent %0d records, ORDER_FORCED rose by %0d", s, per_slice[s], forced[s]));
     end
     if (workload)
       for (int s = 0; s < 6; s++)
