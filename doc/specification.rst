@@ -762,18 +762,18 @@ Floorplan and sizes
 The core is square. Utilization counts standard cells (without fill, decap and
 taps) and SRAMs against the core area outside the corner block's keep-out, and it
 is 52% in the final layout, within one percentage point. The synthesized netlist of
-the clock-gated RTL (release 2.0) has 723,389 µm² of cells. Scan adds 137,894 µm²,
+the clock-gated RTL (release 2.2) has 723,829 µm² of cells. Scan adds 138,069 µm²,
 and the clock tree, hold and slew repair and the scan hold delay add 15% more, so we
-expect about 990,000 µm² of cells after routing. The SRAMs take 6 × (28,127 +
-96,267) = 746,362 µm². Together that is 1,736,837 µm², which needs 3,340,070 µm²
+expect about 991,000 µm² of cells after routing. The SRAMs take 6 × (28,127 +
+96,267) = 746,362 µm². Together that is 1,737,545 µm², which needs 3,341,433 µm²
 outside the keep-out. The keep-out is 12% of the core, so the core is about
-3,795,500 µm², 1,948 µm on a side. The corner block takes the southwest 379,291 µm²,
+3,797,100 µm², 1,949 µm on a side. The corner block takes the southwest 379,291 µm²,
 a square of about 616 µm. The plan had assumed 700,000 µm² of cells and a core of
 1,780 µm, and release 1.3's RTL, without the gates, needed 1,986 µm.
 
 The pad ring needs at most 22 pads of 80 µm on a side between two corner cells of
-180 µm, which is about 2,400 µm with the ring's gaps. The core needs 1,948 µm plus
-370 µm on each side for the pads and the core ring, 2,688 µm. So the core sets the
+180 µm, which is about 2,400 µm with the ring's gaps. The core needs 1,949 µm plus
+370 µm on each side for the pads and the core ring, 2,689 µm. So the core sets the
 die, and the pad edges get fillers.
 
 Each slice occupies a horizontal band with its data flowing from west to east. Two

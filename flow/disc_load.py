@@ -337,14 +337,18 @@ def route(args, pads, nets, block_origin, frames):
                                                                  for pu in (bridge_end, max(us)))))
                     ties.append((layer, vs[0]))
             for layer, v_tie in ties:
-                low, high = min(v_pad, v_tie), max(v_pad + BRIDGE_RISE, v_tie)
-                keep.append("NEW Metal4 %s" % " ".join("( %d %d )" % frame.point(bridge_end, pv) for pv in (low, high)))
+                low, high = min(v_pad + BRIDGE_RISE, v_tie), max(v_pad + BRIDGE_RISE, v_tie)
+                if low < high:
+                    keep.append("NEW Metal4 %s" % " ".join("( %d %d )" % frame.point(bridge_end, pv)
+                                                         for pv in (low, high)))
                 if layer != "Metal4":
                     keep.append("NEW %s ( %d %d ) %s" % ("Metal4" if layer == "Metal5" else layer,
                                                         *frame.point(bridge_end, v_tie),
                                                         "Via4_YX" if layer == "Metal5" else "Via3_XY"))
             keep += sorted(entry_wires - {statement for statement, _, _, _ in parsed})
             branch = prune_branch(branch, keep)
+            if ties:
+                branch = drop_loose_vias(branch, keep)
             if branch:
                 # the first segment is drawn again below, with a bridge on Metal5 ahead of the branch
                 keep = [statement for statement in keep if not (
@@ -407,6 +411,10 @@ def route(args, pads, nets, block_origin, frames):
             elif entry["branch"]:
                 path(layers["across"], (inner + 1000, v_pad), (bridge_start, v_pad))
                 for bridge_u in (bridge_start, bridge_end):
+                    if bridge_u == bridge_end and entry["tied"]:
+                        # the inner riser goes up to the branch, not down to the first segment
+                        via("Metal4", bridge_u, v_pad + BRIDGE_RISE, "Via4_YX")
+                        continue
                     via(layers["across"], bridge_u, v_pad, "Via3_XY")
                     path("Metal4", (bridge_u, v_pad), (bridge_u, v_pad + BRIDGE_RISE))
                     via("Metal4", bridge_u, v_pad + BRIDGE_RISE, "Via4_YX")
@@ -468,6 +476,25 @@ def prune_branch(branch, kept):
             break
         alive -= set(leaves)
     return [elements[index][0] for index in sorted(alive)]
+
+
+def drop_loose_vias(branch, kept):
+    """Vias of a cut branch whose lower landing no longer meets a wire: the router's climb
+    that the cut left out ended there."""
+    others = [(statement, element_shapes(statement)) for statement in branch + kept]
+    result = []
+    for statement in branch:
+        words = statement.split()
+        if "TAPER" not in words and words[-1].startswith("Via") and "_" in words[-1]:
+            lower, _ = via_layers(words[-1])
+            _, points, _ = statement_points(statement)
+            x, y = points[0]
+            landing = db.Box(x - 10, y - 10, x + 10, y + 10)
+            if not any(other != statement and layer == lower and box.touches(landing)
+                       for other, shapes in others for layer, box in shapes):
+                continue
+        result.append(statement)
+    return result
 
 
 def shapes_of(statements):
