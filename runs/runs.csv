@@ -94,3 +94,10 @@ route-32,2026-12-25,226de41,route,-1.330,-1.330,0.078,-,1,995264,49653,"make sig
 signoff-15,2026-12-25,226de41,signoff,-1.330,-1.330,0.078,0,1,995264,49653,"whole sign-off run of route-32 (make signoff's shield-signoff-run, -j 8): 41 min 29 s; SIGNOFF OPEN 28 pass, record among them; open only tdo (DR-1) and AFil.g2, as signoff-14; mutants with the extra runs 29 of 30 and 17 of 20"
 release-2.1,2026-12-25,226de41,signoff,-1.330,-1.330,0.078,0,1,995264,49653,"signoff run --release -j 4 in the clean clone's root on its own build (51 min 48 s): SIGNOFF FAIL 28 pass; lock compares the limits file; fails only on the three pending rows (tdo setup and pad load, AFil.g2); mutants pass at the release bars, 29 of 30 and 17 of 20 by the twelve runs (survivors 23; 96, 106, 108); coverage 99.574/99.012%"
 ci-21,2026-12-25,b40008b,ci,-,-,-,-,-,-,-,"make ci (.ci/run) on a clean clone of b40008b (226de41's code with the bench's records): 12 of 12 steps pass in 479 s, bench with coverage and mutants 359 s, with make signoff beside it"
+mutants-05,2026-12-26,de666ed,bench,-,-,-,-,-,-,-,"signoff run --only design,bench,coverage,mutants -j 6 on the mended RTL with the new bench: 28 of 30 (survivors 13, 23) and 16 of 20 in control (survivors 96, 101, 107, 109); coverage 99.6/99.0%; 101 then caught by the ORDER_FORCED upper bound (dea9231), checked on a hand-made copy of the mutant"
+route-33,2026-12-26,b84bca8,route,-4.60,-4.60,-,-,0,-,-,"place, route and shield in the worktree on the mended RTL (9c062b0), four threads; core one site wider, die 2688.88 x 2690.92 um; change stage ran four times: planner stopped at disc[14] (pin entered from Metal4), extraction faults on disc[11]/[14] (branch climbing inside the gap), three Min_Area faults, then clean routing, frozen and antenna; flow report wns is tdo only; its checksums are runs/release-2.2.sha256"
+release-2.2a,2026-12-26,b84bca8,signoff,-1.349,-1.349,0.067,0,1,997802,49381,"signoff run --release -j 4 in the worktree on route-33 (60 min): SIGNOFF FAIL 27 pass; drc and slack on their pending rows; electrical on the tdo pad and on the slew at slice 5 cal macro A_BIST_ADDR[0] (0.5984 vs 0.5952 ns); record on excepted_endpoints 2468 vs 2464 (release 2.0 figures); mutants 28/30 and 17/20 by the twelve runs (survivors 13, 23; 96, 107, 109); coverage 99.6/99.0%; gatesim 24/24"
+route-34,2026-12-26,b84bca8,route,-1.349,-1.349,0.067,-,1,997802,49381,"make signoff on a clean clone of b84bca8, env -i, empty home, read-only lock beside it: steps pass from place to shield-power-loads, release-2.2 repeats route-33 checksums; stopped inside shield-power-windows by a watcher that read an earlier attempt in the same log; power windows, power split case, handoff (28 files) and mutant-proofs then run in the clone and pass; DR-9 coupling 2.16%, slew 0.1897 ns (0.1947 field), spreads 5.8/5.6 ps (14.3/14.4 ps); DR-8 0.030/0.012 ns; utilization 52.16%; burst 146.2 mW, BIST 65.7 mW, low occupancy 58.3 mW, its clock network 7.38 mW; margins on signoff-16 extraction: setup +0.549, gating +1.346, recovery +1.798 ns, slew -0.5% (fail), load 15.5%"
+signoff-16,2026-12-26,b84bca8,signoff,-1.349,-1.349,0.067,0,1,997802,49381,"whole sign-off run of route-34 by hand in the clone root with --record, -j 8 (45 min): SIGNOFF FAIL 27 pass; electrical fails on the slew at A_BIST_ADDR[0] of slice 5 cal macro beside the pending tdo pad load; drc and slack open on their rows; record wrote runs/signoff.csv"
+route-35,2026-12-26,b84bca8+,route,-,-,-,-,-,-,-,"trial: SLEW_MARGIN 20 in flow/global_route.tcl, make route and make shield in the worktree; change stage in one go; electrical (--only): A_BIST_ADDR[0] met, but slice 4 queue macro A_DOUT[12] 100.5 fF against 64 fF (driving a far repeater); not kept"
+ci-22,2026-12-26,b84bca8,ci,-,-,-,-,-,-,-,"make ci (.ci/run) on a clean clone of b84bca8 with env -i and an empty home: 12 of 12 steps pass in 646 s, bench with coverage and mutants 490 s, beside signoff-16"

@@ -1,0 +1,244 @@
+Release 2.2 candidate (route-33, route-34, signoff-16, release-2.2a, route-35)
+==============================================================================
+
+The candidate for release 2.2 mends four faults of release 2.1's RTL that its own
+documents or IEEE 1149.1 rule out, and is a new layout of the mended RTL with
+release 2.0's discriminator wiring rebuilt on it. It is not declared, because its
+whole sign-off run fails ``electrical`` on the slew at one SRAM input (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Fault
+     - Cause in release 2.1
+     - Mend (commit 9c062b0)
+   * - Calibration access refused with a RUN bit set and TABLE_LOADED clear, when
+       no slice runs
+     - ``ring_bridge`` refused on the synchronized RUN bit or a slice not idle
+     - Refused only while the slice is not idle or BIST is busy. A running slice
+       is never idle
+   * - A forced head that turns eligible during its merge round leaves uncounted in
+       ORDER_FORCED
+     - ``order_buffer`` counted a pop by the head's state at the pop, three cycles
+       after the round sampled it
+     - ``merge_tree`` gives its round start (``head_sample``) to every order
+       buffer, which keeps the head's forced state of that cycle and counts the
+       pop by it
+   * - ``trst_n`` cancels a BIST start that ``clk`` has already sampled
+     - ``tap_regs`` raised the request on the rising ``tck`` edge that leaves
+       Update-DR, half a period after the Update-DR edge
+     - The request flop is clocked on the falling ``tck`` edge in Update-DR
+   * - A ``clk`` copy of MODULUS, OFFSET, AGE_LIMIT or CB_CFG can take bits of two
+       values
+     - ``ring_bridge`` copied in every cycle with every run request low, the
+       cycle of a ring write included
+     - ``ring_regs`` toggles ``settings_toggle`` a ``ring_clk`` cycle after each
+       static write. The copy follows the synchronized toggle, the fall of the
+       last run request or the reset release, only with every run request low
+
+Tests
+-----
+
+Each of the first three mends has a test in the design bench that failed on
+release 2.1's RTL (c8cb2d4) and passes on the mended RTL, run with ``signoff run
+signoff/katydid.toml --only bench`` in a worktree of each commit with the new
+bench copied in:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Run
+     - Steps
+     - On release 2.1's RTL
+   * - ``ring_cal``
+     - RUN = 0x3F with TABLE_LOADED clear, CAL_ADDR 0x0105, CAL_DATA 0x1234,
+       read-back of CAL_ADDR (0x0106), STATUS (0x7F) and the word, then the
+       record that uses it
+     - ``ring frame 80220000 returned c022020b: expected ... data 0106``
+   * - ``order``
+     - 24 steps that move a full order buffer across the round in which the
+       watermark passes its head; per slice, the records that leave ahead of an
+       older record are at most the rise of ORDER_FORCED
+     - ``slice 0 sent 3 records ahead of an older one, ORDER_FORCED rose by 2``
+   * - ``resets``
+     - falling ``tck`` edge in Update-DR at least 3 ns ahead of a ``clk`` edge,
+       ``trst_n`` 0.2 ns after that ``clk`` edge, then the run to done
+     - ``MBIST_STATUS 0001, expected done/refused/busy/fail 0004``
+
+The old cancel step of ``resets`` timed the rising ``tck`` edge that leaves
+Update-DR, so it failed on the mended RTL (BIST busy at phase 7). It now times the
+falling edge and drops ``trst_n`` 1 ns after it, and it passes on both RTLs. The
+fourth mend cannot show in an RTL simulation, where every bit of a bus changes at
+once. Sign-off's crossing check now takes the four buses as a qualified crossing
+behind the synchronized strobe, which it checks by structure, in place of the
+``static`` scheme that it takes on the reason alone::
+
+   PASS  crossings    15 of 15 items passed
+           note: listed with a reason, and not verified: other/rst_n, other/trst_n
+
+The first mutant run on the mended RTL (``--only design,bench,coverage,mutants``)
+left mutant 101 (``head_pop`` inverted in the forced count) alive, because the
+bench bounded ORDER_FORCED only from below. ORDER_FORCED may now rise by no more
+than the records the slice sent, and ``backlog`` fails on a copy of the RTL with
+that change made by hand (``slice 0 sent 109 records, ORDER_FORCED rose by 2530``).
+
+Layout in the worktree (route-33)
+---------------------------------
+
+``make place``, ``make route`` and ``make shield`` ran in the worktree at 9c062b0,
+on four threads. Placement took a minute and routing with the GDS 7.5 minutes. The
+floorplan script derives a core one site wider than release 2.0's from the
+mended netlist (1,948.80 against 1,948.32 µm), so the die is 2,688.88 × 2,690.92 µm
+and two north pads move by 1 µm in the pad list. The flow's final report has every
+path on ``clk``, ``ring_clk`` and ``tck`` met but ``tdo``.
+
+The change stage of the discriminator wiring took four runs, each with a fix of
+the planner (``flow/disc_load.py``) found in the one before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Run
+     - What stopped it
+     - Cause and fix
+   * - 1
+     - ``disc_load: FAIL disc[14]: no entry into the block's pin``
+     - The router had reached the Metal3 pin on Metal4 and dropped onto it by a
+       via. The planner now draws the same tapered entry on Metal3, as the router
+       did for the other 35 nets.
+   * - 2
+     - ``RCX-0577 6 faults of the layout``: ``disc[11]`` and ``disc[14]`` open,
+       ``disc[14]`` to ``disc[17]`` touching another net
+     - The router had left the first segment of both nets inside the gap,
+       climbing to Metal5 before the core edge on the way to the scan gate. The
+       planner dropped the climb and drew the first segment back across the
+       other runs. It now cuts such a wire back to the bridge's inner riser and
+       extends the riser to it.
+   * - 3
+     - sign-off's ``routing``: ``Min_Area/Metal3`` at (369.760, 1413.720) and
+       (369.760, 1656.900) µm, ``Min_Area/Metal4`` at (371.040, 1660.680) µm
+     - The riser still dropped a via onto the first segment's layer where no wire
+       now continued, and one via of the router's cut climb stayed. Both are left
+       out.
+   * - 4
+     - nothing: ``routing``, ``frozen`` and ``antenna`` pass (``--only``)
+     - its DEF, netlist, SPEF and database are ``runs/release-2.2.sha256``
+
+Nets whose router wiring had neither shape are planned as before. The Activ
+coverage of the new GDS (``scripts/activ_coverage.py``) leaves the window at
+(400, 400) µm at 15.1%, with a ceiling of 15.6% for legal fill, so the corner
+block must bring 18.5% Activ of its area there (release 2.0: 15.2%, 15.7%, 18.3%).
+
+First run with the release bars (release-2.2a)
+----------------------------------------------
+
+``signoff run signoff/katydid_shield.toml --release -j 4`` ran in the worktree on
+route-33's layout at b84bca8 (60 min), beside the clean build below::
+
+   SIGNOFF FAIL katydid_shield (not signed off): 27 passed; failed: drc, slack, electrical, record; not applicable: rebuilt, levels, faults
+
+``drc`` and ``slack`` failed on their pending rows (AFil.g2, ``tdo`` setup
+-1.349 ns). ``electrical`` failed on the ``tdo`` pad load (10.35 pF) and on the
+slew at one SRAM input (see signoff-16 below). ``record`` failed on one figure,
+because ``runs/signoff.csv`` still held release 2.0's::
+
+   fail excepted_endpoints: 2468, recorded as 2464 (within 0.02)
+
+The new synchronizer and its two registers put four more endpoints under the
+crossings' maximum-delay exceptions. The whole sign-off run below writes release
+2.2's figures with ``--record``. ``mutants`` passed at the release bars with 28 of
+30 (survivors 13 and 23) and 17 of 20 in control (survivors 96, 107 and 109), and
+coverage was 99.6% of lines and 99.0% of branches. ``gatesim`` passed 24 of 24.
+
+Clean build of b84bca8 (route-34) and its whole sign-off run (signoff-16)
+--------------------------------------------------------------------------
+
+``make signoff`` ran on a clean clone of b84bca8, a sibling folder of a read-only
+copy of the locked files, with an empty home folder, only ``PATH``, ``PDK_ROOT``,
+``FLOW_HOME``, ``PYTHON_EXE``, ``HOME`` and ``TMPDIR`` in its environment, and eight
+sign-off jobs. Its steps passed from ``place`` to ``shield-power-loads``, and
+``release-2.2`` found route-33's checksums::
+
+   6_final.def: OK
+   6_final.v: OK
+   6_final.spef: OK
+   6_final.odb: OK
+
+The first release run's ``record`` failure meant that ``shield-signoff-run``, which
+runs without ``--record``, could only fail the same way, so the whole sign-off run
+was started by hand in the clone's root with ``--record`` (signoff-16). A watcher
+meant to stop ``make signoff`` before its own sign-off step also stopped it inside
+``shield-power-windows``, because the log still held the step names of an earlier
+attempt in the same folder. The steps from ``shield-power-windows`` on, less
+``shield-signoff-run`` and ``shield-measure-margins``, then ran in the clone with
+the same environment and passed: power windows (890 s), the power split's bad case,
+``handoff`` (28 files, 66 ports in the LEF and every Liberty) and
+``mutant-proofs``.
+
+signoff-16 (45 min) ended so::
+
+   SIGNOFF FAIL katydid_shield (not signed off): 27 passed; failed: electrical; open: drc, slack; not applicable: rebuilt, levels, faults, record
+
+``electrical`` failed on more than the ``tdo`` pad load. One SRAM input misses its
+slew limit at the slow corner in every mode, by 3.2 ps::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_slice_5.u_sram_cal.u_macro/A_BIST_ADDR[0] 0.5984 ns (at most 0.5952)
+
+The first release run had the same three items among its twelve electrical
+failures. The flow
+repairs slew with a fifth in hand after the clock tree, but after global routing
+with none, and the extracted wire added more than the global route's estimate.
+``record`` wrote route-34's figures to ``runs/signoff.csv``.
+
+Margins of route-34
+-------------------
+
+``make measure-margins`` on route-34's database with signoff-16's extraction at the
+slow corner (the clone's own ``shield-measure-margins`` would have read the
+extraction of ``shield-signoff-run``, which did not run)::
+
+   measure_margins: data setup on clk in func at slow: worst 0.549 ns at u_core.u_slice_2.u_edge_arbiter.edge_coarse[14]$_DFF_PN0_/D (setup)
+   measure_margins: recovery on clk in func at slow: worst 1.798 ns at u_core.u_slice_4.u_cal_lookup.access_coarse[5]$_DFF_PN0_/RESET_B (recovery)
+   measure_margins: clock gating on clk in func at slow: worst 1.346 ns at u_core.u_slice_4.u_hit_capture.g_disc[5].u_gate_head.u_cell/GATE (setup)
+   measure_margins: max_slew in func at slow: -0.5% of the limit in hand; least slack at u_core.u_slice_5.u_sram_cal.u_macro/A_BIST_ADDR[0], 0.5984 of 0.5952
+   measure_margins: max_capacitance in func at slow: 15.5% of the limit in hand; least slack at u_core.u_slice_2.u_sram_queue.u_macro/A_DOUT[28], 0.0541 of 0.0640
+   measure_margins: FAIL max_slew -0.5% in hand, under 10%
+
+bist gives the same lines. Against release 2.0 (margins-01) data setup has 27 ps
+less and the gate enables and recovery differ by path, with every check on ``clk``
+above 0.05 ns.
+
+A trial repair (route-35)
+-------------------------
+
+To meet the slew, ``flow/global_route.tcl`` set ``SLEW_MARGIN`` to 20 for the repair
+after global routing, as the repair after the clock tree has. ``make route`` and
+``make shield`` in the worktree then built a layout (its change stage ran in one
+go) on which sign-off's ``electrical`` (``--only``) found the SRAM input met but
+a new miss at an SRAM output::
+
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_pad_tdo/pad 1.035e+04 fF (at most 1e+04), u_core.u_slice_4.u_sram_queue.u_macro/A_DOUT[12] 100.5 fF (at most 64)
+
+The output now drives a repeater (``wire14294``) placed far from the macro in
+place of the buffer that the clock-tree stage puts beside each SRAM output. Its
+row ``katydid_shield:electrical:capacitance/*`` would have reported the item as
+open, although the pin is not the ``tdo`` pad that the row names. The trial was
+not kept and is not on main. The cause of the far repeater was not traced.
+
+Not done
+--------
+
+* The release 2.2 candidate is not declared, and release 2.1 stays current. The
+  slew at ``A_BIST_ADDR[0]`` of slice 5's calibration macro needs a fix that keeps
+  every SRAM pin within its limits, then a new layout, its whole sign-off run with
+  ``--record`` and the run with the release bars.
+* No run with the release bars followed signoff-16's record. Its figures are in
+  ``runs/signoff.csv``.
+* The kit's extra DRC rules were not run on the candidate.
+* ``shield-signoff-run`` and ``shield-measure-margins`` of ``make signoff`` did not
+  run in the clean clone. signoff-16 and the margins above stand in for them on the
+  same build.
+* Mutant 13 has no test (Verification in the specification).
