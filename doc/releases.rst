@@ -8,7 +8,10 @@ and keeps going past a failure. Release 1.0 is the base flow's layout. Releases
 1.1 to 1.3 keep that layout and rewire only the 36 discriminator nets, each with a
 change stage of its own on the routed database. Release 2.0 is a new layout of the
 clock-gated RTL, with release 1.3's discriminator wiring rebuilt on it. Release 2.1
-keeps release 2.0's RTL and layout and strengthens the testbench. No release is
+keeps release 2.0's RTL and layout and strengthens the testbench. The candidate for
+release 2.2 mends four faults of that RTL and is a new layout of it, with the same
+wiring rebuilt. It is not declared, because one SRAM input of its layout misses its
+slew limit. No release is
 signed off: every whole sign-off run ended in SIGNOFF OPEN and every run with the
 release bars in SIGNOFF FAIL.
 
@@ -62,6 +65,12 @@ Building a release
      - release 2.0's layout, ``build/shield``
      - ``make release-2.0``, whose checksums route-32 repeated
      - ``signoff/katydid_shield.toml``
+   * - 2.2 (candidate)
+     - b84bca8
+     - the variant ``shield`` on the mended RTL's base layout, ``build/shield``
+     - ``make release-2.2``, which builds the base layout and its wiring and checks
+       route-33's checksums (``runs/release-2.2.sha256``); route-34 repeated them
+     - ``signoff/katydid_shield.toml``
 
 The targets in this table are those of the release's own commit, except the
 ``make release-1.x`` targets. Each of them was added after its release, to rebuild
@@ -69,20 +78,24 @@ it and check its checksums: ``make release-1.0`` at 457f64c, ``make release-1.1`
 at 82ecf3b, ``make release-1.2`` at 33c7538 and ``make release-1.3`` at 7473739.
 At its own commit a release is built by the other target in its row (``make
 route``, ``make eco`` or ``make shield``). 7473739 is the last commit with all four
-of ``make release-1.0`` to ``make release-1.3``, and main builds release 2.0 alone.
+of ``make release-1.0`` to ``make release-1.3``, 226de41 the last with ``make
+release-2.0``, and main builds the release 2.2 candidate alone. ``make eco`` and
+``signoff/katydid_eco.toml`` stay in the tree for release 1.1 and are run at its
+commits, not by ``make signoff`` or CI.
 
 To build a release, clone the repository, check out its commit and run ``make
 signoff`` there. Release 1.3's ``make signoff`` rebuilds releases 1.0 to 1.3 byte
-for byte and runs every check on release 1.3. Release 2.0's ``make signoff`` (and
-main's) builds release 2.0 alone: the base layout (``make place route``), its
-discriminator wiring (``make release-2.0``, the change stage of ``tools/eco.mk`` on
-the base layout's database) and every check on that layout. A change after a
+for byte and runs every check on release 1.3. Release 2.0's ``make signoff`` builds
+release 2.0 alone, and main's builds release 2.2 alone: the base layout (``make place
+route``), its discriminator wiring (``make release-2.2``, the change stage of
+``tools/eco.mk`` on the base layout's database) and every check on that layout. A change after a
 layout is a stage of its own on the routed database (``tools/eco.mk``,
 ``flow/disc_load.py``, ``flow/eco_disc_load.tcl``), with a sign-off configuration
 whose ``[frozen]`` table starts from the base layout. ``make shield-STEP`` runs any
 layout step on the change stage's files.
 
-Release 2.0's RTL is frozen at commit fd9d2c4 (runs/rtl-freeze-2.rst). Releases
+The release 2.2 candidate's RTL is that of commit 9c062b0 (runs/release-2.2.rst), and release
+2.0's is frozen at commit fd9d2c4 (runs/rtl-freeze-2.rst). Releases
 1.0 to 1.3 share the RTL frozen at b456112 (runs/rtl-freeze.rst), with the
 design's bench list of d4c7f8d.
 
@@ -668,3 +681,96 @@ bars, in the clone's root on the clone's own build (release-2.1), ended so::
 Every failing check is one of the three rows that every release has carried:
 ``tdo`` setup and pad load (DR-1) and the Activ density over the empty corner
 block. ``lock`` now compares the limits file alone.
+
+Release 2.2 candidate
+=====================
+
+The candidate for release 2.2 (commit b84bca8, runs/release-2.2.rst) mends four
+faults of release 2.1's RTL and is a new layout of the mended RTL (commit 9c062b0),
+built as release 2.0's was, with the discriminator wiring of the change stage
+rebuilt on it. It is not declared. Its whole sign-off run (signoff-16) ends in
+SIGNOFF FAIL, because besides the three rows that every release carries, the slew
+at ``u_core.u_slice_5.u_sram_cal.u_macro/A_BIST_ADDR[0]`` is 0.5984 ns against
+0.5952 ns at the slow corner. A layout that repaired slew with a fifth in hand after
+global routing (route-35) met that pin but left an SRAM output 36 fF over its
+64 fF limit, and was not kept.
+
+* A calibration access is refused only while its slice is not idle or BIST is
+  busy. Release 2.1 also refused it on the RUN bit alone, so a host that loads the
+  tables with RUN set and TABLE_LOADED clear had every word refused.
+* ORDER_FORCED counts a pop by the head's forced state when its merge round
+  sampled it. Release 2.1 counted by the state at the pop, so a forced head that
+  turned eligible during its round left uncounted.
+* The BIST start request rises on the falling ``tck`` edge in Update-DR, the edge
+  at which IEEE 1149.1 updates a data register. Release 2.1 raised it half a
+  period later, so ``trst_n`` cancelled requests that ``clk`` had sampled.
+* MODULUS, OFFSET, AGE_LIMIT and CB_CFG cross into ``clk`` behind a write strobe
+  that the ring side raises a cycle after each static write. Release 2.1 copied
+  them in every cycle with every run request low, so a copy could take bits of two
+  values. Sign-off now checks this crossing by structure as a qualified one.
+
+``ring_cal``, ``order`` and ``resets`` each gained a test that fails on release
+2.1's RTL, and the old cancel step of ``resets``, which timed the wrong edge, now
+times the falling one. The mended RTL comes out one site wider at the floorplan,
+so the die is 2,688.88 × 2,690.92 µm. On the new base layout the router reached
+one block pin from the layer above and left the pad's first segment of two nets
+inside the gap, and the change stage's planner follows both shapes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release 2.1 (route-32, release-2.1)
+     - candidate 2.2 (route-34, signoff-16, release-2.2a)
+   * - mutants over all modules, twelve runs alone
+     - 29 of 30
+     - 28 of 30
+   * - mutants in control, twelve runs alone
+     - 17 of 20
+     - 17 of 20
+   * - survivors
+     - 23; 96, 106, 108
+     - 13, 23; 96, 107, 109
+   * - line and branch coverage, twelve runs alone
+     - 99.6%, 99.0%
+     - 99.6%, 99.0%
+   * - ``tdo`` setup at the slow corner (DR-1)
+     - -1.330 ns
+     - -1.349 ns
+   * - hold, worst of every mode and corner
+     - +0.078 ns
+     - +0.067 ns
+   * - standard-cell area against release 1.3
+     - 995,264 µm², -4.4%
+     - 997,802 µm², -4.2%
+   * - cells at synthesis, after routing
+     - 36,597, 49,653
+     - 36,611, 49,381
+   * - power at the burst
+     - 146.0 mW
+     - 146.2 mW
+   * - static IR drop at the burst, VDD and VSS
+     - 0.84%, 0.80%
+     - 0.87%, 0.79%
+   * - DR-9 coupling, slew, delay change spreads (rise, fall)
+     - 2.07%, 0.1897 ns, 5.7 and 5.4 ps
+     - 2.16%, 0.1897 ns, 5.8 and 5.6 ps
+   * - DR-8 readout skew, slow and fast
+     - 0.035 ns, 0.014 ns
+     - 0.030 ns, 0.012 ns
+   * - power at low occupancy, its clock network
+     - 58.1 mW, 7.26 mW
+     - 58.3 mW, 7.38 mW
+   * - utilization
+     - 52.09%
+     - 52.16%
+   * - margins on ``clk``: data setup, gate enables, recovery
+     - +0.576, +0.750, +2.255 ns
+     - +0.549, +1.346, +1.798 ns
+   * - slew and load in hand
+     - 23.3%, 13.0%
+     - -0.5% (missed), 15.5%
+   * - verdict of the whole run
+     - OPEN (signoff-15)
+     - FAIL on ``electrical`` (signoff-16)

@@ -1085,3 +1085,10 @@ outside the specification would show one.
        pins but gives them no effect, so no pad of the chip shows the bit, and the
        sign-off rules keep the testbench at the chip's pads. The mutant stays until
        the corner block's view acts on ``cb_cfg`` or reports it to the testbench.
+
+One more survivor has no test yet. With the static write strobe toggling in every
+``ring_clk`` cycle except the one after a write, the ``clk`` copy of the static
+settings follows the ring registers in nearly every cycle while every slice is
+stopped and takes a write up to one ``ring_clk`` period sooner. Only a static write
+within that time of a rollover or of a ``bunch_rst`` load would show it at the
+pads, and no run plays one.
