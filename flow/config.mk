@@ -76,6 +76,7 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.03
 export SKIP_PIN_SWAP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/sram_inputs.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
