@@ -255,20 +255,29 @@ def find_pin_entry(parsed, pin_layer, block_u, v_pin, frame):
                      for u, v in points if u < block_u)
     if not outside:
         return entry_from_above(parsed, pin_layer, block_u, v_pin, frame)
+    # the router's patches on those wires, which fill the notch of a jog into the pin
+    spans = [points for statement, points in wires if statement in reached]
+    for statement, layer, uvs, taper in parsed:
+        if taper and layer == pin_layer and "RECT" in statement and len(uvs) == 1:
+            u, v = uvs[0]
+            if any(min(pu for pu, _ in points) <= u <= max(pu for pu, _ in points)
+                   and min(pv for _, pv in points) <= v <= max(pv for _, pv in points) for points in spans):
+                reached.add(statement)
     return reached, outside[0][0], outside[0][2]
 
 
 def entry_from_above(parsed, pin_layer, block_u, v_pin, frame):
-    """The router may reach the pin on the layer above and drop onto it through a via inside the
+    """The router may reach the pin on a layer above and drop onto it through vias inside the
     pin. The same tapered wire is then drawn on the pin's layer, as the router draws it for the
-    other nets, and the via and the wire above are left out."""
-    above = "Metal%d" % (int(pin_layer[len("Metal"):]) + 1)
-    via = "Via%s_" % pin_layer[len("Metal"):]
+    other nets, and the vias and the wire above are left out."""
+    pin_number = int(pin_layer[len("Metal"):])
+    via = "Via%d_" % pin_number
     drops = {uvs[0] for statement, layer, uvs, taper in parsed
              if layer == pin_layer and statement.split()[-1].startswith(via) and len(uvs) == 1
              and uvs[0][0] >= block_u and uvs[0][1] == v_pin}
     for statement, layer, uvs, taper in parsed:
-        if taper and layer == above and len(uvs) == 2 and "RECT" not in statement \
+        if taper and layer.startswith("Metal") and int(layer[len("Metal"):]) > pin_number \
+                and len(uvs) == 2 and "RECT" not in statement \
                 and not statement.split()[-1].startswith("Via") and uvs[0][1] == uvs[1][1] == v_pin \
                 and drops & set(uvs) and min(u for u, _ in uvs) < block_u:
             points = " ".join("( %d %d )" % frame.point(u, v) for u, v in sorted(uvs))
