@@ -1,10 +1,11 @@
-Release 2.2 candidate (route-33, route-34, signoff-16, release-2.2a, route-35)
-==============================================================================
+Release 2.2 (route-33 to route-37, signoff-16, release-2.2a, release-2.2)
+=========================================================================
 
-The candidate for release 2.2 mends four faults of release 2.1's RTL that its own
-documents or IEEE 1149.1 rule out, and is a new layout of the mended RTL with
-release 2.0's discriminator wiring rebuilt on it. It is not declared, because its
-whole sign-off run fails ``electrical`` on the slew at one SRAM input (below).
+Release 2.2 mends four faults of release 2.1's RTL that its own documents or IEEE
+1149.1 rule out, and is a new layout of the mended RTL with release 2.0's
+discriminator wiring rebuilt on it. Its first candidate (b84bca8) failed its whole
+sign-off run on the slew at one SRAM input. Release 2.2 is commit 84cc0b3, whose flow
+resizes the buffers that drive SRAM inputs after the hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -228,17 +229,112 @@ row ``katydid_shield:electrical:capacitance/*`` would have reported the item as
 open, although the pin is not the ``tdo`` pad that the row names. The trial was
 not kept and is not on main. The cause of the far repeater was not traced.
 
+Release 2.2's layout (route-36)
+-------------------------------
+
+The slew miss came from a hold buffer of the smallest size (``hold14976``,
+``sg13g2_buf_1``) that the repair after global routing put at the pin, and no later
+repair looks at slew. A hook after global routing (``flow/sram_inputs.tcl``) now
+gives every such buffer that drives an SRAM input the next size, 137 of them, before
+detailed placement and the incremental global route. ``make route`` and ``make
+shield`` in the worktree at 8761328 built the layout. The change stage stopped
+twice more on the router's new shapes, and the planner was fixed for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Run
+     - What stopped it
+     - Cause and fix
+   * - 1
+     - ``disc_load: FAIL disc[14]: no entry into the block's pin``
+     - The router entered the Metal3 pin on Metal5 through two vias, and the
+       planner took only the layer just above. It now takes any layer above.
+   * - 2
+     - sign-off's ``routing``: ``Metal_Spacing/Metal3`` on ``disc[16]`` at
+       (370.370, 925.100) µm
+     - The router filled the notch of ``disc[16]``'s jog into its pin with a
+       patch, which the planner left out. Patches on the kept entry wires are kept.
+   * - 3
+     - nothing: ``routing``, ``frozen``, ``electrical`` and ``slack`` (``--only``)
+       find only the ``tdo`` rows
+     - its DEF, netlist, SPEF and database are ``runs/release-2.2.sha256``
+
+Own checks on release 2.2's layout (route-36)
+---------------------------------------------
+
+In the worktree at 84cc0b3, beside the release run: scan shift through the eight
+chains of 1,168 and 1,169 flops, March C- with and without a faulty macro, the
+four-state reset check, the pad list, DR-8 (0.033 ns slow, 0.013 ns fast),
+utilization (52.17%), the signal layers, DR-9 on both capacitances and the hand-off
+(28 files, 66 ports in the LEF and every Liberty) pass::
+
+   largest coupling share: 2.19% (disc[13]), limit 5%
+   slew at the slow corner: up to 0.1897 ns (disc[35]), limit 0.2 ns
+   slow to fast change of the rise delay: ... spread 0.0057 ns, limit 0.0325 ns
+   slow to fast change of the fall delay: ... spread 0.0054 ns, limit 0.0325 ns
+
+On the field solution's capacitance the slew is 0.1947 ns and both spreads
+14.3 ps. The margins, on the release run's extraction, miss the load target::
+
+   measure_margins: data setup on clk in func at slow: worst 0.652 ns at u_core.u_slice_2.u_edge_arbiter.edge_coarse[6]$_DFF_PN0_/D (setup)
+   measure_margins: recovery on clk in func at slow: worst 1.871 ns at u_core.u_slice_4.u_cal_lookup.access_coarse[5]$_DFF_PN0_/RESET_B (recovery)
+   measure_margins: clock gating on clk in func at slow: worst 1.265 ns at u_core.u_slice_4.u_hit_capture.g_disc[5].u_gate_head.u_cell/GATE (setup)
+   measure_margins: max_slew in func at slow: 24.6% of the limit in hand; least slack at u_core.u_slice_2.u_sram_queue.u_macro/A_BIST_REN, 0.4485 of 0.5952
+   measure_margins: max_capacitance in func at slow: 3.0% of the limit in hand; least slack at u_core.u_slice_2.u_sram_queue.u_macro/A_DOUT[25], 0.0621 of 0.0640
+
+The SRAM output is within its limit, so sign-off passes it, but the
+specification's 10% in hand is missed (route-34 had 15.5%). Power of both heavy
+loads and the three windows were stopped before they ran, to leave the cores to
+the release run, and were not measured on this layout.
+
+Clean build of 84cc0b3 (route-37)
+---------------------------------
+
+``place``, ``route`` and ``release-2.2`` ran on a clean clone of 84cc0b3 with the
+same environment as route-34 (26 min). The layout equals the worktree's, but
+84cc0b3's ``runs/release-2.2.sha256`` held the checksums of the layout before the
+planner kept the router's patches, so ``release-2.2`` failed on the DEF, SPEF and
+database. The checksums of the worktree's layout, committed at 243292e, match the
+clone's build::
+
+   6_final.def: OK
+   6_final.v: OK
+   6_final.spef: OK
+   6_final.odb: OK
+
+The GDS files differ in their header's date stamp and were not compared object by
+object.
+
+Run with the release bars (release-2.2)
+---------------------------------------
+
+``signoff run signoff/katydid_shield.toml --release -j 8`` in the worktree on
+route-36's layout at 84cc0b3, beside route-36's own checks and route-37. ``record``
+compares with signoff-16's figures of the first candidate, since a run with the
+release bars can't record::
+
+   SIGNOFF FAIL katydid_shield (not signed off): 28 passed; failed: drc, slack, electrical; not applicable: rebuilt, levels, faults
+
+Every failing check is one of the three rows that every release has carried:
+``tdo`` setup (-1.348 ns) and pad load (10.35 pF) of DR-1, and AFil.g2 over the
+empty corner block. ``electrical`` now fails on the nine ``tdo`` pad items alone.
+``record`` passes all 22 items against signoff-16's figures. ``mutants`` passes at
+the release bars with 28 of 30 (survivors 13 and 23) and 17 of 20 in control
+(survivors 96, 107 and 109), coverage is 99.6% of lines and 99.0% of branches, and
+``gatesim`` passes 24 of 24. Hold has +0.062 ns, the standard-cell area is
+998,038 µm² (-4.2% against release 1.3), and the burst power 146.2 mW. Run time
+about 37 minutes.
+
 Not done
 --------
 
-* The release 2.2 candidate is not declared, and release 2.1 stays current. The
-  slew at ``A_BIST_ADDR[0]`` of slice 5's calibration macro needs a fix that keeps
-  every SRAM pin within its limits, then a new layout, its whole sign-off run with
-  ``--record`` and the run with the release bars.
-* No run with the release bars followed signoff-16's record. Its figures are in
-  ``runs/signoff.csv``.
-* The kit's extra DRC rules were not run on the candidate.
-* ``shield-signoff-run`` and ``shield-measure-margins`` of ``make signoff`` did not
-  run in the clean clone. signoff-16 and the margins above stand in for them on the
-  same build.
+* No whole run without the release bars and no ``--record`` run on release 2.2's
+  layout. ``runs/signoff.csv`` holds the first candidate's figures (signoff-16).
+* Power of both heavy loads and the three windows, and the kit's extra DRC rules,
+  were not run on release 2.2's layout. The README gives route-34's power figures
+  with their commit.
+* ``make signoff`` as one target did not run on a clean clone of 84cc0b3 or later.
+  Its margin step would fail on the load in hand above.
 * Mutant 13 has no test (Verification in the specification).
