@@ -63,8 +63,8 @@ Activ inside the corner block
 
 The kit's rule AFil.g2 asks for at least 25% Activ in every 800 × 800 µm window,
 stepped by 400 µm from the die's lower left corner. The keep-out from (370.08, 370.44)
-to (1045.44, 1047.06) µm in release 2.0 (to (1058.88, 1062.18) µm in releases 1.0 to
-1.3) is reserved for the corner block, so our fill puts no Activ
+to (1045.92, 1047.06) µm in release 2.2 ((1045.44, 1047.06) µm in releases 2.0 and
+2.1, (1058.88, 1062.18) µm in releases 1.0 to 1.3) is reserved for the corner block, so our fill puts no Activ
 or GatPoly in it, the ring around the block's outline included. Outside the keep-out,
 every window under 28% Activ is filled as densely as the filler rules allow.
 
@@ -89,10 +89,10 @@ along the block's west and south edges, which lie outside that window. Every oth
 window that overlaps the keep-out reaches 29.8% or more without the block, and the upper
 limits (65% per window, 55% over the die) leave plenty of room above 21%. The
 figures hold for route-20 and releases 1.0 to 1.3, which share its layout. On
-release 2.0's smaller outline the same window is 65% keep-out, the layout outside it
-gives 15.2% (ceiling 15.7%), and the block must bring 18.3% Activ of its area in the
-window, so the request of 21% covers both (``scripts/activ_coverage.py`` on the
-filled GDS of ``make release-2.0`` at 37f87c3).
+release 2.2's outline the same window is 65% keep-out, the layout outside it gives
+15.1% (ceiling 15.6%), and the block must bring 18.5% Activ of its area in the
+window (release 2.0: 15.2%, 15.7% and 18.3%), so the request of 21% covers every
+release (``scripts/activ_coverage.py`` on the filled GDS of ``make release-2.2``).
 
 
 Pads
@@ -196,7 +196,7 @@ runs/shield-01.rst):
   the west edge and Metal2 on the south edge, in release 1.1's track order at a
   pitch of 2.96 µm, so that the 16 tracks of an edge fill the gap.
 * VSS walls on the run's layer and the layers above and below stand 1.48 µm off
-  both sides of every run. In release 2.0 the wall on the core's side of the
+  both sides of every run. From release 2.0 on, the wall on the core's side of the
   innermost run stands 2.0 µm off wherever that line is free on all three layers,
   which lowers the capacitance of the longest runs by about 6%. The walls are stitched by vias every 5 µm and joined to the
   core ring's VSS strap on TopMetal2 by spokes every 60 µm (Metal5 on the west edge,
@@ -208,12 +208,13 @@ runs/shield-01.rst):
   that ``disc[2]`` leaves free, and it reaches 94 fF. The longest nets carry up to
   96 fF of their own.
 
-In release 2.0 coupling is at most 2.07% (``disc[16]``), the slew 0.1897 ns, the
+In release 2.2 coupling is at most 2.19% (``disc[13]``), the slew 0.1897 ns, the
 delay change spreads 5.7 ps (rise) and 5.4 ps (fall), and fall less rise 1.2 ps
-(release 1.3: 2.05%, 0.1935 ns, 7.9, 7.3 and 1.1 ps). On release 1.3 the field
+(release 2.0: 2.07%, 0.1897 ns, 5.7, 5.4 and 1.2 ps; release 1.3: 2.05%,
+0.1935 ns, 7.9, 7.3 and 1.1 ps). On release 1.3 the field
 solution gave the combed nets about 11% less capacitance than the extraction and
 the long ones up to 6% more. With its capacitance in place of the extraction's, the slew is 0.1947 ns
-(``disc[35]``) and the spreads are 14.4 and 14.5 ps, so every limit holds on either
+(``disc[35]``) and the spreads are 14.3 and 14.3 ps in release 2.2, so every limit holds on either
 capacitance (release 1.3 reached 0.2001 ns on ``disc[17]`` there). Most of each
 net's capacitance is now to VSS, so a bounce of the core's VSS during an edge moves
 it; that is not budgeted.
@@ -237,10 +238,10 @@ each LEF, SPEF and Liberty file in a session of its own, with one corner loaded,
 so that no view mixes the delays of two corners. ``SOURCE.txt`` names the commit
 and the checksum of the database, and ``scripts/check_handoff.py`` checks that
 every file is there and that the LEF and every Liberty file carry all 66 signal
-ports of the netlist. The released views are those of release 2.1's clean build
-(route-32, runs/release-2.1.rst), whose ``SOURCE.txt`` names commit 226de41 and
-database 0a79e65880bfd690. Release 2.1's layout is release 2.0's, and its GDS
-keeps metal fill out of the discriminator corridor.
+ports of the netlist. The released views are those of release 2.2's build in the
+worktree (route-36, runs/release-2.2.rst), whose ``SOURCE.txt`` names commit 243292e
+and database 1d55b83655f23d9c, which a clean clone repeats (route-37). Its GDS keeps
+metal fill out of the discriminator corridor.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +253,7 @@ keeps metal fill out of the discriminator corridor.
      - Full die with pad ring, seal ring and metal fill, with the SRAM, pad and
        corner block cells merged in. The corner block is an empty outline.
    * - ``lef/katydid.lef``
-     - Abstract of the die (``katydid_top``, 2688.40 × 2690.92 µm), the 66 signal
+     - Abstract of the die (``katydid_top``, 2688.88 × 2690.92 µm), the 66 signal
        pins and the supply pins on their TopMetal2 bond pads, and every layer
        obstructed over the die
    * - ``lib/katydid_MODE_CORNER.lib``

@@ -8,10 +8,8 @@ and keeps going past a failure. Release 1.0 is the base flow's layout. Releases
 1.1 to 1.3 keep that layout and rewire only the 36 discriminator nets, each with a
 change stage of its own on the routed database. Release 2.0 is a new layout of the
 clock-gated RTL, with release 1.3's discriminator wiring rebuilt on it. Release 2.1
-keeps release 2.0's RTL and layout and strengthens the testbench. The candidate for
-release 2.2 mends four faults of that RTL and is a new layout of it, with the same
-wiring rebuilt. It is not declared, because one SRAM input of its layout misses its
-slew limit. No release is
+keeps release 2.0's RTL and layout and strengthens the testbench. Release 2.2 mends
+four faults of that RTL and is a new layout of it, with the same wiring rebuilt. No release is
 signed off: every whole sign-off run ended in SIGNOFF OPEN and every run with the
 release bars in SIGNOFF FAIL.
 
@@ -65,11 +63,11 @@ Building a release
      - release 2.0's layout, ``build/shield``
      - ``make release-2.0``, whose checksums route-32 repeated
      - ``signoff/katydid_shield.toml``
-   * - 2.2 (candidate)
-     - b84bca8
+   * - 2.2
+     - 84cc0b3
      - the variant ``shield`` on the mended RTL's base layout, ``build/shield``
      - ``make release-2.2``, which builds the base layout and its wiring and checks
-       route-33's checksums (``runs/release-2.2.sha256``); route-34 repeated them
+       route-36's checksums (``runs/release-2.2.sha256``), which route-37 repeated
      - ``signoff/katydid_shield.toml``
 
 The targets in this table are those of the release's own commit, except the
@@ -79,7 +77,7 @@ at 82ecf3b, ``make release-1.2`` at 33c7538 and ``make release-1.3`` at 7473739.
 At its own commit a release is built by the other target in its row (``make
 route``, ``make eco`` or ``make shield``). 7473739 is the last commit with all four
 of ``make release-1.0`` to ``make release-1.3``, 226de41 the last with ``make
-release-2.0``, and main builds the release 2.2 candidate alone. ``make eco`` and
+release-2.0``, and main builds release 2.2 alone. ``make eco`` and
 ``signoff/katydid_eco.toml`` stay in the tree for release 1.1 and are run at its
 commits, not by ``make signoff`` or CI.
 
@@ -94,7 +92,7 @@ layout is a stage of its own on the routed database (``tools/eco.mk``,
 whose ``[frozen]`` table starts from the base layout. ``make shield-STEP`` runs any
 layout step on the change stage's files.
 
-The release 2.2 candidate's RTL is that of commit 9c062b0 (runs/release-2.2.rst), and release
+Release 2.2's RTL is that of commit 9c062b0 (runs/release-2.2.rst), and release
 2.0's is frozen at commit fd9d2c4 (runs/rtl-freeze-2.rst). Releases
 1.0 to 1.3 share the RTL frozen at b456112 (runs/rtl-freeze.rst), with the
 design's bench list of d4c7f8d.
@@ -682,18 +680,17 @@ Every failing check is one of the three rows that every release has carried:
 ``tdo`` setup and pad load (DR-1) and the Activ density over the empty corner
 block. ``lock`` now compares the limits file alone.
 
-Release 2.2 candidate
-=====================
+Release 2.2
+===========
 
-The candidate for release 2.2 (commit b84bca8, runs/release-2.2.rst) mends four
-faults of release 2.1's RTL and is a new layout of the mended RTL (commit 9c062b0),
-built as release 2.0's was, with the discriminator wiring of the change stage
-rebuilt on it. It is not declared. Its whole sign-off run (signoff-16) ends in
-SIGNOFF FAIL, because besides the three rows that every release carries, the slew
-at ``u_core.u_slice_5.u_sram_cal.u_macro/A_BIST_ADDR[0]`` is 0.5984 ns against
-0.5952 ns at the slow corner. A layout that repaired slew with a fifth in hand after
-global routing (route-35) met that pin but left an SRAM output 36 fF over its
-64 fF limit, and was not kept.
+Release 2.2 (commit 84cc0b3, runs/release-2.2.rst) mends four faults of release
+2.1's RTL and is a new layout of the mended RTL (commit 9c062b0), built as release
+2.0's was, with the discriminator wiring of the change stage rebuilt on it. A first
+candidate (b84bca8) failed its whole sign-off run (signoff-16) on the slew at
+``u_core.u_slice_5.u_sram_cal.u_macro/A_BIST_ADDR[0]``, 0.5984 ns against 0.5952 ns
+at the slow corner, driven by the smallest hold buffer. In release 2.2 the flow
+resizes every smallest buffer that drives an SRAM input after the hold repair of
+global routing, 137 of them.
 
 * A calibration access is refused only while its slice is not idle or BIST is
   busy. Release 2.1 also refused it on the RUN bit alone, so a host that loads the
@@ -774,3 +771,14 @@ inside the gap, and the change stage's planner follows both shapes now.
    * - verdict of the whole run
      - OPEN (signoff-15)
      - FAIL on ``electrical`` (signoff-16)
+
+The table above compares release 2.1 with the first candidate. On release 2.2's own
+layout (route-36, release-2.2) data setup on ``clk`` has +0.652 ns, the gate
+enables +1.265 ns and recovery +1.871 ns, slew has 24.6% in hand and load only
+3.0%, at an SRAM output, against the 10% that the margin target asks (missed).
+DR-9 coupling is 2.19%, the slew 0.1897 ns (0.1947 ns on the field solution's
+capacitance), the delay change spreads 5.7 and 5.4 ps (14.3 and 14.3 ps). DR-8 is
+0.033 and 0.013 ns and utilization 52.17%. The power of the heavy loads and the
+windows was not measured on it. Its run with the release bars ended so::
+
+   SIGNOFF FAIL katydid_shield (not signed off): 28 passed; failed: drc, slack, electrical; not applicable: rebuilt, levels, faults
