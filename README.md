@@ -126,7 +126,7 @@ steps repeated release 2.2's checksums on a clean clone (route-37), the checks r
 in the worktree (route-36), and its margin step would fail on the load in hand.
 The layout runs on four threads, at which it repeats exactly.
 
-`make release-2.2` builds the candidate's discriminator wiring on the base layout and
+`make release-2.2` builds release 2.2's discriminator wiring on the base layout and
 checks its DEF, netlist, SPEF and database against `runs/release-2.2.sha256`. The
 targets `make release-1.0` to `make release-1.3` stand together at commit 7473739
 and `make release-2.0` at 226de41, and each older release is built by `make
