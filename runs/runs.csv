@@ -104,3 +104,4 @@ ci-22,2026-12-26,b84bca8,ci,-,-,-,-,-,-,-,"make ci (.ci/run) on a clean clone of
 route-36,2026-12-26,84cc0b3,route,-1.348,-1.348,0.062,-,1,-,-,"make place, route and shield in the worktree with flow/sram_inputs.tcl (137 buffers resized after the hold repair); change stage three runs (pin entered on Metal5, a jog patch left out, then clean); own checks: scan shift 8 chains 1168-1169, March C- and its fault case, four-state, pad list, DR-8 0.033/0.013 ns, utilization 52.17%, signal layers, DR-9 2.19% (disc[13]), slew 0.1897 ns (0.1947 field), spreads 5.7/5.4 ps (14.3/14.3), handoff 28 files; margins on release-2.2 extraction: setup +0.652, gating +1.265, recovery +1.871 ns, slew 24.6%, load 3.0% in hand (missed); power steps stopped before they ran"
 route-37,2026-12-26,84cc0b3,route,-,-,-,-,-,-,-,"place, route and release-2.2 on a clean clone of 84cc0b3, env -i, empty home (26 min): netlist matches, DEF, SPEF and database fail against 84cc0b3 checksums file (written from the previous change-stage run); the worktree checksums committed at 243292e match all four; GDS differs in its date stamp, not compared by object"
 release-2.2,2026-12-26,84cc0b3,signoff,-1.348,-1.348,0.062,0,1,998038,49378,"signoff run --release -j 8 in the worktree on route-36 (about 37 min, beside route-36 checks and route-37): SIGNOFF FAIL 28 pass; fails only on the three pending rows (tdo setup -1.348 ns, tdo pad 10.35 pF in nine electrical items, AFil.g2); record 22 of 22 against signoff-16; mutants 28/30 and 17/20 by the twelve runs (survivors 13, 23; 96, 107, 109); coverage 99.6/99.0%; gatesim 24/24; IR 0.87/0.79%; burst 146.2 mW"
+ci-23,2026-12-26,e7a5048,ci,-,-,-,-,-,-,-,"make ci (.ci/run) on a clean clone of e7a5048 (release 2.2 with its records) with env -i and an empty home: 12 of 12 steps pass in 763 s, bench with coverage and mutants 576 s"
