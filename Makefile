@@ -49,7 +49,7 @@ place: $(PLACED_DB)
 # holds their checksums and is rewritten only when one differs; the layout stages follow only
 # the netlist, so a change clears them before the flow runs again.
 PLACE_SCRIPTS = config.mk floorplan.py rows.tcl tracks.tcl fastroute.tcl pdn.tcl scan_replace.tcl \
-                scan_stitch.tcl join_regions.tcl write_placed.tcl
+                scan_stitch.tcl join_regions.tcl write_placed.tcl tdo_nets.tcl
 PLACE_INPUTS = $(RTL_FILES) $(SDC_FILES) $(CORNER_VIEWS) $(addprefix flow/,$(PLACE_SCRIPTS)) \
                $(wildcard tools/*.tcl)
 PLACE_STAMP = build/flow/place_inputs.sha

@@ -45,6 +45,9 @@ export REMOVE_ABC_BUFFERS = 1
 # Power grid
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
+# The TDO flops keep their direct nets to the TDO pad
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/tdo_nets.tcl
+
 # Scan flops swapped before the grid is built, chains stitched by location after global placement
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl

@@ -11,9 +11,10 @@ from pathlib import Path
 UTILIZATION = 0.52
 KEEPOUT_SHARE = 0.12
 HALO = 40.0
-# Four rows along each macro's pin edge stay out of the slice's region. Repair and hold buffers join
-# no region, so without these rows they landed across the macro from its pins, or hundreds of
-# microns along it, and broke the SRAM pins' slew and load limits.
+# The halo along each macro's pin edge and the first four rows past it stay out of the slice's
+# region. Repair, hold and SRAM output buffers join no region and need these rows beside the pins:
+# the halo has no rows, and in the region's slots the buffers stand up to 200 um along the macro
+# from their pins, where the wire to them nears the SRAM outputs' 64 fF limit.
 PIN_STRIP = 4 * 3.78
 EAST_COLUMN = 220.0
 
@@ -193,17 +194,25 @@ def main():
         if queue_x + queue_w + HALO > x1:
             raise SystemExit(f"slice {s}: queue macro ends at {queue_x + queue_w:.1f}, band ends at {x1:.1f}")
 
-    # density of each region: cells of the unit against the room that rows and halos leave
-    def blocked(region):
+    # density of each region: cells of the unit against the room that rows, halos and the pin
+    # strips leave
+    sizes_by_kind = {"cal": (cal_w, cal_h), "queue": (queue_w, queue_h)}
+    strips = {s: pin_strips(macros[s], sizes_by_kind) for s in range(SLICES)}
+
+    def overlap(region, box):
         rx0, ry0, rx1, ry1 = region
+        bx0, by0, bx1, by1 = box
+        return max(0.0, min(rx1, bx1) - max(rx0, bx0)) * max(0.0, min(ry1, by1) - max(ry0, by0))
+
+    def blocked(region):
         total = 0.0
         for placed in macros.values():
             for kind, (mx, my, _) in placed.items():
-                w, h = (cal_w, cal_h) if kind == "cal" else (queue_w, queue_h)
-                bx0, by0, bx1, by1 = mx - HALO, my - HALO, mx + w + HALO, my + h + HALO
-                ox = max(0.0, min(rx1, bx1) - max(rx0, bx0))
-                oy = max(0.0, min(ry1, by1) - max(ry0, by0))
-                total += ox * oy
+                w, h = sizes_by_kind[kind]
+                total += overlap(region, (mx - HALO, my - HALO, mx + w + HALO, my + h + HALO))
+        for placed in macros.values():
+            for box in pin_strip_rows(placed, sizes_by_kind):
+                total += overlap(region, box)
         return total
 
     unit_area = Counter()
@@ -258,8 +267,6 @@ def main():
         f"export CORE_AREA = {core_x:.2f} {core_y:.2f} {core_x + core_w:.2f} {core_y + core_h:.2f}\n")
 
     write_pad_ring(args.out / "pad_ring.tcl", die_w, die_h, core_y, keepout_h)
-    sizes_by_kind = {"cal": (cal_w, cal_h), "queue": (queue_w, queue_h)}
-    strips = {s: pin_strips(macros[s], sizes_by_kind) for s in range(SLICES)}
     write_macro_place(args.out / "macro_place.tcl", core_x, core_y, keepout_w, keepout_h,
                       regions, east_column, control, macros, strips)
     with open(args.out / "macro_place.tcl", "a") as macro_place:
@@ -349,15 +356,24 @@ def subtract(box, hole):
 
 
 def pin_strips(placed, sizes_by_kind):
-    """Rows along the pin edge of each macro, kept out of the slice's region."""
+    """The halo along the pin edge of each macro and the first rows past it, kept out of the slice's
+    region. Rows stop at the last whole row outside the halo, so the strip ends on a row edge."""
     strips = []
     for kind, (mx, my, orient) in placed.items():
         w, h = sizes_by_kind[kind]
         if orient == "R0":
-            strips.append((mx, my - PIN_STRIP, mx + w, my))
+            strips.append((mx, snap_down(my - HALO, ROW_Y) - PIN_STRIP, mx + w, my))
         else:
-            strips.append((mx, my + h, mx + w, my + h + PIN_STRIP))
+            strips.append((mx, my + h, mx + w, snap_up(my + h + HALO, ROW_Y) + PIN_STRIP))
     return strips
+
+
+def pin_strip_rows(placed, sizes_by_kind):
+    """The rows of each pin strip, past the halo."""
+    rows = []
+    for (x0, y0, x1, y1), (mx, my, orient) in zip(pin_strips(placed, sizes_by_kind), placed.values()):
+        rows.append((x0, y0, x1, y0 + PIN_STRIP) if orient == "R0" else (x0, y1 - PIN_STRIP, x1, y1))
+    return rows
 
 
 def corridor_blockages(core_x, core_y, keepout_w, keepout_h):
