@@ -311,8 +311,11 @@ host that samples TDO later in the period, removes the conflict.
 
 The TCK pad stands beside the TDO pad, and one inverter beside the TCK pad's core
 pin clocks the TDO data and enable flops, which sit beside the TDO pad, outside the
-balanced TAP tree. On route-20 TDO then misses by 1.30 ns at the slow corner: the
-TCK pad takes 0.83 ns, the inverter and flop 0.49 ns and the TDO pad 4.51 ns into
-10.35 pF, the board's 10 pF and its own pin, with the constraints' 5% derate. A
+balanced TAP tree. The TCK pad drives only that inverter and one small buffer ahead
+of the TAP tree's root, and the flops drive the TDO pad's pins with no buffer
+between. On release 2.2's layout (signoff-17) TDO then misses by 1.29 ns at the slow
+corner: the TCK pad takes 0.81 ns, the inverter and flop 0.47 ns and the TDO pad
+4.51 ns into 10.34 pF, the board's 10 pF and its own pin, with the constraints' 5%
+derate. A
 host that samples TDO 1.5 ns later than the 45% budget allows would meet it. The
 load would have to fall to about 1.3 pF for the budget to hold as written.

@@ -105,3 +105,6 @@ route-36,2026-12-26,84cc0b3,route,-1.348,-1.348,0.062,-,1,-,-,"make place, route
 route-37,2026-12-26,84cc0b3,route,-,-,-,-,-,-,-,"place, route and release-2.2 on a clean clone of 84cc0b3, env -i, empty home (26 min): netlist matches, DEF, SPEF and database fail against 84cc0b3 checksums file (written from the previous change-stage run); the worktree checksums committed at 243292e match all four; GDS differs in its date stamp, not compared by object"
 release-2.2,2026-12-26,84cc0b3,signoff,-1.348,-1.348,0.062,0,1,998038,49378,"signoff run --release -j 8 in the worktree on route-36 (about 37 min, beside route-36 checks and route-37): SIGNOFF FAIL 28 pass; fails only on the three pending rows (tdo setup -1.348 ns, tdo pad 10.35 pF in nine electrical items, AFil.g2); record 22 of 22 against signoff-16; mutants 28/30 and 17/20 by the twelve runs (survivors 13, 23; 96, 107, 109); coverage 99.6/99.0%; gatesim 24/24; IR 0.87/0.79%; burst 146.2 mW"
 ci-23,2026-12-26,e7a5048,ci,-,-,-,-,-,-,-,"make ci (.ci/run) on a clean clone of e7a5048 (release 2.2 with its records) with env -i and an empty home: 12 of 12 steps pass in 763 s, bench with coverage and mutants 576 s"
+route-38,2026-12-26,226de41,route,-,-,-,-,-,-,-,"make place route on a clean clone of release 2.1 (226de41), four threads, for the tck-to-tdo path only: on the flow's extraction at the slow corner (scripts' read of the routed DEF with the pad's board load) -4.5766 ns against -4.5955 on release 2.2's layout (84cc0b3, rebuilt in the worktree): release 2.2's TDO data flop drives the pad through two inverters from timing-driven placement (+45.8 ps to the pad pin, -31.4 ps in the pad), release 2.1's directly; TCK pad load 38.1 and 38.2 fF"
+route-39,2026-12-26,e63d403,route,-1.290,-1.290,0.070,-,1,-,-,"make place route release-2.2 in the worktree with the mended flow (pin strips past the halo, SRAM output buffers in the first row past it, TDO nets kept from repair, one buffer between the TCK pad and the TAP tree): 333 SRAM outputs buffered, 162 SRAM input buffers resized; largest SRAM output net 27.9 fF on the flow's extraction (54.0 on 84cc0b3); change stage in one run, routing, frozen 8 of 8 and antenna pass (--only); checksums committed at b8d66c0 (after a rebuild: an own check re-placed the worktree during the first build's runs); Activ window (400, 400) 15.0%, ceiling 15.6%, block needs 18.5%; slack and electrical (--only, base layout): tdo -1.2895 ns, hold +0.070, only the tdo pad over; margins on that extraction: setup +0.939, gating +1.075, recovery +1.716 ns, slew 47.6%, load 44.8% in hand"
+signoff-17,2026-12-26,b8d66c0+,signoff,-1.290,-1.290,0.070,0,1,987384,-,"whole sign-off run of route-39 in the worktree with --record, -j 8 (46 min, beside drc-extra-06 at four jobs and the DR-9 measurement): SIGNOFF OPEN 27 pass; open only tdo setup -1.2895 ns, the nine tdo pad items (10.35 pF) and AFil.g2; record wrote runs/signoff.csv; mutants 28/30 and 17/20 by the twelve runs (survivors 13, 23; 96, ...); coverage 99.6/99.0%; gatesim 24/24; burst 145.4 mW; cell area 987,384 um2"

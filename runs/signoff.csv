@@ -45,17 +45,17 @@ katydid_shield,bench_burst_end_ns,912877
 katydid_shield,bench_burst_start_ns,900402
 katydid_shield,bench_records_per_600_cycles,100
 katydid_shield,bench_slice_edges_per_100_cycles,100
-katydid_shield,cell_area_um2,997802
+katydid_shield,cell_area_um2,987384
 katydid_shield,core_area_um2,3.8011e+06
 katydid_shield,die_area_um2,7.23556e+06
 katydid_shield,excepted_endpoints,2468
 katydid_shield,exceptions,23
-katydid_shield,hold_slack_ns,0.067487
+katydid_shield,hold_slack_ns,0.070079
 katydid_shield,max_delays_ns,34.9334
 katydid_shield,multicycles,-1
 katydid_shield,period_ns,8.3167
-katydid_shield,power_mw,146.196
-katydid_shield,setup_slack_ns,-1.34853
+katydid_shield,power_mw,145.369
+katydid_shield,setup_slack_ns,-1.28949
 katydid_shield,synth_cells,36611
 katydid_shield,timed_endpoints,98546
-katydid_shield,wire_length_um,4.37862e+06
+katydid_shield,wire_length_um,4.20983e+06
