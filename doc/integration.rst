@@ -238,10 +238,10 @@ each LEF, SPEF and Liberty file in a session of its own, with one corner loaded,
 so that no view mixes the delays of two corners. ``SOURCE.txt`` names the commit
 and the checksum of the database, and ``scripts/check_handoff.py`` checks that
 every file is there and that the LEF and every Liberty file carry all 66 signal
-ports of the netlist. The released views are those of release 2.2's build in the
-worktree (route-36, runs/release-2.2.rst), whose ``SOURCE.txt`` names commit 243292e
-and database 1d55b83655f23d9c, which a clean clone repeats (route-37). Its GDS keeps
-metal fill out of the discriminator corridor.
+ports of the netlist. The released views are those of ``make signoff`` on a clean
+clone of release 2.2 (route-40, runs/release-2.2.rst), whose ``SOURCE.txt`` names
+commit be9050c and database ee67501c654a560e, the checksum of the worktree's build
+(route-39). Its GDS keeps metal fill out of the discriminator corridor.
 
 .. list-table::
    :header-rows: 1

@@ -64,10 +64,10 @@ Building a release
      - ``make release-2.0``, whose checksums route-32 repeated
      - ``signoff/katydid_shield.toml``
    * - 2.2
-     - 84cc0b3
+     - be9050c
      - the variant ``shield`` on the mended RTL's base layout, ``build/shield``
      - ``make release-2.2``, which builds the base layout and its wiring and checks
-       route-36's checksums (``runs/release-2.2.sha256``), which route-37 repeated
+       route-39's checksums (``runs/release-2.2.sha256``), which route-40 repeated
      - ``signoff/katydid_shield.toml``
 
 The targets in this table are those of the release's own commit, except the
@@ -683,14 +683,24 @@ block. ``lock`` now compares the limits file alone.
 Release 2.2
 ===========
 
-Release 2.2 (commit 84cc0b3, runs/release-2.2.rst) mends four faults of release
+Release 2.2 (commit be9050c, runs/release-2.2.rst) mends four faults of release
 2.1's RTL and is a new layout of the mended RTL (commit 9c062b0), built as release
-2.0's was, with the discriminator wiring of the change stage rebuilt on it. A first
-candidate (b84bca8) failed its whole sign-off run (signoff-16) on the slew at
-``u_core.u_slice_5.u_sram_cal.u_macro/A_BIST_ADDR[0]``, 0.5984 ns against 0.5952 ns
-at the slow corner, driven by the smallest hold buffer. In release 2.2 the flow
-resizes every smallest buffer that drives an SRAM input after the hold repair of
-global routing, 137 of them.
+2.0's was, with the discriminator wiring of the change stage rebuilt on it. Its flow
+(e63d403) differs from release 2.1's in four places:
+
+* The floorplan keeps the halo along each SRAM's pin edge and the first four rows
+  past it out of the slice's region, and the clock tree's hook puts each SRAM
+  output buffer in the first row past the halo below its pin. The buffers that
+  join no region then stand beside the pins, and no SRAM output carries a long
+  wire to its first load.
+* Every smallest buffer that drives an SRAM input after the hold repair of global
+  routing takes the next size.
+* The nets from the TDO flops to the TDO pad are kept from every repair, and the
+  flops stand beside the pad's pins.
+* One small buffer stands between the TCK pad and the TAP tree's root, so the
+  pad drives only that buffer and the TDO inverter.
+
+The RTL mends:
 
 * A calibration access is refused only while its slice is not idle or BIST is
   busy. Release 2.1 also refused it on the RUN bit alone, so a host that loads the
@@ -711,7 +721,7 @@ global routing, 137 of them.
 times the falling one. The mended RTL comes out one site wider at the floorplan,
 so the die is 2,688.88 × 2,690.92 µm. On the new base layout the router reached
 one block pin from the layer above and left the pad's first segment of two nets
-inside the gap, and the change stage's planner follows both shapes now.
+inside the gap, and the change stage's planner follows both shapes.
 
 .. list-table::
    :header-rows: 1
@@ -719,7 +729,7 @@ inside the gap, and the change stage's planner follows both shapes now.
 
    * - Figure
      - release 2.1 (route-32, release-2.1)
-     - candidate 2.2 (route-34, signoff-16, release-2.2a)
+     - release 2.2 (route-39, route-40, signoff-17, release-2.2b)
    * - mutants over all modules, twelve runs alone
      - 29 of 30
      - 28 of 30
@@ -734,51 +744,51 @@ inside the gap, and the change stage's planner follows both shapes now.
      - 99.6%, 99.0%
    * - ``tdo`` setup at the slow corner (DR-1)
      - -1.330 ns
-     - -1.349 ns
+     - -1.290 ns
    * - hold, worst of every mode and corner
      - +0.078 ns
-     - +0.067 ns
+     - +0.070 ns
    * - standard-cell area against release 1.3
      - 995,264 µm², -4.4%
-     - 997,802 µm², -4.2%
+     - 987,384 µm², -5.2%
    * - cells at synthesis, after routing
      - 36,597, 49,653
-     - 36,611, 49,381
+     - 36,611, 48,532
    * - power at the burst
      - 146.0 mW
-     - 146.2 mW
+     - 145.4 mW
    * - static IR drop at the burst, VDD and VSS
      - 0.84%, 0.80%
-     - 0.87%, 0.79%
+     - 0.86%, 0.81%
    * - DR-9 coupling, slew, delay change spreads (rise, fall)
      - 2.07%, 0.1897 ns, 5.7 and 5.4 ps
-     - 2.16%, 0.1897 ns, 5.8 and 5.6 ps
+     - 2.71%, 0.1897 ns, 5.7 and 5.6 ps
    * - DR-8 readout skew, slow and fast
      - 0.035 ns, 0.014 ns
-     - 0.030 ns, 0.012 ns
+     - 0.032 ns, 0.013 ns
    * - power at low occupancy, its clock network
      - 58.1 mW, 7.26 mW
-     - 58.3 mW, 7.38 mW
+     - 57.9 mW, 7.09 mW
    * - utilization
      - 52.09%
-     - 52.16%
+     - 51.85%
    * - margins on ``clk``: data setup, gate enables, recovery
      - +0.576, +0.750, +2.255 ns
-     - +0.549, +1.346, +1.798 ns
+     - +0.939, +1.075, +1.716 ns
    * - slew and load in hand
      - 23.3%, 13.0%
-     - -0.5% (missed), 15.5%
+     - 47.6%, 44.8%
+   * - the kit's extra DRC rules
+     - AFil.g2 alone (drc-extra-05, release 2.0's layout)
+     - AFil.g2 alone (drc-extra-06)
    * - verdict of the whole run
      - OPEN (signoff-15)
-     - FAIL on ``electrical`` (signoff-16)
+     - OPEN (signoff-17)
 
-The table above compares release 2.1 with the first candidate. On release 2.2's own
-layout (route-36, release-2.2) data setup on ``clk`` has +0.652 ns, the gate
-enables +1.265 ns and recovery +1.871 ns, slew has 24.6% in hand and load only
-3.0%, at an SRAM output, against the 10% that the margin target asks (missed).
-DR-9 coupling is 2.19%, the slew 0.1897 ns (0.1947 ns on the field solution's
-capacitance), the delay change spreads 5.7 and 5.4 ps (14.3 and 14.3 ps). DR-8 is
-0.033 and 0.013 ns and utilization 52.17%. The power of the heavy loads and the
-windows was not measured on it. Its run with the release bars ended so::
+``make signoff`` passed every step as one target on a clean clone of be9050c
+(route-40). Its run with the release bars on the clone's build
+(release-2.2b) ended as release 2.1's did, on the three rows that every release
+carries::
 
    SIGNOFF FAIL katydid_shield (not signed off): 28 passed; failed: drc, slack, electrical; not applicable: rebuilt, levels, faults
+

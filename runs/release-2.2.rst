@@ -1,11 +1,14 @@
-Release 2.2 (route-33 to route-37, signoff-16, release-2.2a, release-2.2)
-=========================================================================
+Release 2.2 (route-33 to route-40, signoff-16, signoff-17, release-2.2a, release-2.2, release-2.2b)
+===================================================================================================
 
 Release 2.2 mends four faults of release 2.1's RTL that its own documents or IEEE
 1149.1 rule out, and is a new layout of the mended RTL with release 2.0's
 discriminator wiring rebuilt on it. Its first candidate (b84bca8) failed its whole
-sign-off run on the slew at one SRAM input. Release 2.2 is commit 84cc0b3, whose flow
-resizes the buffers that drive SRAM inputs after the hold repair.
+sign-off run on the slew at one SRAM input. Its second candidate (84cc0b3), whose
+flow resizes the buffers that drive SRAM inputs after the hold repair, was declared
+first but missed the load margin at an SRAM output and gave ``tdo`` setup 18 ps
+slower than release 2.1. Release 2.2 is commit be9050c, whose flow (e63d403) mends
+both.
 
 .. list-table::
    :header-rows: 1
@@ -327,14 +330,208 @@ the release bars with 28 of 30 (survivors 13 and 23) and 17 of 20 in control
 998,038 µm² (-4.2% against release 1.3), and the burst power 146.2 mW. Run time
 about 37 minutes.
 
+Release 2.2's layout on the mended flow (route-38, route-39)
+------------------------------------------------------------
+
+The layout of 84cc0b3 (route-36) missed the load target at an SRAM output and gave
+``tdo`` setup 18 ps slower than release 2.1. Both causes lay in the flow.
+
+*Load.* ``u_core.u_slice_2.u_sram_queue.u_macro/A_DOUT[25]`` drove a repair buffer
+(``max_cap14892``) 180 µm along the macro from its pin, which drove the output
+buffer that the clock tree's hook had put there (``sram_out_buf10898``), 196 µm from
+the pin: 54.0 fF on the flow's extraction, 62.1 of 64 fF in sign-off's. Of the 374
+SRAM output buffers, 204 stood more than 30 µm along the macro from their pins. The
+floorplan's pin strips, which keep rows along each macro's pin edge out of the
+slice's region, lay inside the 40 µm halo, where no row stands. The rows past the
+halo were the region's, so every buffer that joins no region went to the region's
+18 µm slots or beside the macro. Now each strip takes the halo and the first four
+rows past it (``flow/floorplan.py``), and the clock tree's hook puts each SRAM output
+buffer in the first row past the halo below its pin (``flow/cts_repair.tcl``).
+
+*tdo.* A clean build of release 2.1's base layout (226de41, route-38) and release
+2.2's layout, both read with the flow's extraction at the slow corner, give the
+``tck``-to-``tdo`` path -4.5766 and -4.5955 ns with the pad's board load as the
+measuring script reads it, 18.9 ps apart, as sign-off's -1.330 and -1.348 ns are::
+
+   release 2.1: tdo$_DFF_NN0_/Q 0.3875 ns (37.3 fF) -> u_pad_tdo/c2p, pad 4.6932 ns
+   release 2.2: tdo$_DFF_NN0_/Q 0.3229 ns -> rebuffer1879 (inv_4) 0.0593 -> rebuffer1877 (inv_8) 0.0512 -> u_pad_tdo/c2p, pad 4.6618 ns
+
+The timing-driven global placement had put two inverters between the TDO data
+flop and the pad (``3_3_place_gp``): 45.8 ps more to the pad pin, 31.4 ps less in the
+pad from the sharper edge. On the placement estimate the pair gains about 8 ps, on
+the extracted wires it loses 19. A hook before the floorplan (``flow/tdo_nets.tcl``)
+keeps both nets from the TDO flops to the pad from every repair, after checking
+that each is driven by its TDO flop alone; sourced on 84cc0b3's placed database
+(route-37's), where the inverters stand, it stops with
+``[ERROR FLW-0742] tdo_nets: u_pad_tdo/c2p is driven by {rebuffer1877}, not by a TDO
+flop``. Trying cell sizes
+on the routed layout with its SPEF showed a larger lever: the TCK pad drove the TAP
+tree's root (an ``sg13g2_inv_8``, 21 fF) beside the TDO inverter, and with an
+``sg13g2_inv_2`` there the output came 35 ps sooner. The clock tree's hook now
+puts one ``sg13g2_buf_2`` between the pad and the tree's root, so the pad drives
+19.3 fF in place of 37.5 fF, and puts the TDO flops beside the pad's pins, which
+legalizing moves into the slot beside slice 5's region.
+
+The rebuilt layout of 84cc0b3 and each new one in the worktree (route-39) were
+judged on the flow's own extraction before any sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Layout
+     - largest SRAM output net
+     - ``tdo`` path (measuring script)
+     - TCK pad's load
+   * - release 2.1 (route-38)
+     - not read
+     - -4.5766 ns
+     - 38.1 fF
+   * - 84cc0b3
+     - 54.0 fF
+     - -4.5955 ns
+     - 38.2 fF
+   * - strips, SRAM output buffers, TDO nets kept
+     - 27.9 fF
+     - -4.5790 ns
+     - 37.5 fF
+   * - and the TDO flops placed beside the pad pins
+     - 29.0 fF
+     - -4.5790 ns (legalizing put them where the placer had)
+     - 37.5 fF
+   * - and the buffer ahead of the TAP tree (route-39)
+     - 27.9 fF
+     - -4.5379 ns
+     - 19.3 fF
+
+The first build of route-39 passed ``routing``, ``frozen`` (8 of 8) and ``antenna``
+(``--only``) after its change stage ran once, and its checksums were committed at
+b8d66c0. A floorplan check that was started in the worktree during the runs on
+that build found a comment changed in ``flow/floorplan.py``, placed the chip again
+and emptied the layout's folder, so those runs were stopped. The rebuild from the
+committed files repeated the four checksums, and every figure below is of it.
+``slack`` and ``electrical`` on the base layout (``--only``) gave ``tdo`` -1.2895 ns
+and only the ``tdo`` pad over, and the margins on that extraction::
+
+   measure_margins: data setup on clk in func at slow: worst 0.939 ns at u_core.u_merge_tree.watermark[14]$_DFF_PN0_/D (setup)
+   measure_margins: max_slew in func at slow: 47.6% of the limit in hand; least slack at u_core.u_slice_1.u_sram_queue.u_macro/A_BIST_ADDR[2], 0.3121 of 0.5952
+   measure_margins: max_capacitance in func at slow: 44.8% of the limit in hand; least slack at u_core.u_slice_3.u_sram_cal.u_macro/A_DOUT[5], 0.0353 of 0.0640
+
+The Activ coverage of the GDS leaves the window at (400, 400) µm at 15.0% with a
+ceiling of 15.6%, so the corner block must still bring 18.5% Activ of its area.
+
+Whole sign-off run of route-39 (signoff-17)
+-------------------------------------------
+
+``signoff run signoff/katydid_shield.toml --record -j 8`` in the worktree (46 min,
+beside drc-extra-06 and the DR-9 measurement)::
+
+   SIGNOFF OPEN katydid_shield (not signed off): 27 passed; open: drc, slack, electrical; not applicable: rebuilt, levels, faults, record
+
+The three open checks fail only on their pending rows: ``tdo`` setup -1.2895 ns in
+every mode at the slow corner, the ``tdo`` pad at 10.35 pF in the nine electrical
+items, and AFil.g2. ``record`` wrote ``runs/signoff.csv``. Mutants 28 of 30
+(survivors 13 and 23) and 17 of 20 in control (96, 107 and 109), coverage 99.6% of
+lines and 99.0% of branches, ``gatesim`` 24 of 24, hold +0.070 ns, standard-cell
+area 987,384 µm² (5.2% under release 1.3's 1,041,322 µm²), 48,532 cells placed,
+burst 145.4 mW, static IR drop 0.86% on VDD and 0.81% on VSS. The ``tdo`` path::
+
+   tck (in)                 0.2463
+   u_pad_tck/p2c            0.8095   19.8 fF
+   u_tdo_clock_inv/Y        0.0865
+   tdo$_DFF_NN0_/Q          0.3837   36.2 fF
+   u_pad_tdo/pad            4.5110   10.34 pF
+   slack                   -1.2895
+
+The kit's extra DRC rules (drc-extra-06)
+----------------------------------------
+
+``signoff run signoff/katydid_shield_extra.toml --only drc -j 4`` on route-39's
+layout (46 min): AFil.g2 alone, as without the extra rules; they add no marker.
+
+DR-9 in the worktree
+--------------------
+
+``make shield-measure-dr9`` on route-39's layout (field solution of the coupling in
+48 min at three jobs) passes::
+
+   largest coupling share: 2.71% (disc[15]), limit 5%
+   slew at the slow corner: up to 0.1897 ns (disc[35]), limit 0.2 ns
+   slow to fast change of the rise delay: ... spread 0.0057 ns, limit 0.0325 ns
+   slow to fast change of the fall delay: ... spread 0.0056 ns, limit 0.0325 ns
+
+Clean build and every step of make signoff (route-40)
+-----------------------------------------------------
+
+``make signoff`` on a clean clone of be9050c, a sibling folder of a read-only copy of
+the locked files, with an empty home folder, only ``PATH``, ``PDK_ROOT``,
+``FLOW_HOME``, ``PYTHON_EXE``, ``HOME`` and ``TMPDIR`` in its environment and eight
+sign-off jobs, beside release-2.2b and ci-24. All 25 steps passed in one run of 6,948 s (116 min). ``release-2.2`` found
+route-39's checksums::
+
+   6_final.def: OK
+   6_final.v: OK
+   6_final.spef: OK
+   6_final.odb: OK
+
+Its own checks on the routed netlist and the layout: scan shift through the eight
+chains of 1,168 and 1,169 flops (4 lockup latches), March C- with and without a
+faulty macro, the four-state reset check, the pad list against the routed DEF and
+the committed table, DR-8 (0.032 ns slow, 0.013 ns fast), utilization (51.85%), the
+signal layers, and every bad case. DR-9 on the extraction repeats the worktree's
+figures; on the field solution's capacitance the slew is 0.1947 ns and the delay
+change spreads 14.5 and 14.7 ps. Power::
+
+   burst       145.4 mW over     12.5 us
+   bist         65.4 mW over     33.4 us
+   low          57.9 mW over     49.8 us
+   idle         46.9 mW over     20.0 us
+
+At low occupancy the clock network takes 7.09 mW, 61.7% under release 1.3's
+18.52 mW, and the total is 44.1% under its 103.6 mW (power-01). The whole sign-off
+run of ``make signoff`` (``shield-signoff-run``, without ``--record``) ended as release 2.1's
+did, held open by the three pending rows alone, with ``record`` passing 22 of 22
+against signoff-17::
+
+   SIGNOFF OPEN katydid_shield (not signed off): 28 passed; open: drc, slack, electrical; not applicable: rebuilt, levels, faults
+
+The margins on its extraction::
+
+   measure_margins: data setup on clk in func at slow: worst 0.939 ns at u_core.u_merge_tree.watermark[14]$_DFF_PN0_/D (setup)
+   measure_margins: recovery on clk in func at slow: worst 1.716 ns at u_core.u_slice_5.u_cal_lookup.word_coarse[10]$_DFF_PN0_/RESET_B (recovery)
+   measure_margins: clock gating on clk in func at slow: worst 1.075 ns at u_core.u_slice_2.u_hit_capture.g_disc[5].u_gate_second.u_cell/GATE (setup)
+   measure_margins: max_slew in func at slow: 47.6% of the limit in hand; least slack at u_core.u_slice_1.u_sram_queue.u_macro/A_BIST_ADDR[2], 0.3121 of 0.5952
+   measure_margins: max_capacitance in func at slow: 44.8% of the limit in hand; least slack at u_core.u_slice_3.u_sram_cal.u_macro/A_DOUT[5], 0.0353 of 0.0640
+   measure_margins: PASS func at slow
+   measure_margins: PASS bist at slow
+
+The bist mode gives the same figures. Every SRAM output has at least 44.8% of its
+64 fF in hand (3.0% on 84cc0b3's layout), and the margin step passes.
+
+The hand-off step wrote and checked the views (``handoff check: PASS (28 files, 66
+ports in the LEF and every Liberty)``); its ``SOURCE.txt`` names be9050c and the
+database checksum ee67501c654a560e. ``mutant-proofs`` passed.
+
+Run with the release bars (release-2.2b)
+----------------------------------------
+
+``signoff run signoff/katydid_shield.toml --release -j 6`` in the clean clone's root
+on its own build (route-40), beside the rest of ``make signoff`` (42 min)::
+
+   SIGNOFF FAIL katydid_shield (not signed off): 28 passed; failed: drc, slack, electrical; not applicable: rebuilt, levels, faults
+
+It fails on the three pending rows alone, as release 2.1's release run did:
+``tdo`` setup (-1.2895 ns), the ``tdo`` pad's 10.35 pF in the nine electrical items,
+and AFil.g2. ``record`` passes 22 of 22 against signoff-17's figures, ``lock``
+compares the limits file, ``mutants`` passes at the release bars with 28 of 30
+(survivors 13 and 23) and 17 of 20 in control (96, 107 and 109), coverage is 99.6%
+of lines and 99.0% of branches, and ``gatesim`` passes 24 of 24.
+
 Not done
 --------
 
-* No whole run without the release bars and no ``--record`` run on release 2.2's
-  layout. ``runs/signoff.csv`` holds the first candidate's figures (signoff-16).
-* Power of both heavy loads and the three windows, and the kit's extra DRC rules,
-  were not run on release 2.2's layout. The README gives route-34's power figures
-  with their commit.
-* ``make signoff`` as one target did not run on a clean clone of 84cc0b3 or later.
-  Its margin step would fail on the load in hand above.
 * Mutant 13 has no test (Verification in the specification).
+* The GDS of the clean clone differs from the worktree's in its date stamp and was
+  not compared object by object.
+* The pending rows match their items by name, not by pin, so a new miss on a pin of
+  the same item would show as open under the row.

@@ -107,4 +107,7 @@ release-2.2,2026-12-26,84cc0b3,signoff,-1.348,-1.348,0.062,0,1,998038,49378,"sig
 ci-23,2026-12-26,e7a5048,ci,-,-,-,-,-,-,-,"make ci (.ci/run) on a clean clone of e7a5048 (release 2.2 with its records) with env -i and an empty home: 12 of 12 steps pass in 763 s, bench with coverage and mutants 576 s"
 route-38,2026-12-26,226de41,route,-,-,-,-,-,-,-,"make place route on a clean clone of release 2.1 (226de41), four threads, for the tck-to-tdo path only: on the flow's extraction at the slow corner (scripts' read of the routed DEF with the pad's board load) -4.5766 ns against -4.5955 on release 2.2's layout (84cc0b3, rebuilt in the worktree): release 2.2's TDO data flop drives the pad through two inverters from timing-driven placement (+45.8 ps to the pad pin, -31.4 ps in the pad), release 2.1's directly; TCK pad load 38.1 and 38.2 fF"
 route-39,2026-12-26,e63d403,route,-1.290,-1.290,0.070,-,1,-,-,"make place route release-2.2 in the worktree with the mended flow (pin strips past the halo, SRAM output buffers in the first row past it, TDO nets kept from repair, one buffer between the TCK pad and the TAP tree): 333 SRAM outputs buffered, 162 SRAM input buffers resized; largest SRAM output net 27.9 fF on the flow's extraction (54.0 on 84cc0b3); change stage in one run, routing, frozen 8 of 8 and antenna pass (--only); checksums committed at b8d66c0 (after a rebuild: an own check re-placed the worktree during the first build's runs); Activ window (400, 400) 15.0%, ceiling 15.6%, block needs 18.5%; slack and electrical (--only, base layout): tdo -1.2895 ns, hold +0.070, only the tdo pad over; margins on that extraction: setup +0.939, gating +1.075, recovery +1.716 ns, slew 47.6%, load 44.8% in hand"
-signoff-17,2026-12-26,b8d66c0+,signoff,-1.290,-1.290,0.070,0,1,987384,-,"whole sign-off run of route-39 in the worktree with --record, -j 8 (46 min, beside drc-extra-06 at four jobs and the DR-9 measurement): SIGNOFF OPEN 27 pass; open only tdo setup -1.2895 ns, the nine tdo pad items (10.35 pF) and AFil.g2; record wrote runs/signoff.csv; mutants 28/30 and 17/20 by the twelve runs (survivors 13, 23; 96, ...); coverage 99.6/99.0%; gatesim 24/24; burst 145.4 mW; cell area 987,384 um2"
+signoff-17,2026-12-26,b8d66c0+,signoff,-1.290,-1.290,0.070,0,1,987384,-,"whole sign-off run of route-39 in the worktree with --record, -j 8 (46 min, beside drc-extra-06 at four jobs and the DR-9 measurement): SIGNOFF OPEN 27 pass; open only tdo setup -1.2895 ns, the nine tdo pad items (10.35 pF) and AFil.g2; record wrote runs/signoff.csv; mutants 28/30 and 17/20 by the twelve runs (survivors 13, 23; 96, 107, 109); coverage 99.6/99.0%; gatesim 24/24; burst 145.4 mW; cell area 987,384 um2"
+ci-24,2026-12-26,be9050c,ci,-,-,-,-,-,-,-,"make ci (.ci/run) on a clean clone of be9050c with env -i (PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, TMPDIR) and the run's own home: 12 of 12 steps pass in 606 s, bench with coverage and mutants 451 s, beside route-40; a first attempt without the kit variables in its environment failed from unit on (the environment, not the commit)"
+release-2.2b,2026-12-26,be9050c,signoff,-1.290,-1.290,0.070,0,1,987384,48532,"signoff run --release -j 6 in the clean clone's root (route-40) on its own build, beside make signoff (2500 s): SIGNOFF FAIL 28 pass; lock compares the limits file; fails only on the three pending rows (tdo setup -1.2895 ns, tdo pad 10.35 pF in nine electrical items, AFil.g2); record 22 of 22 against signoff-17; mutants 28/30 and 17/20 by the twelve runs (survivors 13, 23; 96, 107, 109); coverage 99.6/99.0%; gatesim 24/24"
+route-40,2026-12-26,be9050c,route,-1.290,-1.290,0.070,-,1,987384,48532,"make signoff on a clean clone of be9050c, env -i (PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, HOME, TMPDIR), empty home, read-only lock beside it, eight sign-off jobs: 25 of 25 steps pass in one run of 6948 s, beside release-2.2b and ci-24; release-2.2 repeats route-39's checksums; scan shift 8 chains 1168-1169, March C- and its fault case, four-state, pad list; DR-8 0.032/0.013 ns; DR-9 2.71%, slew 0.1897 ns (0.1947 field), spreads 5.7/5.6 ps (14.5/14.7); utilization 51.85%; burst 145.4, BIST 65.4, low occupancy 57.9 (clock network 7.09), idle 46.9 mW; shield-signoff-run SIGNOFF OPEN 28 pass with record 22/22; margins setup +0.939, gating +1.075, recovery +1.716 ns, slew 47.6%, load 44.8%; handoff 28 files"
