@@ -686,13 +686,14 @@ Release 2.2
 Release 2.2 (commit be9050c, runs/release-2.2.rst) mends four faults of release
 2.1's RTL and is a new layout of the mended RTL (commit 9c062b0), built as release
 2.0's was, with the discriminator wiring of the change stage rebuilt on it. Its flow
-(e63d403) differs from release 2.1's in four places:
+(8761328, e63d403) differs from release 2.1's in four places:
 
 * The floorplan keeps the halo along each SRAM's pin edge and the first four rows
   past it out of the slice's region, and the clock tree's hook puts each SRAM
   output buffer in the first row past the halo below its pin. The buffers that
-  join no region then stand beside the pins, and no SRAM output carries a long
-  wire to its first load.
+  join no region then stand beside the pins. A few repair buffers that the
+  tree's legalizing moves stay unpinned; the largest SRAM output net is 27.9 fF
+  on the flow's extraction (54.0 fF on 84cc0b3's layout).
 * Every smallest buffer that drives an SRAM input after the hold repair of global
   routing takes the next size.
 * The nets from the TDO flops to the TDO pad are kept from every repair, and the
