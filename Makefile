@@ -35,10 +35,13 @@ lock:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/bench
 
-# Unit testbenches of the slice and the core
+# Unit testbenches of the slice and the core, and the chip bench at ORDER_DEPTH 2 and 8 with and
+# without the mutant of the round's forced sample
 unit: models
 	bash tests/unit/run_slice.sh
 	bash tests/unit/run_core.sh
+	bash tests/unit/run_order.sh
+	bash tests/unit/run_order.sh --mutant
 
 # Synthesis, floorplan, scan swap, power grid, placement and scan stitching.
 # One flow call makes the whole placed database, so the later targets read it rather than

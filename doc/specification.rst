@@ -1023,6 +1023,41 @@ bits and for 1 to 101 ``tck`` cycles, loads the instruction register through
 Pause-IR, reads BYPASS through Pause-DR, and reads IDCODE again after a TMS reset
 and after ``trst_n``. Every read must return the whole code.
 
+Order buffer depth
+------------------
+
+The design bench runs the chip at ORDER_DEPTH 2, where two records of one slice
+fill its order buffer. The ``order_depth`` run plays the same testbench on a copy of
+the chip whose core is set to ORDER_DEPTH 2 and to 8, with vectors that
+``tests/unit/make_order_depth.py`` writes from the reference model at that depth
+(``tests/cases/order_depth_2.hex`` and ``order_depth_8.hex``). ``tests/unit/run_order.sh``
+writes them again, fails if either differs from the committed file, and builds and
+runs both depths in under a minute. ``make unit`` runs it.
+
+Each of its 48 steps fills the order buffer of slice a with ORDER_DEPTH records
+behind a head that a record of slice b beats by 24/256 of a cycle. One more pulse
+of slice a rises just before the capture floors reach the head. Its queue entry
+holds W below the head until its record is made, and that record then waits with
+the buffer full, so the head is offered as forced. W passes the head a few cycles
+later, close to the merge round that takes it. The last pulse ends one cycle later
+in each step, on each wire of the slice in turn, and the steps are 600 cycles apart,
+a multiple of the four-cycle round, so the record starts to wait in every cycle of
+a round. The testbench collects every record and checks for each slice that the
+records leaving ahead of an older record are no more than the rise of ORDER_FORCED,
+and that RECORDS rose by the records sent.
+
+The run checks that a pop counts by the forced state that its round sampled in the
+first cycle. A mutant of the order buffer that keeps the state of every cycle except
+the first counts the pop by the state in the third cycle instead, so a forced head
+that W passes in the second or third cycle leaves uncounted. With it, 11 of the 48
+steps leave such a head at either depth, and slice 0 sends 6 records ahead of an
+older one while its ORDER_FORCED rises by 4. The ``order`` run of the design bench
+misses this mutant at ORDER_DEPTH 2. Its steps are 451 cycles apart, which cancels
+the one-cycle shift of its third pulse modulo four, so every forced head that W
+passes before its pop is passed in the fourth cycle of the round. ``run_order.sh
+--mutant`` builds the mutant in its own copy of the order buffer and passes only
+when the ORDER_FORCED check fails at both depths.
+
 Mutants that no pad shows
 -------------------------
 
