@@ -20,7 +20,7 @@ include tools/eco.mk
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_OUT = build/signoff
 
-.PHONY: FORCE route release-2.2 handoff readme-pictures final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
+.PHONY: FORCE route release-2.3 handoff readme-pictures final-checks ci bench unit place early floorcheck floorcheck-case signoff signoff-run lock clean
 
 # Every landing, on a clean clone. Each step runs and is timed even when an earlier one failed.
 CI_STEPS = bench unit place place-check-case place-check equiv-place early floorcheck floorcheck-case bist-sim bist-sim-fault xcheck
@@ -95,25 +95,26 @@ floorcheck-case: $(PLACED_DB)
 	@echo "floorcheck-case: the check fails on a one-site stretch beside the keep-out, as it should"
 
 # Everything from a clean checkout: placement and its checks, the routed chip and its GDS, the
-# discriminator wiring of release 2.2, the project's own checks on the routed netlist and the pad
-# list, the measurements of the routed chip with their bad cases, the power of both heavy loads and
-# of the three windows, the whole sign-off run, the hand-off views and the proof that mutant 96
-# changes no output of its module. Releases 1.0 to 2.1 are built by make signoff in a clean clone of
-# their own commits (doc/releases.rst).
+# discriminator wiring of release 2.3, the project's own checks on the routed netlist and the pad
+# list, the TopMetal2 space check, the measurements of the routed chip with their bad cases, the power
+# of both heavy loads and of the three windows, the whole sign-off run, the hand-off views and the
+# proof that mutant 96 changes no output of its module. Releases 1.0 to 2.2 are built by make signoff
+# in a clean clone of their own commits (doc/releases.rst).
 signoff:
 	@bash .ci/steps place place-check equiv-place floorcheck floorcheck-case route coupling-validate \
-		release-2.2 shield-final-checks shield-pad-list-check shield-pad-list-case shield-measure-dr8 \
+		release-2.3 shield-final-checks shield-pad-list-check shield-pad-list-case shield-check-topmetal2 \
+		topmetal2-case shield-measure-dr8 \
 		shield-measure-dr9 shield-measure-dr9-field shield-measure-dr9-field-case shield-measure-utilization \
 		shield-check-signal-layers shield-measure-cases shield-power-loads shield-power-windows \
 		shield-power-split-case shield-signoff-run shield-measure-margins handoff mutant-proofs
 
-# Release 2.2's layout: the base flow's routed chip with the discriminator wiring of the change stage.
+# Release 2.3's layout: the base flow's routed chip with the discriminator wiring of the change stage.
 # The base layout's database as sign-off reads it is where the change stage's frozen check starts.
-# runs/release-2.2.sha256 holds the checksums of the DEF, netlist, SPEF and database that the change
+# runs/release-2.3.sha256 holds the checksums of the DEF, netlist, SPEF and database that the change
 # stage wrote in the worktree (written by sha256sum); a build that differs fails here.
-release-2.2: $(FINAL_ODB)
+release-2.3: $(FINAL_ODB)
 	$(MAKE) --no-print-directory shield
-	cd $(SHIELD_RESULTS) && sha256sum -c $(PROJECT_DIR)/runs/release-2.2.sha256
+	cd $(SHIELD_RESULTS) && sha256sum -c $(PROJECT_DIR)/runs/release-2.3.sha256
 
 # The layout checks, measurements, sign-off run and hand-off on the release's layout: shield-STEP runs
 # STEP with the change stage's files in place of the base flow's

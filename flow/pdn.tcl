@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 6.0 -connect_to_pads
+# The two ring lines are 10 um wide, so the kit's recommended rule TM2.bR asks 5 um between them
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 6.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
 # The rails run parallel to the Metal5 straps, so thin Metal4 straps join them; without these the grid

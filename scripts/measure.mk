@@ -40,7 +40,8 @@ measure_timing = MEASURE_LAYOUT=$(3) MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_CORN
 	MEASURE_LIBS="$(MEASURE_LIBS_$(2))" MEASURE_SDC=$(4) MEASURE_SPEF=$(5) MEASURE_WORK=$(6) \
 	MEASURE_SKEW_LIMIT_NS=$(READOUT_SKEW_NS) openroad -exit -no_init -threads 1 $(1)
 
-.PHONY: measure measure-dr8 measure-dr9 measure-dr9-field measure-dr9-field-case measure-utilization measure-margins check-signal-layers power-loads
+.PHONY: measure measure-dr8 measure-dr9 measure-dr9-field measure-dr9-field-case measure-utilization measure-margins check-signal-layers power-loads \
+	check-topmetal2 topmetal2-case
 .PHONY: power-windows power-split-case
 .PHONY: measure-cases measure-dr8-case measure-dr9-case  measure-dr9-case-run measure-utilization-case
 .PHONY: measure-margins-case measure-margins-gating-case signal-layers-case
@@ -132,6 +133,22 @@ check-signal-layers:
 	mkdir -p $(MEASURE_DIR)
 	python3 scripts/check_signal_layers.py --def $(FINAL_DEF) $(addprefix --lef ,$(MEASURE_LEFS)) \
 		--top-layer $(SIGNAL_TOP_LAYER) | tee $(MEASURE_DIR)/signal_layers.txt; exit $${PIPESTATUS[0]}
+
+# The PDK's recommended space beside wide TopMetal2 lines (TM2.bR), which sign-off's deck leaves out
+check-topmetal2:
+	mkdir -p $(MEASURE_DIR)
+	python3 scripts/check_topmetal2_spacing.py --gds $(FINAL_GDS) | tee $(MEASURE_DIR)/topmetal2.txt; exit $${PIPESTATUS[0]}
+
+# Bad case: five pairs of lines, of which the pair of 10 um lines 3 um apart over 80 um and the
+# 10 um line 4 um from a 2 um line over 60 um must be flagged, and no other
+topmetal2-case:
+	mkdir -p $(MEASURE_DIR)/case
+	python3 scripts/topmetal2_case.py $(MEASURE_DIR)/case/topmetal2.gds
+	python3 scripts/check_topmetal2_spacing.py --gds $(MEASURE_DIR)/case/topmetal2.gds \
+		> $(MEASURE_DIR)/case/topmetal2.txt; status=$$?; cat $(MEASURE_DIR)/case/topmetal2.txt; \
+		test $$status -eq 1 && grep -q '^FAIL TM2.bR: 2 markers$$' $(MEASURE_DIR)/case/topmetal2.txt \
+		&& grep -q '^  marker at (40.00, 11.50): space 3.00 um' $(MEASURE_DIR)/case/topmetal2.txt \
+		&& grep -q '^  marker at (30.00, 812.00): space 4.00 um' $(MEASURE_DIR)/case/topmetal2.txt
 
 # Power of the saturating burst and of the parallel March C-, each over its window in its bench
 # run, through sign-off's own power check on copies of the configuration

@@ -1,6 +1,6 @@
-# Releases 1.2 and 1.3 (on release 1.0's routed layout) and releases 2.0 to 2.2 (each on the base
+# Releases 1.2 and 1.3 (on release 1.0's routed layout) and releases 2.0 to 2.3 (each on the base
 # layout of its RTL): the routed layout with the discriminator nets between VSS shield walls
-# (tools/eco.mk, make release-2.2). The same locked limits and design settings as releases 1.0 and 1.1.
+# (tools/eco.mk, make release-2.3). The same locked limits and design settings as releases 1.0 and 1.1.
 include = "signoff/katydid.common.toml"
 
 [files]
