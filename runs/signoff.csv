@@ -55,7 +55,7 @@ katydid_shield,max_delays_ns,34.9334
 katydid_shield,multicycles,-1
 katydid_shield,period_ns,8.3167
 katydid_shield,power_mw,145.369
-katydid_shield,setup_slack_ns,-1.28949
+katydid_shield,setup_slack_ns,-1.28954
 katydid_shield,synth_cells,36611
 katydid_shield,timed_endpoints,98546
 katydid_shield,wire_length_um,4.20983e+06
