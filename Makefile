@@ -158,16 +158,19 @@ power-loads: $(FINAL_ODB)
 signoff-run: $(FINAL_ODB)
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/$(basename $(notdir $(CONFIG)))
 
-# The README's pictures of the current release's routed layout: the whole chip and the discriminator wiring in
-# the gap at the corner block, drawn from the DEF by flow/picture.tcl
-README_PICTURES = doc/images/routed.png doc/images/discriminator_gap.png doc/images/discriminator_walls.png
+# The README's pictures of the current release's routed layout: the whole chip, the discriminator wiring in
+# the gap at the corner block with its walls and corner, and the core ring's two TopMetal2 lines on the
+# west side, drawn from the DEF by flow/picture.tcl
+README_PICTURES = doc/images/routed.png doc/images/discriminator_gap.png doc/images/discriminator_walls.png \
+	doc/images/discriminator_corner.png doc/images/core_ring.png
 picture_routed = 
 picture_discriminator_gap = PICTURE_AREA="310 310 1010 1010" PICTURE_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5"
 picture_discriminator_walls = PICTURE_AREA="318 900 372 940" PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" PICTURE_SUPPLY=1
 picture_discriminator_corner = PICTURE_AREA="318 398 378 478" PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" PICTURE_SUPPLY=1
+picture_core_ring = PICTURE_AREA="320 1300 390 1350" PICTURE_LAYERS="TopMetal1 TopMetal2" PICTURE_SUPPLY=1
 
 readme-pictures:
-	$(foreach picture,routed discriminator_gap discriminator_walls discriminator_corner,cd $(PROJECT_DIR) && PICTURE_WIRES=1 \
+	$(foreach picture,routed discriminator_gap discriminator_walls discriminator_corner core_ring,cd $(PROJECT_DIR) && PICTURE_WIRES=1 \
 		PICTURE_DEF=$(SHIELD_RESULTS)/6_final.def PICTURE_PNG=doc/images/$(picture).png PICTURE_WIDTH=800 \
 		$(picture_$(picture)) QT_QPA_PLATFORM=offscreen openroad -threads 2 -gui flow/picture.tcl \
 		> build/picture_$(picture).log 2>&1 || exit 1;)
