@@ -32,7 +32,7 @@ last column names the testbench run or layout check that covers it.
        TDO flops clocked from the TCK pad by an inverter of their own, timed
        against the budget as written. Not fully fixable, because two requirements
        conflict at 10 pF, so a remaining miss is listed with its figure (-1.29 ns
-       on release 2.2's layout, signoff-17).
+       on release 2.3's layout, signoff-18).
      - Sign-off timing of ``tdo`` at the slow corner in every mode
    * - DR-2
      - high

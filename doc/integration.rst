@@ -63,7 +63,7 @@ Activ inside the corner block
 
 The kit's rule AFil.g2 asks for at least 25% Activ in every 800 × 800 µm window,
 stepped by 400 µm from the die's lower left corner. The keep-out from (370.08, 370.44)
-to (1045.92, 1047.06) µm in release 2.2 ((1045.44, 1047.06) µm in releases 2.0 and
+to (1045.92, 1047.06) µm in releases 2.2 and 2.3 ((1045.44, 1047.06) µm in releases 2.0 and
 2.1, (1058.88, 1062.18) µm in releases 1.0 to 1.3) is reserved for the corner block, so our fill puts no Activ
 or GatPoly in it, the ring around the block's outline included. Outside the keep-out,
 every window under 28% Activ is filled as densely as the filler rules allow.
@@ -88,11 +88,11 @@ Activ and the block's own Activ filler. It must not sit mainly in the 30 µm str
 along the block's west and south edges, which lie outside that window. Every other
 window that overlaps the keep-out reaches 29.8% or more without the block, and the upper
 limits (65% per window, 55% over the die) leave plenty of room above 21%. The
-figures hold for route-20 and releases 1.0 to 1.3, which share its layout. On
-release 2.2's outline the same window is 65% keep-out, the layout outside it gives
-15.1% (ceiling 15.6%), and the block must bring 18.5% Activ of its area in the
+figures hold for route-20 and releases 1.0 to 1.3, which share its layout. On the
+outline of releases 2.2 and 2.3 the same window is 65% keep-out, the layout outside
+it gives 15.0% (ceiling 15.6%), and the block must bring 18.5% Activ of its area in the
 window (release 2.0: 15.2%, 15.7% and 18.3%), so the request of 21% covers every
-release (``scripts/activ_coverage.py`` on the filled GDS of ``make release-2.2``).
+release (``scripts/activ_coverage.py`` on the filled GDS of ``make release-2.3``).
 
 
 Pads
@@ -124,8 +124,9 @@ Supplies
 
 The core runs from VDD at 1.2 V through five VDD and VSS pad pairs, one on each
 of the west, south and east edges and two on the north edge. The pads feed the
-core ring on TopMetal2, and the grid of Metal5 and TopMetal1 straps carries the
-supply over the whole core, the SRAMs included. The I/O ring runs from IOVDD at
+core ring, two TopMetal2 lines of 10 µm 5 µm apart with VSS inside, and the grid
+of Metal5 and TopMetal1 straps carries the supply over the whole core, the SRAMs
+included. The I/O ring runs from IOVDD at
 3.3 V through four IOVDD and IOVSS pairs, one on each edge. The heaviest I/O load is the
 18 readout outputs into 10 pF each, which is why the east edge has its I/O pair in
 the middle of the group.
@@ -208,13 +209,13 @@ runs/shield-01.rst):
   that ``disc[2]`` leaves free, and it reaches 94 fF. The longest nets carry up to
   96 fF of their own.
 
-In release 2.2 coupling is at most 2.19% (``disc[13]``), the slew 0.1897 ns, the
-delay change spreads 5.7 ps (rise) and 5.4 ps (fall), and fall less rise 1.2 ps
+In release 2.3 coupling is at most 2.71% (``disc[15]``), the slew 0.1897 ns, the
+delay change spreads 5.8 ps (rise) and 5.6 ps (fall), and fall less rise 1.2 ps
 (release 2.0: 2.07%, 0.1897 ns, 5.7, 5.4 and 1.2 ps; release 1.3: 2.05%,
 0.1935 ns, 7.9, 7.3 and 1.1 ps). On release 1.3 the field
 solution gave the combed nets about 11% less capacitance than the extraction and
 the long ones up to 6% more. With its capacitance in place of the extraction's, the slew is 0.1947 ns
-(``disc[35]``) and the spreads are 14.3 and 14.3 ps in release 2.2, so every limit holds on either
+(``disc[35]``) and the spreads are 14.5 and 14.7 ps in release 2.3, so every limit holds on either
 capacitance (release 1.3 reached 0.2001 ns on ``disc[17]`` there). Most of each
 net's capacitance is now to VSS, so a bounce of the core's VSS during an edge moves
 it; that is not budgeted.
@@ -239,9 +240,9 @@ so that no view mixes the delays of two corners. ``SOURCE.txt`` names the commit
 and the checksum of the database, and ``scripts/check_handoff.py`` checks that
 every file is there and that the LEF and every Liberty file carry all 66 signal
 ports of the netlist. The released views are those of ``make signoff`` on a clean
-clone of release 2.2 (route-40, runs/release-2.2.rst), whose ``SOURCE.txt`` names
-commit be9050c and database ee67501c654a560e, the checksum of the worktree's build
-(route-39). Its GDS keeps metal fill out of the discriminator corridor.
+clone of release 2.3 (route-43, runs/release-2.3.rst), whose ``SOURCE.txt`` names
+commit e3898d7 and database 66667e856d0bc85e, the checksum of the worktree's build
+(route-42). Its GDS keeps metal fill out of the discriminator corridor.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +314,7 @@ The TCK pad stands beside the TDO pad, and one inverter beside the TCK pad's cor
 pin clocks the TDO data and enable flops, which sit beside the TDO pad, outside the
 balanced TAP tree. The TCK pad drives only that inverter and one small buffer ahead
 of the TAP tree's root, and the flops drive the TDO pad's pins with no buffer
-between. On release 2.2's layout (signoff-17) TDO then misses by 1.29 ns at the slow
+between. On release 2.3's layout (signoff-18) TDO then misses by 1.29 ns at the slow
 corner: the TCK pad takes 0.81 ns, the inverter and flop 0.47 ns and the TDO pad
 4.51 ns into 10.34 pF, the board's 10 pF and its own pin, with the constraints' 5%
 derate. A

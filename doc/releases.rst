@@ -9,7 +9,8 @@ and keeps going past a failure. Release 1.0 is the base flow's layout. Releases
 change stage of its own on the routed database. Release 2.0 is a new layout of the
 clock-gated RTL, with release 1.3's discriminator wiring rebuilt on it. Release 2.1
 keeps release 2.0's RTL and layout and strengthens the testbench. Release 2.2 mends
-four faults of that RTL and is a new layout of it, with the same wiring rebuilt. No release is
+four faults of that RTL and is a new layout of it, with the same wiring rebuilt.
+Release 2.3 is release 2.2 with the core ring's two lines 5 µm apart. No release is
 signed off: every whole sign-off run ended in SIGNOFF OPEN and every run with the
 release bars in SIGNOFF FAIL.
 
@@ -69,6 +70,12 @@ Building a release
      - ``make release-2.2``, which builds the base layout and its wiring and checks
        route-39's checksums (``runs/release-2.2.sha256``), which route-40 repeated
      - ``signoff/katydid_shield.toml``
+   * - 2.3
+     - e3898d7
+     - the variant ``shield`` on release 2.2's RTL with the wider ring, ``build/shield``
+     - ``make release-2.3``, which builds the base layout and its wiring and checks
+       route-42's checksums (``runs/release-2.3.sha256``), which route-43 repeated
+     - ``signoff/katydid_shield.toml``
 
 The targets in this table are those of the release's own commit, except the
 ``make release-1.x`` targets. Each of them was added after its release, to rebuild
@@ -77,22 +84,23 @@ at 82ecf3b, ``make release-1.2`` at 33c7538 and ``make release-1.3`` at 7473739.
 At its own commit a release is built by the other target in its row (``make
 route``, ``make eco`` or ``make shield``). 7473739 is the last commit with all four
 of ``make release-1.0`` to ``make release-1.3``, 226de41 the last with ``make
-release-2.0``, and main builds release 2.2 alone. ``make eco`` and
+release-2.0``, be9050c the last with ``make release-2.2``, and main builds release
+2.3 alone. ``make eco`` and
 ``signoff/katydid_eco.toml`` stay in the tree for release 1.1 and are run at its
 commits, not by ``make signoff`` or CI.
 
 To build a release, clone the repository, check out its commit and run ``make
 signoff`` there. Release 1.3's ``make signoff`` rebuilds releases 1.0 to 1.3 byte
 for byte and runs every check on release 1.3. Release 2.0's ``make signoff`` builds
-release 2.0 alone, and main's builds release 2.2 alone: the base layout (``make place
-route``), its discriminator wiring (``make release-2.2``, the change stage of
+release 2.0 alone, and main's builds release 2.3 alone: the base layout (``make place
+route``), its discriminator wiring (``make release-2.3``, the change stage of
 ``tools/eco.mk`` on the base layout's database) and every check on that layout. A change after a
 layout is a stage of its own on the routed database (``tools/eco.mk``,
 ``flow/disc_load.py``, ``flow/eco_disc_load.tcl``), with a sign-off configuration
 whose ``[frozen]`` table starts from the base layout. ``make shield-STEP`` runs any
 layout step on the change stage's files.
 
-Release 2.2's RTL is that of commit 9c062b0 (runs/release-2.2.rst), and release
+The RTL of releases 2.2 and 2.3 is that of commit 9c062b0 (runs/release-2.2.rst), and release
 2.0's is frozen at commit fd9d2c4 (runs/rtl-freeze-2.rst). Releases
 1.0 to 1.3 share the RTL frozen at b456112 (runs/rtl-freeze.rst), with the
 design's bench list of d4c7f8d.
@@ -793,3 +801,57 @@ carries::
 
    SIGNOFF FAIL katydid_shield (not signed off): 28 passed; failed: drc, slack, electrical; not applicable: rebuilt, levels, faults
 
+
+Release 2.3
+===========
+
+Release 2.3 (commit e3898d7, runs/release-2.3.rst) is release 2.2's RTL and flow
+with the core ring's two TopMetal2 lines 5 µm apart. They are 10 µm wide and stood
+3 µm apart on all four sides, under the 5 µm that the kit's recommended rule TM2.bR
+asks beside a line wider than 5 µm over a run of more than 50 µm. Sign-off's DRC
+runs the kit's main and extra rules but not its recommended ones, so the project's
+own check (``make check-topmetal2``) now reads the GDS for this rule. It finds the
+ring's gap at the middle of each side of release 2.2 and nothing on release 2.3.
+
+The ring keeps its offset from the core, so the VSS line, where the discriminator
+walls land, stays in place and the VDD line moves 2 µm outward. Placement, signal
+routing and the netlist are those of release 2.2. The extraction differs in the
+fourth digit on a few nets near the pads, and every measured figure of release 2.2
+repeats except the DR-9 rise spread (runs/release-2.3.rst).
+
+The release also adds the ``order_depth`` unit run, which plays the chip bench with
+the core at ORDER_DEPTH 2 and 8 and catches a mutant of the order buffer's round
+sample that every earlier run missed (specification, Verification, Order buffer
+depth). The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release 2.2 (route-40, release-2.2b)
+     - release 2.3 (route-43, release-2.3)
+   * - TM2.bR markers (``make check-topmetal2``)
+     - 4 (route-41)
+     - none
+   * - ``tdo`` setup at the slow corner (DR-1)
+     - -1.2895 ns
+     - -1.2895 ns
+   * - static IR drop at the burst, VDD and VSS
+     - 0.86%, 0.81%
+     - 0.86%, 0.81%
+   * - DR-9 delay change spreads (rise, fall)
+     - 5.7 and 5.6 ps
+     - 5.8 and 5.6 ps
+   * - verdict of the whole run in ``make signoff``
+     - OPEN, 28 passed
+     - OPEN, 28 passed
+   * - verdict with the release bars
+     - FAIL on the three pending rows, 28 passed
+     - FAIL on the three pending rows, 28 passed
+
+``make signoff`` passed every step as one target on a clean clone of e3898d7
+(route-43), with the release's checksums. Its run with the release bars on the
+clone's build (release-2.3) ended on the three rows that every release carries::
+
+   SIGNOFF FAIL katydid_shield (not signed off): 28 passed; failed: drc, slack, electrical; not applicable: rebuilt, levels, faults

@@ -795,7 +795,9 @@ of the macros. If the six slices hold four fifths of the cell area, a band is
 about 70% full, so density is checked band by band and not only as a chip
 average.
 
-The core ring is on TopMetal2. The grid has Metal5 (horizontal) and TopMetal1
+The core ring is two TopMetal2 lines of 10 µm, VSS inside and VDD outside, 5 µm
+apart, which is the space the kit's recommended rule TM2.bR asks beside lines wider
+than 5 µm. The grid has Metal5 (horizontal) and TopMetal1
 (vertical) straps over the whole core, SRAMs included, where Metal5 meets the
 SRAMs' vertical Metal4 supply pins. Metal1 follows the rows, and signals route on
 Metal1 to Metal5. The chip gets the kit's seal ring and metal fill and must pass

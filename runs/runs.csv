@@ -111,3 +111,11 @@ signoff-17,2026-12-26,b8d66c0+,signoff,-1.290,-1.290,0.070,0,1,987384,-,"whole s
 ci-24,2026-12-26,be9050c,ci,-,-,-,-,-,-,-,"make ci (.ci/run) on a clean clone of be9050c with env -i (PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, TMPDIR) and the run's own home: 12 of 12 steps pass in 606 s, bench with coverage and mutants 451 s, beside route-40; a first attempt without the kit variables in its environment failed from unit on (the environment, not the commit)"
 release-2.2b,2026-12-26,be9050c,signoff,-1.290,-1.290,0.070,0,1,987384,48532,"signoff run --release -j 6 in the clean clone's root (route-40) on its own build, beside make signoff (2500 s): SIGNOFF FAIL 28 pass; lock compares the limits file; fails only on the three pending rows (tdo setup -1.2895 ns, tdo pad 10.35 pF in nine electrical items, AFil.g2); record 22 of 22 against signoff-17; mutants 28/30 and 17/20 by the twelve runs (survivors 13, 23; 96, 107, 109); coverage 99.6/99.0%; gatesim 24/24"
 route-40,2026-12-26,be9050c,route,-1.290,-1.290,0.070,-,1,987384,48532,"make signoff on a clean clone of be9050c, env -i (PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, HOME, TMPDIR), empty home, read-only lock beside it, eight sign-off jobs: 25 of 25 steps pass in one run of 6948 s, beside release-2.2b and ci-24; release-2.2 repeats route-39's checksums; scan shift 8 chains 1168-1169, March C- and its fault case, four-state, pad list; DR-8 0.032/0.013 ns; DR-9 2.71%, slew 0.1897 ns (0.1947 field), spreads 5.7/5.6 ps (14.5/14.7); utilization 51.85%; burst 145.4, BIST 65.4, low occupancy 57.9 (clock network 7.09), idle 46.9 mW; shield-signoff-run SIGNOFF OPEN 28 pass with record 22/22; margins setup +0.939, gating +1.075, recovery +1.716 ns, slew 47.6%, load 44.8%; handoff 28 files"
+route-41,2026-12-27,8ac0268,route,-,-,-,-,-,-,-,"make place route release-2.2 in the main checkout on a new machine (four layout threads): release-2.2 repeats release 2.2's four checksums; scripts/check_topmetal2_spacing.py on its base and filled GDS: FAIL TM2.bR, 4 markers at the middle of each side, (352.58, 1345.68), (1344.48, 352.94), (1344.48, 2338.42), (2336.38, 1345.68) um, 3.00 um over 1,981 um, the core ring's gap"
+route-42,2026-12-27,8ac0268+,route,-,-,-,-,-,-,-,"make place route shield in a worktree with the core ring's spacing 5 um (flow/pdn.tcl): placed and routed DEFs differ from route-41 only in special nets and the VDD pad pin, same netlist, SPEF differs in the fourth digit near the pads; change stage in one go; PASS TM2.bR on base and filled GDS; checksums runs/release-2.3.sha256 (committed at a6a24d7); Activ window (400, 400) 15.0%, ceiling 15.6%, block needs 18.5%; README pictures redrawn, byte for byte the committed ones; core ring picture added"
+signoff-18,2026-12-27,8ac0268+,signoff,-1.290,-1.290,0.070,0,1,987384,-,"whole sign-off run of route-42 in the worktree with --record, -j 8 (45 min, beside drc-extra-07): SIGNOFF FAIL 25 pass; frozen failed because the worktree had not written build/flow/final/katydid.odb (written and run with --only: frozen 8 of 8 pass); lock N/A (no locked files beside the worktree); open only tdo setup -1.2895 ns, the nine tdo pad items and AFil.g2; record wrote runs/signoff.csv (setup -1.28954 against -1.28949); IR 0.861/0.808%; burst 145.4 mW; mutants 28/30 and 17/20; coverage 99.6/99.0%; gatesim 24/24"
+drc-extra-07,2026-12-27,8ac0268+,drc,-,-,-,-,1,-,-,"signoff run signoff/katydid_shield_extra.toml --only drc -j 4 on route-42 (2080 s): AFil.g2 alone, 1014 Pad.fR markers inside black boxes not counted; SIGNOFF FAIL since the configuration has no pending rows"
+unit-order-01,2026-12-27,49632a2,unit,-,-,-,-,-,-,-,"make unit in the main checkout: tdc_slice_tb, core smoke test, order_depth at ORDER_DEPTH 2 and 8 pass, and run_order.sh --mutant catches the mutant of the round's forced sample at both depths (slice 0: 6 records ahead of an older one, ORDER_FORCED rose by 4); 110 s; a committed vector file with one op changed fails the run (differs from the model's vectors)"
+ci-25,2026-12-27,e3898d7,ci,-,-,-,-,-,-,-,"make ci (.ci/run) on a clean clone of e3898d7 with env -i (PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, TMPDIR) and the run's own home: 12 of 12 steps pass in 517 s, bench with coverage and mutants 312 s, unit with the order_depth run and its mutant case 102 s, beside route-43"
+route-43,2026-12-27,e3898d7,route,-1.290,-1.290,0.070,-,1,987384,48532,"make signoff on a clean clone of e3898d7, env -i (PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, HOME, TMPDIR), empty home, read-only lock beside it, eight sign-off jobs: 27 of 27 steps pass in one run of 5528 s, beside release-2.3 and ci-25; release-2.3 repeats route-42's checksums; PASS TM2.bR on the release GDS and topmetal2-case; scan shift 8 chains 1168-1169, March C- and its fault case, four-state, pad list; DR-8 0.032/0.013 ns; DR-9 2.71%, slew 0.1897 ns (0.1947 field), spreads 5.8/5.6 ps (14.5/14.7); utilization 51.85%; burst 145.4, BIST 65.4, low occupancy 57.9 (clock network 7.09), idle 46.9 mW; shield-signoff-run SIGNOFF OPEN 28 pass, frozen 8/8, record 22/22, IR 0.861/0.808%; margins setup +0.939, gating +1.075, recovery +1.716 ns, slew 47.6%, load 44.8%; handoff 28 files, SOURCE.txt e3898d7, database 66667e856d0bc85e"
+release-2.3,2026-12-27,e3898d7,signoff,-1.290,-1.290,0.070,0,1,987384,48532,"signoff run --release -j 6 in the clean clone's root (route-43) on its own build, beside make signoff (about 2000 s): SIGNOFF FAIL 28 pass; lock compares the limits file; fails only on the three pending rows (tdo setup -1.2895 ns, tdo pad 10.35 pF in nine electrical items, AFil.g2); frozen 8/8; record 22 of 22 against signoff-18; mutants 28/30 and 17/20 by the twelve runs (survivors 13, 23; 96, 107, 109); coverage 99.6/99.0%; gatesim 24/24"
