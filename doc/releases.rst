@@ -810,8 +810,9 @@ with the core ring's two TopMetal2 lines 5 µm apart. They are 10 µm wide and s
 3 µm apart on all four sides, under the 5 µm that the kit's recommended rule TM2.bR
 asks beside a line wider than 5 µm over a run of more than 50 µm. Sign-off's DRC
 runs the kit's main and extra rules but not its recommended ones, so the project's
-own check (``make check-topmetal2``) now reads the GDS for this rule. It finds the
-ring's gap at the middle of each side of release 2.2 and nothing on release 2.3.
+own check (``make shield-check-topmetal2`` on the release's GDS) now reads the GDS
+for this rule. It finds the ring's gap at the middle of each side of release 2.2 and
+nothing on release 2.3.
 
 The ring keeps its offset from the core, so the VSS line, where the discriminator
 walls land, stays in place and the VDD line moves 2 µm outward. Placement, signal
@@ -831,7 +832,7 @@ depth). The RTL is unchanged.
    * - Figure
      - release 2.2 (route-40, release-2.2b)
      - release 2.3 (route-43, release-2.3)
-   * - TM2.bR markers (``make check-topmetal2``)
+   * - TM2.bR markers (``make shield-check-topmetal2``)
      - 4 (route-41)
      - none
    * - ``tdo`` setup at the slow corner (DR-1)

@@ -54,7 +54,7 @@ both runs above.
 | Activ density AFil.g2 | **open**, row `katydid_shield:drc:rule/AFil.g2` | in the window over the corner block, which has no layout yet. Legal fill outside it reaches 15.6% at most against 25%, so the block must bring 18.5% Activ of its area |
 | mutants at a release | closed, pass | 28 of 30 and 17 of 20 in control by the twelve runs (bars 26 and 14). Survivors 23, 96, 107 and 109 are listed with their reasons in the specification (Verification, Mutants that no pad shows). Survivor 13 has no test yet (below) |
 | mutant of the order buffer's round sample, the forced state loaded in every cycle but the round's first | closed, test | the unit run `order_depth` plays the chip bench with the core at ORDER_DEPTH 2 and 8, passes on the RTL and fails with this mutant at both depths (`make unit`). The twelve runs of the design bench still miss it, since the `order` run's steps leave every forced head that W passes before its pop in the round's fourth cycle |
-| TopMetal2 space beside wide lines, the kit's recommended rule TM2.bR | closed, pass by the project's own check | sign-off's DRC leaves the kit's recommended rules out. `make check-topmetal2` finds no marker on release 2.3's GDS, and the four markers of release 2.2's, the ring's 3 µm gap at the middle of each side, at (352.58, 1345.68), (1344.48, 352.94), (1344.48, 2338.42) and (2336.38, 1345.68) µm. `make topmetal2-case` shows it failing on a drawn case. No other recommended rule was run |
+| TopMetal2 space beside wide lines, the kit's recommended rule TM2.bR | closed, pass by the project's own check | sign-off's DRC leaves the kit's recommended rules out. `make shield-check-topmetal2` finds no marker on release 2.3's GDS, and the four markers of release 2.2's, the ring's 3 µm gap at the middle of each side, at (352.58, 1345.68), (1344.48, 352.94), (1344.48, 2338.42) and (2336.38, 1345.68) µm. `make topmetal2-case` shows it failing on a drawn case. No other recommended rule was run |
 | mutant 13, the static write strobe toggling in every `ring_clk` cycle but the one after a write | open, no test | the `clk` copy then follows the ring registers in nearly every cycle while the slices are stopped, as release 2.1's did, and takes a static write up to a `ring_clk` period sooner. No run writes a static register within that time of a rollover or a bunch reset |
 | bounce of the core's VSS on the discriminator walls | open, not budgeted | the specification gives it no share (R4-5) |
 | production test patterns | open, not in this hand-off | the scan vectors test chain integrity only, and not the 18 readout registers, which are on no chain |
