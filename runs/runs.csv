@@ -119,3 +119,4 @@ unit-order-01,2026-12-27,49632a2,unit,-,-,-,-,-,-,-,"make unit in the main check
 ci-25,2026-12-27,e3898d7,ci,-,-,-,-,-,-,-,"make ci (.ci/run) on a clean clone of e3898d7 with env -i (PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, TMPDIR) and the run's own home: 12 of 12 steps pass in 517 s, bench with coverage and mutants 312 s, unit with the order_depth run and its mutant case 102 s, beside route-43"
 route-43,2026-12-27,e3898d7,route,-1.290,-1.290,0.070,-,1,987384,48532,"make signoff on a clean clone of e3898d7, env -i (PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, HOME, TMPDIR), empty home, read-only lock beside it, eight sign-off jobs: 27 of 27 steps pass in one run of 5528 s, beside release-2.3 and ci-25; release-2.3 repeats route-42's checksums; PASS TM2.bR on the release GDS and topmetal2-case; scan shift 8 chains 1168-1169, March C- and its fault case, four-state, pad list; DR-8 0.032/0.013 ns; DR-9 2.71%, slew 0.1897 ns (0.1947 field), spreads 5.8/5.6 ps (14.5/14.7); utilization 51.85%; burst 145.4, BIST 65.4, low occupancy 57.9 (clock network 7.09), idle 46.9 mW; shield-signoff-run SIGNOFF OPEN 28 pass, frozen 8/8, record 22/22, IR 0.861/0.808%; margins setup +0.939, gating +1.075, recovery +1.716 ns, slew 47.6%, load 44.8%; handoff 28 files, SOURCE.txt e3898d7, database 66667e856d0bc85e"
 release-2.3,2026-12-27,e3898d7,signoff,-1.290,-1.290,0.070,0,1,987384,48532,"signoff run --release -j 6 in the clean clone's root (route-43) on its own build, beside make signoff (about 2000 s): SIGNOFF FAIL 28 pass; lock compares the limits file; fails only on the three pending rows (tdo setup -1.2895 ns, tdo pad 10.35 pF in nine electrical items, AFil.g2); frozen 8/8; record 22 of 22 against signoff-18; mutants 28/30 and 17/20 by the twelve runs (survivors 13, 23; 96, 107, 109); coverage 99.6/99.0%; gatesim 24/24"
+ci-26,2026-12-27,af6ef58,ci,-,-,-,-,-,-,-,"make ci (.ci/run) on a clean clone of af6ef58 (release 2.3's documents) with env -i (PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, TMPDIR) and the run's own home: 12 of 12 steps pass in 538 s, unit 107 s"
